@@ -1,0 +1,56 @@
+{
+  "top": "eqrx",
+  "files": [
+    "rtl/eqrx_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ihp/clock_gate.sv",
+    "rtl/ihp/sram_256x32.sv",
+    "rtl/ihp/sram_256x64.sv",
+    "rtl/afe_fifo.sv",
+    "rtl/capture.sv",
+    "rtl/preamble_detect.sv",
+    "rtl/rx_front.sv",
+    "rtl/rx_back.sv",
+    "rtl/eq_norm.sv",
+    "rtl/eq_tap.sv",
+    "rtl/equalizer.sv",
+    "rtl/nco_table.sv",
+    "rtl/carrier_loop.sv",
+    "rtl/despreader.sv",
+    "rtl/viterbi.sv",
+    "rtl/survivor_mem.sv",
+    "rtl/traceback.sv",
+    "rtl/mac_out.sv",
+    "rtl/reg_port.sv",
+    "rtl/reg_file.sv",
+    "rtl/eqrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk_afe", "period_ns": 15.0, "target_ns": 15.0},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_afe_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "eqrx_tb",
+    "files": ["tb/eqrx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/receiver.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/eqrx.sdc"]},
+  "goal": {"figure": "bench_cycles_per_kchip", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again against a second set of cases. Each row
+gives the failing case as it stood in the plan, its severity, the fix now in the
+specification, and the testbench run (``test=NAME``) or flow run that covers
+it. Rows R1 to R5 came from the second set of cases, and rows S1 to S5 from
+writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With clk_afe assumed locked to half of clk_core, a 16-entry FIFO drained
+       every four cycles overflows after about 80,000 chips with the AFE 100 ppm
+       fast, and a slow AFE or a gap in afe_valid underflows it without notice.
+     - serious
+     - Chip-rate stages act only in slots that carry a chip. The capture ring
+       is the elastic store, read when LAG chips are stored and re-centred
+       between frames. A ring overflow aborts the frame with STATUS.RING_OVF.
+       The longest frame for a given offset and the pairing across gaps are
+       specified.
+     - ``test=offset`` (0.1% fast and slow, gaps of one and two pairs and of
+       one sample), ``test=overflow``
+   * - DR2
+     - Separate resets split the FIFO pointer pair. A core reset alone at
+       write 27, read 20 leaves a difference that neither flag decodes, and an
+       AFE reset during a Gray increment lets the core read a mixed value.
+     - serious
+     - Both FIFO sides are cleared by either reset and released by their own
+       synchronizers. The writer waits until it sees the reader out of reset.
+       The register-port handshake follows the same rule.
+     - ``test=resets`` (each reset alone and together at 100 ns, swept over
+       every cycle of a pointer increment and its synchronization, an access
+       in the first cycle after each reset)
+   * - DR3
+     - One sequencer for two streams LAG chips apart either resumed the search
+       about 1,780 chips late or started DATA 224 chips early, and a preamble
+       without SFD held TRAIN for good.
+     - serious
+     - A front sequencer on the live chips queues descriptors (two entries)
+       for a back sequencer on the equalizer's chips, with a timeout that
+       cancels a descriptor.
+     - ``test=two_frames``
+   * - DR4
+     - With mac_ready low for 100 us the output FIFO and the reversal buffer
+       fill, the traceback stalls and the writer overwrites an undecoded bank.
+     - serious
+     - The decoder never stalls. The tolerated mac_ready-low time is derived
+       in the interface description. Past it the frame is dropped with
+       STATUS.OUT_OVR and ends with a terminating byte.
+     - ``test=mac_stall``
+   * - DR5
+     - scan_en was held constant in both modes, so its tree to every scan
+       enable and clock-gate test enable was never timed or repaired.
+     - serious
+     - func holds scan_en at 0. shift holds only test_mode at 1 and gives
+       scan_en a 10 ns input delay, in sign-off and in the flow.
+     - sign-off timing in shift at both corners, ``--early`` constrained check
+   * - DR6
+     - Two 784.48 um survivor banks side by side need 1,569 um, more than the
+       east band had.
+     - serious
+     - Region edges follow the macro lengths. Survivor pairs run from the
+       east core edge, the capture banks sit on the north edge over the
+       equalizer.
+     - floorplan check and sign-off macros check
+   * - DR7
+     - The equalizer and carrier loop in a region of 0.54 mm2 start at 67% and
+       end near 90% after scan, tree and repair, hidden by the 52% average.
+     - serious
+     - Each region is sized from its own synthesized area, the equalizer
+       region at no more than about 55% at placement.
+     - per-region density at placement, global route without overflow
+   * - DR8
+     - A trunk fed from the east edge puts the MAC link registers about 0.8 ns
+       before the mean clock arrival, over the 500 ps port-skew limit.
+     - serious
+     - An unloaded buffered feed from the east pin to a root near the
+       registers' centroid, and a balanced tree from there.
+     - sign-off clocks check at every corner
+   * - DR9
+     - Taps updated inside a chip's four filter reads could mix old and new
+       taps within one output.
+     - minor
+     - Each tap is copied to a holding register once per chip, and the filter
+       reads the copy.
+     - ``test=trace`` (every equalizer output against the bit-true model)
+   * - R1
+     - An AFE reset alone cleared the FIFO read side asynchronously inside a
+       running clk_core, so ring pointer bits and the SRAM write enable could
+       sample different values.
+     - serious
+     - Another domain's reset is synchronized and applied as a synchronous
+       clear. Gray pointers and handshake toggles cross in three stages, one
+       more than the clear.
+     - ``test=resets``
+   * - R2
+     - A descriptor queued at the SFD came after the reader had passed the
+       first confirmed period, and one queued at confirmation left the back
+       sequencer in TRAIN after a false confirmation.
+     - serious
+     - The start is queued at confirmation, followed by the SFD address and
+       length or by a cancel, which frees the entry.
+     - ``test=two_frames`` (preamble without SFD, then a good frame)
+   * - R3
+     - The preamble detector took one chip per four-cycle slot, so with a fast
+       AFE the FIFO overflowed after about 160,000 chips with no gap to recover.
+     - serious
+     - Capture and the detector accept chips two cycles apart. Four-cycle
+       slots apply only on the ring's read side.
+     - ``test=offset`` (0.1% fast)
+   * - R4
+     - The last LAG chips of a frame stayed in the ring when samples stopped
+       after it, so the frame never completed.
+     - serious
+     - Once a frame's last chip is stored, the reader reads through to it, and
+       DC pad chips complete the equalizer's last outputs.
+     - ``test=abrupt_end``
+   * - R5
+     - A frame aborted by a ring overflow had no defined end on the MAC link.
+     - serious
+     - Every frame aborted after it entered DATA ends with one byte 0x00 with
+       mac_last and mac_error, and one FIFO entry is kept free for it.
+     - ``test=overflow``, ``test=abrupt_end``
+   * - S1
+     - The equalizer's output refers to the chip at its centre tap, DC chips
+       behind the newest, so pilots matched to the newest chip train a wrong
+       delay.
+     - serious
+     - Every output is tagged with the chip that entered the delay line DC
+       chips earlier.
+     - ``test=trace``
+   * - S2
+     - Nine-bit ring addresses recur every 512 chips, so a start address
+       cannot tell whether the reader has already passed it.
+     - minor
+     - Chips carry 16-bit sequence numbers compared modulo 2^16. A late
+       descriptor is dropped with STATUS.LAG_LATE.
+     - ``test=two_frames``
+   * - S3
+     - With a high fill two frames can end before the reader reaches the first
+       end, so one pending end is not enough.
+     - minor
+     - The capture unit keeps two pending frame ends.
+     - ``test=two_frames``
+   * - S4
+     - An abort reaches the decoder while symbols of the frame are still in the
+       loop pipeline, which could start a new frame with them.
+     - minor
+     - Chips carry a frame identifier, and the decoder drops the aborted
+       frame's symbols by it.
+     - ``test=overflow``
+   * - S5
+     - Mid-frame writes of the loop gains or of FRAME_BYTES could change a
+       frame while it is received.
+     - minor
+     - Each frame takes its own copy of the settings at its SFD or its first
+       TRAIN chip.
+     - ``test=regs``

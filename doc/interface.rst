@@ -1,0 +1,228 @@
+Oban-EQRX interface
+===================
+
+This document gives what is seen at the ports and in the registers of
+Oban-EQRX, fully enough to verify the block from it. Function and numbers of
+the signal path are in the Oban-EQRX specification.
+
+Ports
+-----
+
+==============  =====  ======  ========  ==================================================
+Port            Dir    Width   Clock     Function
+==============  =====  ======  ========  ==================================================
+clk_core        in     1                 core clock, 133.3 MHz
+clk_afe         in     1                 AFE sample clock, 66.7 MHz
+clk_reg         in     1                 register-port clock, 50 MHz
+rst_core_n      in     1       async     core reset, active low
+rst_afe_n       in     1       async     AFE-side reset, active low
+rst_reg_n       in     1       async     register-port reset, active low
+afe_valid       in     1       clk_afe   afe_i and afe_q hold a sample
+afe_i           in     8       clk_afe   in-phase sample, two's complement
+afe_q           in     8       clk_afe   quadrature sample, two's complement
+mac_data        out    8       clk_core  decoded byte
+mac_valid       out    1       clk_core  mac_data, mac_last and mac_error are valid
+mac_last        out    1       clk_core  last byte of a frame (or of a trace record)
+mac_error       out    1       clk_core  the frame was aborted (with mac_last)
+mac_ready       in     1       clk_core  the MAC takes the byte
+reg_req         in     1       clk_reg   register request
+reg_we          in     1       clk_reg   write (1) or read (0)
+reg_addr        in     8       clk_reg   register address
+reg_wdata       in     16      clk_reg   write data
+reg_ack         out    1       clk_reg   request complete, one cycle
+reg_rdata       out    16      clk_reg   read data, valid with reg_ack
+reg_irq         out    1       clk_reg   interrupt, level
+scan_en         in     1                 scan shift enable
+test_mode       in     1                 test mode (reset synchronizers bypassed)
+scan_core_in    in     8       clk_core  scan chain inputs
+scan_core_out   out    8       clk_core  scan chain outputs
+scan_afe_in     in     1       clk_afe   scan chain input
+scan_afe_out    out    1       clk_afe   scan chain output
+scan_reg_in     in     1       clk_reg   scan chain input
+scan_reg_out    out    1       clk_reg   scan chain output
+==============  =====  ======  ========  ==================================================
+
+The AFE pins are on the west edge, every other pin on the east edge. Scan
+outputs are driven low in the RTL and connected by scan insertion. test_mode
+and scan_en must be 0 in normal operation.
+
+AFE samples
+-----------
+
+A sample is taken at each rising edge of clk_afe with afe_valid high. Two
+consecutive samples form one chip, the first being the chip's first (even)
+sample. afe_valid may fall for any number of cycles between samples, also
+between the two samples of a chip, and the pairing carries on across the gap.
+The pairing restarts at an even sample when the write side leaves reset.
+
+The write side ignores samples while clk_afe's own reset, or the core's reset
+as seen in clk_afe, is asserted, and until it has seen the core side out of
+reset. The first sample accepted after the later of the two releases comes 3
+to 6 clk_afe cycles after that release. A sample offered in the first cycle
+after a reset ends is ignored.
+
+If the FIFO is full a sample pair is dropped and STATUS.FIFO_OVF is set. The
+core drains one pair every two core cycles, so this happens only while the core
+side is held.
+
+MAC link
+--------
+
+A byte is transferred on each rising edge of clk_core with mac_valid and
+mac_ready both high. Once mac_valid is high, mac_data, mac_last and mac_error
+hold until the transfer. mac_ready may be low for any time. mac_valid does not
+depend on mac_ready within a cycle.
+
+The bytes of a frame leave in order, LSB-first bytes packed as transmitted,
+and the frame's last byte has mac_last = 1 and mac_error = 0. A frame that is
+aborted after it entered DATA ends with one extra byte 0x00 with mac_last = 1
+and mac_error = 1. The bytes before it are valid decoded bytes.
+
+The decoder does not wait for the MAC. With mac_ready low the output FIFO (32
+bytes), the reversal buffer (256 bits) and the survivor ring fill. The longest
+time that mac_ready may stay low without loss is given by the decoder's
+structure: a full bank is traced back when the next bank starts, and the bank
+ring of four gives two further banks (2 x 4,096 cycles) before the writer
+reaches a bank that has not been decoded. Past that limit the rest of the
+frame is dropped, STATUS.OUT_OVR is set, and the frame ends with the
+terminating byte.
+
+Trace mode
+~~~~~~~~~~
+
+With CTRL.TRACE set at a frame's start, the MAC link carries one record of
+four bytes for each equalizer output of that frame tagged TRAIN or DATA,
+instead of decoded bytes.
+
+=====  =========================================
+Byte   Contents
+=====  =========================================
+0      y_I[11:4]
+1      {y_I[3:0], y_Q[11:8]}
+2      y_Q[7:0]
+3      chip index from the frame's start, low 8 bits
+=====  =========================================
+
+Byte 3 has mac_last = 1. The records leave at the equalizer's rate, one every
+four cycles, so the link must be kept ready. A record that finds the output
+FIFO full is dropped whole and sets STATUS.TRACE_LOSS, and the next record
+that leaves has mac_error = 1 on its byte 3.
+
+Register port
+-------------
+
+The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds all of
+them until it samples reg_ack = 1 at a rising edge of clk_reg. reg_ack is high
+for exactly one cycle, and reg_rdata is valid in that cycle (zero for a
+write). The host must then hold reg_req low for at least one clock edge before
+the next request. The port ignores reg_req in the cycle after reg_ack.
+
+An access takes at most 16 clk_reg cycles from reg_req to reg_ack while the
+core runs. While the core is in reset, a request is held without reg_ack and
+is carried out once the core is out of reset. A request that is in progress
+when rst_core_n is asserted is started again after the reset, so a write may
+be carried out twice, which has the same effect as once for every register. A
+register-port reset clears reg_ack and reg_irq, and a request that was in
+progress may or may not have been carried out in the core.
+
+reg_irq is high while any STATUS bit is set whose IRQ_EN bit is set. It
+follows a change in STATUS within 6 clk_reg cycles.
+
+Registers
+---------
+
+Unlisted addresses read as 0, and writes to them are ignored. Read-only fields
+ignore writes.
+
+=======  ===========  ======  =======  ===========================================
+Address  Name         Access  Reset    Fields
+=======  ===========  ======  =======  ===========================================
+0x00     ID           RO      0xE512   identification
+0x01     CTRL         RW      0x0000   [0] RX_EN, [1] TRACE
+0x02     STATUS       RW1C    0x0000   sticky events, see below
+0x03     IRQ_EN       RW      0x0000   [7:0] one enable for each STATUS bit
+0x04     FRAME_BYTES  RW      64       [11:0] payload bytes, 1 to 4095
+0x05     LAG          RW      256      [8:0] ring read lag in chips
+0x06     DETECT       RW      0x1028   [3:0] THRESH, [6:4] CONFIRM (1 to 7),
+                                       [12:8] SFD_TIMEOUT in periods (1 to 31)
+0x07     LOOP         RW      0x5339   [3:0] KP, [7:4] KI, [11:8] MU_TRAIN,
+                                       [15:12] MU_DATA
+0x08     REF_AMP      RW      256      [10:0] decision amplitude A
+0x09     SOFT_SHIFT   RW      7        [3:0] despreader output shift
+0x0A     STATE        RO      0        [2:0] front sequencer, [5:4] back
+                                       sequencer, [9:8] queued descriptors
+0x0B     FILL         RO      0        [9:0] chips stored in the ring
+0x0C     FRAMES       RO      0        frames completed, wrapping
+0x10     SNAP         WO               any write copies the chip and cycle
+                                       counters to CHIPS and CYCLES
+0x11     CHIPS_LO     RO      0        copied chip count [15:0]
+0x12     CHIPS_HI     RO      0        copied chip count [31:16]
+0x13     CYCLES_LO    RO      0        copied cycle count [15:0]
+0x14     CYCLES_HI    RO      0        copied cycle count [31:16]
+0x18     TAP_SEL      RW      0        [3:0] tap read by TAP_I and TAP_Q
+0x19     TAP_I        RO               c_I of the selected tap
+0x1A     TAP_Q        RO               c_Q of the selected tap
+0x1C     CAP_ADDR     RW      0        [8:0] ring address; a write reads the
+                                       ring word into CAP_LO and CAP_HI
+0x1D     CAP_LO       RO      0        ring word [15:0] (I0, Q0)
+0x1E     CAP_HI       RO      0        ring word [31:16] (I1, Q1)
+=======  ===========  ======  =======  ===========================================
+
+STATUS bits, each set by its event and cleared by writing 1:
+
+===  ===========  ==================================================
+Bit  Name         Event
+===  ===========  ==================================================
+0    FIFO_OVF     an AFE sample pair was dropped at the FIFO
+1    RING_OVF     the capture ring overflowed, the frame was aborted
+2    OUT_OVR      the MAC held mac_ready low too long, frame aborted
+3    FRAME_DONE   a frame's last byte entered the output FIFO
+4    SFD_TIMEOUT  no SFD within SFD_TIMEOUT periods of confirmation
+5    AFE_ABORT    an AFE reset aborted a frame being received
+6    TRACE_LOSS   a trace record was dropped
+7    LAG_LATE     a descriptor reached the back sequencer too late
+===  ===========  ==================================================
+
+The chip counter counts every chip slot of the equalizer (pad chips
+included), and the cycle counter every core cycle, both from the core's reset,
+wrapping at 2^32. A SNAP write copies both in the same cycle, so the ratio of
+two copies' differences is the equalizer's rate.
+
+Requests that meet
+------------------
+
+=====================================  =========================================
+Case                                   Outcome
+=====================================  =========================================
+Write to FRAME_BYTES during a frame    The frame uses the value present when its
+                                       SFD was found. A later write applies to
+                                       the next frame.
+Write to LOOP, REF_AMP, SOFT_SHIFT or  The frame uses the values present when its
+CTRL.TRACE during a frame              first TRAIN chip was tagged. A later write
+                                       applies to the next frame.
+Write to DETECT or CTRL.RX_EN          Applies from the next live chip. Clearing
+                                       RX_EN lets a confirmed frame finish.
+Write to LAG                           Applies at once to the read rule and to
+                                       re-centring.
+TAP_I or TAP_Q read while training     Returns the holding copy of the chip being
+                                       filtered when the read reaches the core.
+                                       TAP_I and TAP_Q are separate accesses and
+                                       may come from different chips.
+CAP_ADDR write while chips arrive      The ring word is read within 8 core
+                                       cycles, in a cycle that the bank has free,
+                                       so CAP_LO and CAP_HI hold it before the
+                                       write's reg_ack. A chip written to that
+                                       address in the meantime may or may not be
+                                       seen. Equalizer reads and chip writes are
+                                       never delayed by it.
+Ring read and write on one bank in     The write waits one cycle in the capture
+one cycle                              unit. The equalizer read goes first, and
+                                       the order of the two has no visible effect
+                                       because the reader is never within one
+                                       chip of the writer on one address.
+STATUS event and W1C of the same bit   The event wins, so the bit stays set.
+in one cycle
+SNAP during traffic                    Both counters are copied in one cycle.
+Register access during a core reset    Held, then carried out after the reset
+                                       (see Register port).
+=====================================  =========================================
