@@ -7,8 +7,10 @@
     "rtl/ihp/clock_gate.sv",
     "rtl/ihp/sram_256x32.sv",
     "rtl/ihp/sram_256x64.sv",
+    "rtl/gated_reg.sv",
     "rtl/afe_fifo.sv",
     "rtl/capture.sv",
+    "rtl/squarer.sv",
     "rtl/preamble_detect.sv",
     "rtl/rx_front.sv",
     "rtl/rx_back.sv",
@@ -28,29 +30,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_afe", "period_ns": 15.0, "target_ns": 15.0},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_afe",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_afe_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_afe_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "eqrx_tb",
-    "files": ["tb/eqrx_tb.sv"],
+    "files": [
+      "tb/afe_source.sv",
+      "tb/mac_monitor.sv",
+      "tb/reg_host.sv",
+      "tb/eqrx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=trace",
+      "+test=offset",
+      "+test=overflow",
+      "+test=resets +seed=1",
+      "+test=two_frames",
+      "+test=mac_stall",
+      "+test=regs",
+      "+test=abrupt_end",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/receiver.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/eqrx.sdc"]},
-  "goal": {"figure": "bench_cycles_per_kchip", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func/eqrx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_kchip",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

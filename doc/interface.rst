@@ -78,14 +78,32 @@ and the frame's last byte has mac_last = 1 and mac_error = 0. A frame that is
 aborted after it entered DATA ends with one extra byte 0x00 with mac_last = 1
 and mac_error = 1. The bytes before it are valid decoded bytes.
 
-The decoder does not wait for the MAC. With mac_ready low the output FIFO (32
-bytes), the reversal buffer (256 bits) and the survivor ring fill. The longest
-time that mac_ready may stay low without loss is given by the decoder's
-structure: a full bank is traced back when the next bank starts, and the bank
-ring of four gives two further banks (2 x 4,096 cycles) before the writer
-reaches a bank that has not been decoded. Past that limit the rest of the
-frame is dropped, STATUS.OUT_OVR is set, and the frame ends with the
-terminating byte.
+The decoder does not wait for the MAC. With mac_ready low the output FIFO,
+the reversal buffer and the survivor ring fill. mac_ready may stay low for up
+to 7,783 core cycles (58.4 us) at any moment without loss. Past that limit the
+rest of the frame is dropped, STATUS.OUT_OVR is set, and the frame ends with
+the terminating byte after the bytes that were already decoded.
+
+The limit follows from the decoder's structure, with one trellis step every 16
+cycles, so a bank of 256 steps takes P = 4,096 cycles:
+
+* The output FIFO holds 31 data bytes and keeps its last entry for the
+  terminating byte. The reversal buffer holds one traceback pass (32 bytes).
+* The pass that starts when bank c fills frees bank c-1, which the writer
+  needs again when it enters bank c+3. The worst moment for the stall to begin
+  is just after a pass has filled the reversal buffer with the FIFO empty.
+  Within a frame this gives 3P - 773 = 11,515 cycles, the 773 being the 512
+  reads of that pass, the 256 output reads of the blocked pass and 5 cycles of
+  pipeline and handshake.
+* At a frame's end the next frame starts at the bank after the last one, so it
+  re-enters the last-but-two bank one P after its own start. The limit is then
+  2P + 16 top + G - 773, where top (at least 5) is the address of the frame's
+  last step in its last bank and G (at least 284 cycles with CONFIRM = 1) the
+  gap from its last symbol to the next frame's first symbol. The worst case is
+  7,783 cycles.
+
+A stall that begins elsewhere in a frame can last longer without loss (up to
+15,579 cycles), so only the limit above is guaranteed.
 
 Trace mode
 ~~~~~~~~~~
@@ -103,7 +121,12 @@ Byte   Contents
 3      chip index from the frame's start, low 8 bits
 =====  =========================================
 
-Byte 3 has mac_last = 1. The records leave at the equalizer's rate, one every
+Byte 3 has mac_last = 1. A frame whose descriptor is cancelled (no SFD) has
+already left the records of its TRAIN chips up to the cancel. A traced frame
+that is aborted simply stops sending records, without a terminating byte,
+because every record is complete in itself. While decoded bytes of an earlier
+frame are still waiting in the output FIFO, records are refused and count as
+lost, so two frames never interleave on the link. The records leave at the equalizer's rate, one every
 four cycles, so the link must be kept ready. A record that finds the output
 FIFO full is dropped whole and sets STATUS.TRACE_LOSS, and the next record
 that leaves has mac_error = 1 on its byte 3.
@@ -120,8 +143,11 @@ the next request. The port ignores reg_req in the cycle after reg_ack.
 An access takes at most 16 clk_reg cycles from reg_req to reg_ack while the
 core runs. While the core is in reset, a request is held without reg_ack and
 is carried out once the core is out of reset. A request that is in progress
-when rst_core_n is asserted is started again after the reset, so a write may
-be carried out twice, which has the same effect as once for every register. A
+in clk_reg when the core reset is seen there is started again after the reset,
+so a write may be carried out twice, which has the same effect as once for
+every register. A core reset that reaches clk_reg less than about three
+clk_reg cycles before reg_ack lets that acknowledge through, and the access
+was then carried out before the reset. A
 register-port reset clears reg_ack and reg_irq, and a request that was in
 progress may or may not have been carried out in the core.
 
@@ -132,7 +158,8 @@ Registers
 ---------
 
 Unlisted addresses read as 0, and writes to them are ignored. Read-only fields
-ignore writes.
+ignore writes. A write of 0 to FRAME_BYTES, CONFIRM or SFD_TIMEOUT stores 1.
+TAP_SEL values of TAPS and above read 0 from TAP_I and TAP_Q.
 
 =======  ===========  ======  =======  ===========================================
 Address  Name         Access  Reset    Fields

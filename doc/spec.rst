@@ -287,9 +287,10 @@ Cycle  Stage
 10, 11 reserved for wire stages that placement shows are needed
 =====  ===============================================================
 
-Cycle 9 falls in the third chip slot after y(n) and the holding copy of chip
-n+4 is taken at the start of the fourth, so the update latency in chips does
-not change if cycles 10 and 11 are used.
+The filter takes six cycles from the holding copy to y, so the holding copy of
+chip n+4 is taken in cycle 10, right after the last tap accumulator is
+written. A wire stage in cycle 10 or 11 would therefore move the first use of
+an update from y(n+4) to y(n+5), and the bit-true model would have to follow.
 
 Carrier loop
 ------------
