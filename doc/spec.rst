@@ -20,8 +20,8 @@ Parameters
 ====================  =========  ==================================================
 Name                  Value      Meaning
 ====================  =========  ==================================================
-TAPS                  12         complex taps of the equalizer, a multiple of 4
-                                 from 8 to 16
+TAPS                  8          complex taps of the equalizer, a multiple of 4
+                                 from 8 to 16 (set by the first synthesis)
 CENTER                TAPS/2     tap that starts at unity
 DC                    TAPS/4     decision delay of the equalizer, in chips
 RING_CHIPS            512        chips held by the capture ring

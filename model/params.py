@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, replace
 
-TAPS = 12
+TAPS = 8
 CENTER = TAPS // 2
 DC = TAPS // 4
 RING_CHIPS = 512

@@ -1,5 +1,5 @@
 module eqrx #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_afe,

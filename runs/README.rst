@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(slow_1p08V_125C) unless a row says otherwise; hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tap sizing
+     - 4b5bdde
+     - synthesis (Yosys only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 822,651 (TAPS 8)
+     - tap_sizing.rst
