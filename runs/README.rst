@@ -26,4 +26,4 @@ One row per run that decided something. Timing is at the slow corner
      - n/a
      - n/a
      - 822,651 (TAPS 8)
-     - tap_sizing.rst
+     - Tap count from the first synthesis
