@@ -2,7 +2,7 @@
 # Each own check is run on an input built to break it, and on a clean one
 # where such an input exists.
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
 out=build/checks/selftest
 rm -rf "$out"
 mkdir -p "$out"

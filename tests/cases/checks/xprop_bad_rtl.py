@@ -5,7 +5,7 @@ import shutil
 import sys
 from pathlib import Path
 
-root = Path(__file__).resolve().parents[2]
+root = Path(__file__).resolve().parents[3]
 target = Path(sys.argv[1]) if len(sys.argv) > 1 else root / "build/checks/xprop_bad"
 
 design = json.loads((root / "design.json").read_text())
