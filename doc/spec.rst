@@ -24,6 +24,7 @@ TAPS                  8          complex taps of the equalizer, a multiple of 4
                                  from 8 to 16 (set by the first synthesis)
 CENTER                TAPS/2     tap that starts at unity
 DC                    TAPS/4     decision delay of the equalizer, in chips
+PAD_CHIPS             DC + 2     zero chips inserted after each frame
 RING_CHIPS            512        chips held by the capture ring
 FIFO_PAIRS            16         sample pairs held by the AFE FIFO
 OUT_ENTRIES           32         bytes held by the output FIFO
@@ -149,10 +150,12 @@ chip every four core cycles, under these rules:
 1. A chip is read when at least LAG chips are stored behind the write side.
 2. Once the front sequencer has stored a frame's last chip, the reader reads
    through to that chip whatever the fill.
-3. After each frame's last chip, DC zero chips are inserted into the
+3. After each frame's last chip, PAD_CHIPS zero chips are inserted into the
    equalizer's input before the next stored chip, so the outputs that need the
-   frame's last chip never wait for samples that may not come. These pad chips
-   are part of the bit-true model.
+   frame's last chip never wait for samples that may not come. DC of them
+   bring the last chip to the centre tap, and two more carry its output
+   through the filter and the rotator, which advance only in slots that carry
+   a chip. The pad chips are part of the bit-true model.
 4. With the back sequencer idle and no descriptor queued, a fill above LAG
    moves the reader forward so that exactly LAG chips are stored
    (re-centring).

@@ -4,6 +4,7 @@ from dataclasses import dataclass, replace
 TAPS = 8
 CENTER = TAPS // 2
 DC = TAPS // 4
+PAD_CHIPS = DC + 2
 RING_CHIPS = 512
 PERIOD = 32
 

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 from decoder import decode, despread
 from equalizer import DATA, IDLE, TRAIN, Equalizer, Tag
 from frontend import detect, front_sequencer
-from params import DC, PERIOD, pilot_chip
+from params import DC, PAD_CHIPS, PERIOD, pilot_chip
 
 
 @dataclass
@@ -54,7 +54,7 @@ def equalizer_input(chip_count, descriptors):
     for n in range(chip_count):
         entries.append(n)
         if n in ends:
-            entries.extend([None] * DC)
+            entries.extend([None] * PAD_CHIPS)
     return entries
 
 

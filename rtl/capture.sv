@@ -1,5 +1,5 @@
 module capture #(
-  parameter int DC = 3
+  parameter int PAD_CHIPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +28,7 @@ module capture #(
 );
 
   localparam logic [9:0] RING_CHIPS = 10'd512;
-  localparam logic [2:0] PADS       = 3'(DC);
+  localparam logic [2:0] PADS       = 3'(PAD_CHIPS);
 
   logic [15:0] write_seq;
   logic [15:0] read_seq;

@@ -39,6 +39,7 @@ module eqrx #(
   import eqrx_pkg::*;
 
   localparam int DC = TAPS / 4;
+  localparam int PAD_CHIPS = DC + 2;
 
   // resets
   logic core_rst_n;
@@ -131,7 +132,7 @@ module eqrx #(
   logic [31:0] cap_data;
 
   capture #(
-    .DC (DC)
+    .PAD_CHIPS (PAD_CHIPS)
   ) u_capture (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
