@@ -1,0 +1,33 @@
+export DESIGN_NAME = eqrx
+export DESIGN_NICKNAME = eqrx
+export PLATFORM = sky130hd
+
+root := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+# sources, from the reference design description
+DESIGN_JSON ?= $(root)/designs/eqrx_sky130.json
+export VERILOG_FILES = $(addprefix $(root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(root)/flow/sky130/eqrx.sdc
+
+# memories
+sram := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+macro := sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(sram)/lef/$(macro).lef
+export ADDITIONAL_GDS = $(sram)/gds/$(macro).gds
+export ADDITIONAL_LIBS = $(sram)/lib/$(macro)_TT_1p8V_25C.lib
+
+# runs
+export NUM_CORES = 4
+
+# synthesis, with the settings of the IHP build
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11111
+
+
+# A changed file list or setting reruns synthesis.
+results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(results)/1_1_yosys_canonicalize.rtlil: $(DESIGN_JSON) $(root)/flow/sky130/config.mk
+$(results)/1_synth.odb: $(wildcard $(root)/constraints/func/*.sdc $(root)/flow/sky130/*.sdc)

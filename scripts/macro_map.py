@@ -1,0 +1,513 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import glob
+import json
+import os
+import re
+import sys
+import textwrap
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "doc", "macro_mapping.rst")
+REFERENCE_DESIGN = os.path.join(ROOT, "designs", "eqrx_sky130.json")
+IHP_DESIGN = os.path.join(ROOT, "design.json")
+
+# operating point for every table lookup
+CLOCK_SLEW_NS = 0.1
+DATA_SLEW_NS = 0.1
+LOAD_PF = 0.010
+
+SKY130_SRAM = "sky130A/libs.ref/sky130_sram_macros"
+SKY130_CELLS = "sky130A/libs.ref/sky130_fd_sc_hd"
+IHP_SRAM = "ihp-sg13g2/libs.ref/sg13g2_sram"
+IHP_CELLS = "ihp-sg13g2/libs.ref/sg13g2_stdcell"
+
+# The standard cells are shown at the corners that sign-off uses. A macro is
+# shown at every corner that its kit ships.
+SKY130_CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+IHP_CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+
+def sram(kit, name):
+    return {
+        "name": name,
+        "lef": os.path.join(kit, "lef", name + ".lef"),
+        "libs": os.path.join(kit, "lib", name + "_*.lib"),
+        "prefix": name + "_",
+    }
+
+
+def cell(kit, library, prefix, name, corners):
+    return {
+        "name": name,
+        "lef": os.path.join(kit, "lef", library + ".lef"),
+        "libs": [os.path.join(kit, "lib", prefix + corner + ".lib") for corner in corners],
+        "prefix": prefix,
+    }
+
+
+SKY130_MACRO = dict(sram(SKY130_SRAM, "sky130_sram_1kbyte_1rw1r_32x256_8"),
+                    clock="clk0", data="dout0", setup="addr0")
+
+ROWS = [
+    {
+        "wrapper": "sram_256x32",
+        "sky130": SKY130_MACRO,
+        "sky130_count": 1,
+        "ihp": dict(sram(IHP_SRAM, "RM_IHPSG13_1P_256x32_c2_bm_bist"),
+                    clock="A_CLK", data="A_DOUT", setup="A_ADDR"),
+    },
+    {
+        "wrapper": "sram_256x64",
+        "sky130": SKY130_MACRO,
+        "sky130_count": 2,
+        "ihp": dict(sram(IHP_SRAM, "RM_IHPSG13_1P_256x64_c2_bm_bist"),
+                    clock="A_CLK", data="A_DOUT", setup="A_ADDR"),
+    },
+    {
+        "wrapper": "clock_gate",
+        "sky130": dict(cell(SKY130_CELLS, "sky130_fd_sc_hd", "sky130_fd_sc_hd__", "sky130_fd_sc_hd__sdlclkp_1",
+                            SKY130_CORNERS),
+                       clock="CLK", data="GCLK", setup="GATE"),
+        "sky130_count": 1,
+        "ihp": dict(cell(IHP_CELLS, "sg13g2_stdcell", "sg13g2_stdcell_", "sg13g2_slgcp_1", IHP_CORNERS),
+                    clock="CLK", data="GCLK", setup="GATE"),
+    },
+    {
+        "wrapper": "sync_2ff, reset_sync",
+        "sky130": dict(cell(SKY130_CELLS, "sky130_fd_sc_hd", "sky130_fd_sc_hd__", "sky130_fd_sc_hd__dfrtp_1",
+                            SKY130_CORNERS),
+                       clock="CLK", data="Q", setup="D"),
+        "sky130_count": 1,
+        "ihp": dict(cell(IHP_CELLS, "sg13g2_stdcell", "sg13g2_stdcell_", "sg13g2_dfrbpq_1", IHP_CORNERS),
+                    clock="CLK", data="Q", setup="D"),
+    },
+]
+
+
+# liberty reading
+
+TOKENS = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,\n]|[^\s{}();:,"]+')
+
+
+def find_group(text, kind, name):
+    pattern = re.compile(r'\b%s\s*\(\s*"?%s"?\s*\)\s*\{' % (kind, re.escape(name)))
+    match = pattern.search(text)
+    if not match:
+        return None
+    depth = 0
+    position = match.end() - 1
+    quoted = False
+    while position < len(text):
+        char = text[position]
+        if char == '"':
+            quoted = not quoted
+        elif not quoted and char == "{":
+            depth += 1
+        elif not quoted and char == "}":
+            depth -= 1
+            if depth == 0:
+                return text[match.start():position + 1]
+        position += 1
+    raise ValueError("unbalanced group %s(%s)" % (kind, name))
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.groups = []
+
+    @property
+    def name(self):
+        return self.args[0] if self.args else ""
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+    def walk(self):
+        yield self
+        for group in self.groups:
+            yield from group.walk()
+
+
+def parse(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    tokens = TOKENS.findall(text)
+    root = Group("root", [])
+    stack = [root]
+    position = 0
+
+    def skip_newlines(position):
+        while position < len(tokens) and tokens[position] == "\n":
+            position += 1
+        return position
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("\n", ";"):
+            position += 1
+            continue
+        if token == "}":
+            stack.pop()
+            position += 1
+            continue
+        name = token
+        position = skip_newlines(position + 1)
+        following = tokens[position] if position < len(tokens) else ""
+        if following == ":":
+            position += 1
+            value = []
+            while position < len(tokens) and tokens[position] not in (";", "\n", "}"):
+                value.append(tokens[position])
+                position += 1
+            stack[-1].attrs[name] = " ".join(value).strip('"')
+        elif following == "(":
+            position += 1
+            args = []
+            while tokens[position] != ")":
+                if tokens[position] not in (",", "\n"):
+                    args.append(tokens[position].strip('"'))
+                position += 1
+            position = skip_newlines(position + 1)
+            if position < len(tokens) and tokens[position] == "{":
+                group = Group(name, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                position += 1
+            else:
+                stack[-1].attrs.setdefault(name, args)
+        else:
+            raise ValueError("unexpected token %r after %r" % (following, name))
+    return root
+
+
+def numbers(values):
+    return [float(item) for value in values for item in value.split(",") if item.strip()]
+
+
+class Library:
+    def __init__(self, path, cell_name):
+        self.path = path
+        with open(path) as handle:
+            text = handle.read()
+        header = text[:re.search(r"\bcell\s*\(", text).start()]
+        self.templates = {}
+        for group in parse(header).walk():
+            if group.kind == "lu_table_template":
+                self.templates[group.name] = group
+        unit = re.search(r'time_unit\s*:\s*"1(\w+)"', header).group(1)
+        self.time_scale = {"ns": 1.0, "ps": 1e-3}[unit]
+        capacitance = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?(\w+)"?\s*\)', header)
+        self.load_scale = float(capacitance.group(1)) * {"pf": 1.0, "ff": 1e-3}[capacitance.group(2).lower()]
+        block = find_group(text, "cell", cell_name)
+        if block is None:
+            raise KeyError("%s has no cell %s" % (path, cell_name))
+        self.cell = parse(block).groups[0]
+        self.max_transition = float(re.search(r"default_max_transition\s*:\s*([\d.]+)", header).group(1)) \
+            if "default_max_transition" in header else None
+
+    def pins(self, base):
+        found = []
+        for group in self.cell.walk():
+            if group.kind in ("pin", "bus") and group.name.split("[")[0] == base:
+                found.append(group)
+        return found
+
+    def timings(self, pin, related, types):
+        result = []
+        for group in self.pins(pin):
+            for timing in group.walk():
+                if timing.kind != "timing":
+                    continue
+                if timing.attrs.get("related_pin") != related:
+                    continue
+                if timing.attrs.get("timing_type", "combinational") in types:
+                    result.append(timing)
+        return result
+
+    def lookup(self, table, point):
+        values = numbers(table.attrs["values"])
+        template = self.templates.get(table.name)
+        if table.name == "scalar" or template is None and "index_1" not in table.attrs:
+            return values[0] * self.time_scale
+        axes = []
+        for number in (1, 2):
+            key = "index_%d" % number
+            variable = template.attrs.get("variable_%d" % number) if template else None
+            if key in table.attrs:
+                index = numbers(table.attrs[key])
+            elif template is not None and key in template.attrs:
+                index = numbers(template.attrs[key])
+            else:
+                continue
+            axes.append((variable, index))
+        coordinates = []
+        for variable, index in axes:
+            if "capacitance" in variable:
+                coordinates.append((index, point["load"] / self.load_scale))
+            elif variable in ("input_net_transition", "related_pin_transition"):
+                coordinates.append((index, point["clock"] / self.time_scale))
+            else:
+                coordinates.append((index, point["data"] / self.time_scale))
+        return interpolate(values, coordinates) * self.time_scale
+
+    def worst(self, timings, tables, point):
+        figures = [self.lookup(table, point)
+                   for timing in timings for table in timing.groups if table.kind in tables]
+        return max(figures) if figures else None
+
+    def pin_max_transition(self, base):
+        for group in self.pins(base):
+            if "max_transition" in group.attrs:
+                return float(group.attrs["max_transition"])
+        return self.max_transition
+
+
+def interpolate(values, coordinates):
+    # linear in each axis, extrapolated outside the index as a timer does
+    def bracket(index, x):
+        if len(index) == 1:
+            return 0, 0, 0.0
+        upper = min(max(bisect.bisect_left(index, x), 1), len(index) - 1)
+        lower = upper - 1
+        return lower, upper, (x - index[lower]) / (index[upper] - index[lower])
+
+    if not coordinates:
+        return values[0]
+    if len(coordinates) == 1:
+        index, x = coordinates[0]
+        lower, upper, weight = bracket(index, x)
+        return values[lower] + weight * (values[upper] - values[lower])
+    (rows, x), (columns, y) = coordinates
+    row_low, row_high, row_weight = bracket(rows, x)
+    column_low, column_high, column_weight = bracket(columns, y)
+    width = len(columns)
+
+    def at(row, column):
+        return values[row * width + column]
+
+    low = at(row_low, column_low) + column_weight * (at(row_low, column_high) - at(row_low, column_low))
+    high = at(row_high, column_low) + column_weight * (at(row_high, column_high) - at(row_high, column_low))
+    return low + row_weight * (high - low)
+
+
+# lef reading
+
+def lef_size(path, name):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % (re.escape(name), re.escape(name)),
+                      text, flags=re.M | re.S)
+    if not match:
+        raise KeyError("%s has no macro %s" % (path, name))
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(1))
+    return float(size.group(1)), float(size.group(2))
+
+
+# figures
+
+def corner_of(path, prefix):
+    return os.path.basename(path)[len(prefix):-len(".lib")]
+
+
+def role_of(corner):
+    lowered = corner.lower()
+    if lowered.startswith(("ss", "slow")):
+        return "slow"
+    if lowered.startswith(("ff", "fast")):
+        return "fast"
+    return "typical"
+
+
+def describe(pdk, entry):
+    if isinstance(entry["libs"], str):
+        paths = sorted(glob.glob(os.path.join(pdk, entry["libs"])))
+    else:
+        paths = [os.path.join(pdk, path) for path in entry["libs"]]
+    if not paths:
+        raise FileNotFoundError("no Liberty view for %s" % entry["name"])
+    width, height = lef_size(os.path.join(pdk, entry["lef"]), entry["name"])
+    point = {"clock": CLOCK_SLEW_NS, "data": DATA_SLEW_NS, "load": LOAD_PF}
+    order = {"slow": 0, "typical": 1, "fast": 2}
+    views = []
+    for path in paths:
+        library = Library(path, entry["name"])
+        corner = corner_of(path, entry["prefix"])
+        launches = library.timings(entry["data"], entry["clock"], ("rising_edge", "falling_edge", "combinational"))
+        if not launches:
+            raise KeyError("%s: no arc %s to %s" % (path, entry["clock"], entry["data"]))
+        edge = "falling" if launches[0].attrs.get("timing_type") == "falling_edge" else "rising"
+        setups = library.timings(entry["setup"], entry["clock"], ("setup_rising", "setup_falling"))
+        views.append({
+            "corner": corner,
+            "role": role_of(corner),
+            "edge": edge,
+            "clock_to_data": library.worst(launches, ("cell_rise", "cell_fall"), point),
+            "setup": library.worst(setups, ("rise_constraint", "fall_constraint"), point),
+            "setup_slew_limit": library.pin_max_transition(entry["setup"]),
+        })
+    views.sort(key=lambda view: (order[view["role"]], view["corner"]))
+    return {"name": entry["name"], "width": width, "height": height, "views": views}
+
+
+def core_period(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    return next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
+
+
+# page
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=79, break_on_hyphens=False) + [""]
+
+
+def area(value):
+    return "{:,.1f}".format(value) if value < 1000 else "{:,.0f}".format(value)
+
+
+def page(pdk):
+    reference_period = core_period(REFERENCE_DESIGN)
+    ihp_period = core_period(IHP_DESIGN)
+    described = []
+    for row in ROWS:
+        described.append((row, describe(pdk, row["sky130"]), describe(pdk, row["ihp"])))
+
+    lines = [
+        ".. Generated by scripts/macro_map.py from the LEF and Liberty views of the",
+        "   installed PDKs. Change the script and run it again rather than editing",
+        "   this page.",
+        "",
+        "Macro and clock cell mapping",
+        "============================",
+        "",
+    ]
+    lines += paragraph(
+        "The sky130hd reference and the IHP SG13G2 implementation are built from "
+        "the same RTL. Only the SRAM and clock-gate wrappers differ, and each "
+        "instantiates the kit cells listed below. The synchronizers and reset "
+        "synchronizers are plain RTL in both builds and have no wrapper. The "
+        "flip-flop that each synthesis maps them to is listed for comparison.")
+
+    lines += ["Area", "----", ""]
+    lines += paragraph(
+        "Sizes are the LEF outlines in micrometres, and areas are per wrapper "
+        "instance.")
+    rows = []
+    for row, sky130, ihp in described:
+        count = row["sky130_count"]
+        sky130_area = count * sky130["width"] * sky130["height"]
+        ihp_area = ihp["width"] * ihp["height"]
+        rows.append([
+            row["wrapper"],
+            ("%d x " % count if count > 1 else "") + "``%s``" % sky130["name"],
+            "%.2f x %.2f" % (sky130["width"], sky130["height"]) + (" each" if count > 1 else ""),
+            area(sky130_area),
+            "``%s``" % ihp["name"],
+            "%.2f x %.2f" % (ihp["width"], ihp["height"]),
+            area(ihp_area),
+            "%.2f" % (ihp_area / sky130_area),
+        ])
+    lines += table(["Wrapper", "sky130hd", "Size", "Area (um2)", "IHP SG13G2", "Size", "Area (um2)",
+                    "IHP / sky130"], rows)
+    lines.append("")
+
+    lines += ["Read timing", "-----------", ""]
+    lines += paragraph(
+        "Clock to data is the delay from the clock pin to the read data, to the "
+        "gated clock for the clock gate, and to Q for the flip-flop, at a clock "
+        "slew of %.2f ns and a load of %.0f fF. Setup is that of the address, of "
+        "GATE for the clock gate and of D for the flip-flop, at a data slew of "
+        "%.2f ns. Each figure is the worse of rise and fall and the worst over "
+        "the access conditions. Setup is given at the slow corner, or at the only "
+        "corner that a kit ships. The last column counts from the rising clock "
+        "edge at the reference period (%.3f ns) and at the IHP period (%.1f ns)."
+        % (CLOCK_SLEW_NS, LOAD_PF * 1000, DATA_SLEW_NS, reference_period, ihp_period))
+    rows = []
+    seen = set()
+    for row, sky130, ihp in described:
+        for entry, period in ((sky130, reference_period), (ihp, ihp_period)):
+            if entry["name"] in seen:
+                continue
+            seen.add(entry["name"])
+            slow = [view for view in entry["views"] if view["role"] == "slow"]
+            setup_view = slow[0] if slow else entry["views"][0]
+            for view in entry["views"]:
+                after_edge = view["clock_to_data"] + (period / 2 if view["edge"] == "falling" else 0.0)
+                setup = ""
+                if view is setup_view and view["setup"] is not None:
+                    setup = "%.3f" % view["setup"]
+                rows.append([
+                    "``%s``" % entry["name"],
+                    view["corner"],
+                    view["edge"],
+                    "%.3f" % view["clock_to_data"],
+                    setup,
+                    "%.3f" % after_edge,
+                ])
+    lines += table(["Cell", "Corner", "Launch edge", "Clock to data (ns)", "Setup (ns)",
+                    "After rising edge (ns)"], rows)
+    lines.append("")
+
+    macro = described[0][1]
+    typical_only = all(view["role"] == "typical" for view in macro["views"])
+    corners = ", ".join(view["corner"] for view in macro["views"])
+    tcq = max(view["clock_to_data"] for view in macro["views"])
+    slew_limit = macro["views"][0]["setup_slew_limit"]
+    lines += ["Notes", "-----", ""]
+    if typical_only:
+        lines += paragraph(
+            "The kit ships Liberty for ``%s`` at one corner only (%s). Its figures "
+            "above are typical values and therefore estimates, and so is every "
+            "reference timing figure that rests on them." % (macro["name"], corners))
+    lines += paragraph(
+        "The sky130 macro launches its read data from the falling clock edge, so "
+        "the data arrives %.2f ns after the rising edge at the reference period. "
+        "Its simulation model drives the data only until just after the next "
+        "rising edge. The wrapper therefore passes the macro output straight "
+        "through in the cycle after a read and keeps a copy from the end of that "
+        "cycle, which gives the same one-cycle latency and held read data as the "
+        "IHP macro. The copy takes one flip-flop and one multiplexer for each "
+        "data bit." % (reference_period / 2 + tcq))
+    if slew_limit is not None:
+        lines += paragraph(
+            "The sky130 macro limits the slew on its address and mask pins to "
+            "%.3g ns in Liberty, which no standard cell meets on a routed net." % slew_limit)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write doc/macro_mapping.rst from the kits' views.")
+    parser.add_argument("--check", action="store_true", help="compare with the committed page instead of writing it")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
+    arguments = parser.parse_args()
+    if not arguments.pdk_root:
+        parser.error("PDK_ROOT is not set")
+    text = page(arguments.pdk_root)
+    if arguments.check:
+        with open(OUTPUT) as handle:
+            if handle.read() != text:
+                print("%s is out of date: run scripts/macro_map.py" % os.path.relpath(OUTPUT, ROOT))
+                return 1
+        return 0
+    with open(OUTPUT, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
