@@ -1,0 +1,1255 @@
+module eqrx_tb;
+
+  logic        clk_core;
+  logic        clk_afe;
+  logic        clk_reg;
+  logic        rst_core_n;
+  logic        rst_afe_n;
+  logic        rst_reg_n;
+  logic        afe_valid;
+  logic [7:0]  afe_i;
+  logic [7:0]  afe_q;
+  logic [7:0]  mac_data;
+  logic        mac_valid;
+  logic        mac_last;
+  logic        mac_error;
+  logic        mac_ready;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  logic        reg_ack;
+  logic [15:0] reg_rdata;
+  logic        reg_irq;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_core_in;
+  logic [7:0]  scan_core_out;
+  logic        scan_reg_in;
+  logic        scan_reg_out;
+  logic        scan_afe_in;
+  logic        scan_afe_out;
+
+  eqrx dut (.*);
+
+  afe_source u_afe (
+    .clk_afe   (clk_afe),
+    .afe_valid (afe_valid),
+    .afe_i     (afe_i),
+    .afe_q     (afe_q)
+  );
+
+  mac_monitor u_mac (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .mac_data   (mac_data),
+    .mac_valid  (mac_valid),
+    .mac_last   (mac_last),
+    .mac_error  (mac_error),
+    .mac_ready  (mac_ready)
+  );
+
+  reg_host u_reg (
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .rst_core_n (rst_core_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .reg_irq    (reg_irq)
+  );
+
+  // register map
+  localparam logic [7:0] ID          = 8'h00;
+  localparam logic [7:0] CTRL        = 8'h01;
+  localparam logic [7:0] STATUS      = 8'h02;
+  localparam logic [7:0] IRQ_EN      = 8'h03;
+  localparam logic [7:0] FRAME_BYTES = 8'h04;
+  localparam logic [7:0] LAG         = 8'h05;
+  localparam logic [7:0] DETECT      = 8'h06;
+  localparam logic [7:0] LOOP        = 8'h07;
+  localparam logic [7:0] REF_AMP     = 8'h08;
+  localparam logic [7:0] SOFT_SHIFT  = 8'h09;
+  localparam logic [7:0] STATE       = 8'h0A;
+  localparam logic [7:0] FILL        = 8'h0B;
+  localparam logic [7:0] FRAMES      = 8'h0C;
+  localparam logic [7:0] SNAP        = 8'h10;
+  localparam logic [7:0] CHIPS_LO    = 8'h11;
+  localparam logic [7:0] CHIPS_HI    = 8'h12;
+  localparam logic [7:0] CYCLES_LO   = 8'h13;
+  localparam logic [7:0] CYCLES_HI   = 8'h14;
+  localparam logic [7:0] TAP_SEL     = 8'h18;
+  localparam logic [7:0] TAP_I       = 8'h19;
+  localparam logic [7:0] TAP_Q       = 8'h1A;
+  localparam logic [7:0] CAP_ADDR    = 8'h1C;
+  localparam logic [7:0] CAP_LO      = 8'h1D;
+  localparam logic [7:0] CAP_HI      = 8'h1E;
+
+  // STATUS bits
+  localparam int RING_OVF    = 1;
+  localparam int OUT_OVR     = 2;
+  localparam int FRAME_DONE  = 3;
+  localparam int SFD_TIMEOUT = 4;
+  localparam int AFE_ABORT   = 5;
+  localparam int TRACE_LOSS  = 6;
+  localparam int LAG_LATE    = 7;
+
+  // an aborted frame may or may not count as done, so FRAME_DONE is masked there
+  localparam logic [15:0] NOT_DONE = 16'h00F7;
+
+  localparam int TAPS = 8;
+  localparam int CENTER = TAPS / 2;
+  localparam int BANK_CYCLES = 4096;
+  localparam int STALL_LIMIT = 7783;
+  localparam realtime RESET_NS = 100.0;
+
+  string test;
+  int seed;
+  int unsigned random_state;
+  real core_period;
+  int afe_period_ps;
+  int reg_period_ps;
+  realtime watchdog_ns;
+  int errors;
+  int checks;
+
+  // case data
+  logic [31:0] head [12];
+  logic [9:0] mac_words [4096];
+  logic [9:0] trace_words [8192];
+  logic [9:0] frame_words [4096];
+  int stim_words;
+  int mac_count;
+  int trace_count;
+  int frames_expected;
+  int payload_chips;
+
+  realtime core_release;
+  int frames_seen;
+
+  typedef struct {
+    logic [7:0]  addr;
+    logic [15:0] reset;
+    logic [15:0] mask;
+  } field_t;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_afe = 1'b0;
+    clk_reg = 1'b0;
+    rst_core_n = 1'b1;
+    rst_afe_n = 1'b1;
+    rst_reg_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_core_in = '0;
+    scan_reg_in = 1'b0;
+    scan_afe_in = 1'b0;
+    errors = 0;
+    checks = 0;
+    frames_seen = 0;
+    core_release = 0;
+  end
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic void check(input bit ok, input string text);
+    checks++;
+    if (ok) begin
+      $display("ok: %s", text);
+    end else begin
+      errors++;
+      $display("BENCH FAIL: %s at %0t", text, $realtime);
+    end
+  endfunction
+
+  // clocks
+  task automatic run_core_clock(input int phase_ps);
+    #(real'(phase_ps) / 1000.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  endtask
+
+  task automatic run_afe_clock(input int phase_ps);
+    int high_ps;
+    #(real'(phase_ps) / 1000.0);
+    forever begin
+      high_ps = afe_period_ps / 2;
+      clk_afe = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk_afe = 1'b0;
+      #(real'(afe_period_ps - high_ps) / 1000.0);
+    end
+  endtask
+
+  task automatic run_reg_clock(input int phase_ps);
+    #(real'(phase_ps) / 1000.0);
+    forever begin
+      clk_reg = 1'b1;
+      #(real'(reg_period_ps / 2) / 1000.0);
+      clk_reg = 1'b0;
+      #(real'(reg_period_ps - reg_period_ps / 2) / 1000.0);
+    end
+  endtask
+
+  // the AFE runs at half the core rate, offset in parts per million
+  task automatic set_afe_offset(input int ppm);
+    afe_period_ps = int'(2000.0 * core_period * 1.0e6 / (1.0e6 + real'(ppm)) + 0.5);
+    $display("clk_afe period %0d ps", afe_period_ps);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic afe_cycles(input int count);
+    repeat (count) @(posedge clk_afe);
+  endtask
+
+  // registers
+  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+    u_reg.write(addr, data);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [15:0] data);
+    u_reg.read(addr, data);
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [15:0] mask,
+                            input logic [15:0] value, input string text);
+    logic [15:0] data;
+    reg_read(addr, data);
+    check((data & mask) === (value & mask),
+          $sformatf("%s: register %02h reads %04h, expected %04h (mask %04h)",
+                    text, addr, data, value, mask));
+  endtask
+
+  task automatic clear_status();
+    reg_write(STATUS, 16'h00FF);
+  endtask
+
+  task automatic snapshot(output longint chips, output longint cycles);
+    logic [15:0] low;
+    logic [15:0] high;
+    reg_write(SNAP, 16'h0001);
+    reg_read(CHIPS_LO, low);
+    reg_read(CHIPS_HI, high);
+    chips = longint'({high, low});
+    reg_read(CYCLES_LO, low);
+    reg_read(CYCLES_HI, high);
+    cycles = longint'({high, low});
+  endtask
+
+  // resets
+  task automatic pulse_resets(input bit core, input bit afe, input bit port, input realtime length);
+    if (core) rst_core_n = 1'b0;
+    if (afe) rst_afe_n = 1'b0;
+    if (port) rst_reg_n = 1'b0;
+    #(length);
+    if (core) begin
+      rst_core_n = 1'b1;
+      core_release = $realtime;
+    end
+    if (afe) rst_afe_n = 1'b1;
+    if (port) rst_reg_n = 1'b1;
+  endtask
+
+  // all resets together, then the write side is given time to accept samples
+  task automatic reset_quiet();
+    pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+    afe_cycles(10);
+    @(posedge clk_reg);
+  endtask
+
+  // the first reset of every run, released in a random order; the resets
+  // start high so that the reset synchronizers have risen before they are
+  // asserted, because a flop on a gated clock only sees a falling reset edge
+  task automatic start_run();
+    realtime release_core;
+    realtime release_afe;
+    realtime release_reg;
+    #(real'(random_range(70000, 90000)) / 1000.0);
+    rst_core_n = 1'b0;
+    rst_afe_n = 1'b0;
+    rst_reg_n = 1'b0;
+    release_core = real'(random_range(101000, 400000)) / 1000.0;
+    release_afe = real'(random_range(101000, 400000)) / 1000.0;
+    release_reg = real'(random_range(101000, 400000)) / 1000.0;
+    fork
+      begin
+        #(release_core);
+        rst_core_n = 1'b1;
+        core_release = $realtime;
+      end
+      begin
+        #(release_afe);
+        rst_afe_n = 1'b1;
+      end
+      begin
+        #(release_reg);
+        rst_reg_n = 1'b1;
+      end
+    join
+    afe_cycles(10);
+    @(posedge clk_reg);
+  endtask
+
+  // cases
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name};
+    $readmemh({base, ".head.hex"}, head);
+    stim_words = int'(head[0]);
+    mac_count = int'(head[1]);
+    trace_count = int'(head[2]);
+    frames_expected = int'(head[10]);
+    payload_chips = 4 * (8 * int'(head[3]) + 6);
+    u_afe.load({base, ".stim.hex"}, stim_words);
+    if (mac_count > 0) begin
+      $readmemh({base, ".mac.hex"}, mac_words, 0, mac_count - 1);
+    end
+    if (trace_count > 0) begin
+      $readmemh({base, ".trace.hex"}, trace_words, 0, trace_count - 1);
+    end
+    if (name == "overflow") begin
+      $readmemh({base, ".frame.hex"}, frame_words, 0, int'(head[3]) - 1);
+    end
+    $display("case %s: %0d stimulus words, %0d MAC words, %0d trace words, FRAME_BYTES %0d",
+             name, stim_words, mac_count, trace_count, head[3]);
+  endtask
+
+  task automatic configure(input logic [15:0] ctrl);
+    reg_write(FRAME_BYTES, head[3][15:0]);
+    reg_write(LAG, head[4][15:0]);
+    reg_write(DETECT, head[5][15:0]);
+    reg_write(LOOP, head[6][15:0]);
+    reg_write(REF_AMP, head[7][15:0]);
+    reg_write(SOFT_SHIFT, head[8][15:0]);
+    reg_write(CTRL, ctrl);
+  endtask
+
+  task automatic expect_mac();
+    for (int k = 0; k < mac_count; k++) begin
+      u_mac.expect_word(mac_words[k]);
+    end
+  endtask
+
+  task automatic expect_trace();
+    for (int k = 0; k < trace_count; k++) begin
+      u_mac.expect_word(trace_words[k]);
+    end
+  endtask
+
+  task automatic expect_frame();
+    for (int k = 0; k < int'(head[3]); k++) begin
+      u_mac.expect_word(frame_words[k]);
+    end
+  endtask
+
+  // word index of the second sample of payload chip p, for a case whose
+  // stimulus ends with its only frame's last chip
+  function automatic int payload_word(input int p);
+    int samples;
+    samples = u_afe.sample_word.size();
+    return u_afe.sample_word[samples - 2 * (payload_chips - p) + 1];
+  endfunction
+
+  // wait for every expected MAC word; limit in core cycles
+  task automatic wait_mac(input int limit, input string text);
+    int cycles;
+    cycles = 0;
+    while (u_mac.expected.size() > 0 && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    check(u_mac.expected.size() == 0 && u_mac.mismatches == 0,
+          $sformatf("%s: %0d MAC words received, %0d missing, %0d wrong",
+                    text, u_mac.received, u_mac.expected.size(), u_mac.mismatches));
+    u_mac.expected.delete();
+  endtask
+
+  // the position is rewound here because the forked pass starts later
+  task automatic start_stimulus();
+    u_afe.position = 0;
+    fork
+      u_afe.play();
+    join_none
+  endtask
+
+  task automatic play_case(input int limit, input string text);
+    u_afe.play();
+    wait_mac(limit, text);
+  endtask
+
+  task automatic check_frames(input int added, input string text);
+    logic [15:0] data;
+    reg_read(FRAMES, data);
+    frames_seen += added;
+    check(data == 16'(frames_seen),
+          $sformatf("%s: FRAMES reads %0d, expected %0d", text, data, frames_seen));
+  endtask
+
+  task automatic check_status(input logic [15:0] expected, input string text);
+    logic [15:0] data;
+    reg_read(STATUS, data);
+    check(data[7:0] == expected[7:0],
+          $sformatf("%s: STATUS reads %02h, expected %02h", text, data[7:0], expected[7:0]));
+    clear_status();
+  endtask
+
+  // reg_irq must reach level within limit clk_reg cycles
+  task automatic check_irq(input logic level, input int limit, input string text);
+    int cycles;
+    u_reg.wait_irq(level, limit, cycles);
+    check(reg_irq === level,
+          $sformatf("%s: reg_irq %0b after %0d clk_reg cycles (limit %0d)", text, reg_irq, cycles, limit));
+  endtask
+
+  task automatic wait_frame_end(input int count, input int limit);
+    int cycles;
+    cycles = 0;
+    while (u_mac.frame_ends < count && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+  endtask
+
+  task automatic wait_first_byte(input int limit, input string text);
+    int cycles;
+    cycles = 0;
+    while (u_mac.received == 0 && mac_valid !== 1'b1 && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    check(cycles < limit, $sformatf("%s: first byte after %0d cycles", text, cycles));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint chips [2];
+    longint cycles [2];
+    longint per_kchip;
+    start_run();
+    load_case("workload");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+
+    start_stimulus();
+    wait (u_afe.position >= stim_words / 4);
+    snapshot(chips[0], cycles[0]);
+    wait (u_afe.position >= stim_words * 17 / 20);
+    snapshot(chips[1], cycles[1]);
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, "workload frame");
+
+    per_kchip = chips[1] > chips[0] ? 1000 * (cycles[1] - cycles[0]) / (chips[1] - chips[0]) : 0;
+    $display("snapshots: %0d chips in %0d cycles", chips[1] - chips[0], cycles[1] - cycles[0]);
+    $display("FIGURE cycles_per_kchip %0d", per_kchip);
+    check(per_kchip >= 3960 && per_kchip <= 4000,
+          $sformatf("workload: %0d cycles per 1000 chips, limit 3960 to 4000", per_kchip));
+    check_frames(frames_expected, "workload");
+    check_status(16'(1 << FRAME_DONE), "workload");
+  endtask
+
+  task automatic run_trace();
+    logic [15:0] data;
+    start_run();
+    load_case("trace");
+    configure(head[9][15:0] | 16'h0002);
+    u_mac.clear();
+    expect_trace();
+    play_case(30000, "trace records with CTRL.TRACE set");
+
+    // FRAMES and FRAME_DONE are not defined for a trace frame
+    reg_read(STATUS, data);
+    check((data[7:0] & ~8'(1 << FRAME_DONE)) == 8'h00, $sformatf("trace: STATUS reads %02h, no error bit", data[7:0]));
+    clear_status();
+    reg_read(FRAMES, data);
+    frames_seen = int'(data);
+
+    reg_write(CTRL, head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "same frame decoded with CTRL.TRACE clear");
+    check_frames(frames_expected, "trace, second pass");
+    check_status(16'(1 << FRAME_DONE), "trace, second pass");
+
+    trace_loss();
+  endtask
+
+  // records dropped while mac_ready is low; the records that leave are
+  // whole, in order, and the first one after a gap carries mac_error
+  task automatic trace_loss();
+    logic [9:0] record [4];
+    int expected_index;
+    int found;
+    int dropped;
+    int count;
+    bit ok;
+
+    reg_write(CTRL, head[9][15:0] | 16'h0002);
+    u_mac.clear();
+    u_mac.collect = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= stim_words / 2);
+    u_mac.stall(300);
+    wait (u_afe.position == stim_words);
+    count = -1;
+    while (count != u_mac.collected.size()) begin
+      count = u_mac.collected.size();
+      core_cycles(4000);
+    end
+    u_mac.collect = 1'b0;
+
+    ok = count % 4 == 0 && count > 0;
+    expected_index = 0;
+    dropped = 0;
+    for (int k = 0; ok && k < count; k += 4) begin
+      for (int j = 0; j < 4; j++) begin
+        record[j] = u_mac.collected[k + j];
+        ok &= record[j][8] == (j == 3);
+        ok &= j == 3 || !record[j][9];
+      end
+      found = -1;
+      for (int m = expected_index; m < trace_count / 4 && found < 0; m++) begin
+        if (record[0] == trace_words[4 * m] && record[1] == trace_words[4 * m + 1]
+            && record[2] == trace_words[4 * m + 2] && record[3][8:0] == trace_words[4 * m + 3][8:0]) begin
+          found = m;
+        end
+      end
+      ok &= found >= 0 && record[3][9] == (found > expected_index);
+      dropped += found - expected_index;
+      expected_index = found + 1;
+    end
+    check(ok && dropped > 0,
+          $sformatf("trace with mac_ready low for 300 cycles: %0d records out, %0d dropped, whole and in order", count / 4, dropped));
+    expect_reg(STATUS, NOT_DONE, 16'(1 << TRACE_LOSS), "trace with mac_ready low: STATUS.TRACE_LOSS alone");
+    clear_status();
+    reg_write(CTRL, head[9][15:0]);
+  endtask
+
+  task automatic run_offset();
+    start_run();
+    load_case("offset");
+    configure(head[9][15:0]);
+
+    set_afe_offset(1000);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "clk_afe 0.1% fast with afe_valid gaps");
+    check_frames(frames_expected, "offset fast");
+    check_status(16'(1 << FRAME_DONE), "offset fast");
+
+    set_afe_offset(-1000);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "clk_afe 0.1% slow with afe_valid gaps");
+    check_frames(frames_expected, "offset slow");
+    check_status(16'(1 << FRAME_DONE), "offset slow");
+  endtask
+
+  task automatic run_overflow();
+    int edges;
+    start_run();
+    load_case("overflow");
+    configure(head[9][15:0]);
+    reg_write(IRQ_EN, 16'(1 << RING_OVF));
+    check(reg_irq === 1'b0, "overflow: reg_irq low before the frame");
+
+    set_afe_offset(50000);
+    u_mac.clear();
+    expect_mac();
+    start_stimulus();
+    wait_frame_end(1, 40000);
+    check(u_mac.frame_ends == 1, "overflow: the aborted frame ends on the MAC link");
+
+    // reg_irq follows STATUS within 6 clk_reg cycles of the terminating byte
+    edges = 0;
+    while (reg_irq !== 1'b1 && edges < 7) begin
+      @(posedge clk_reg);
+      edges++;
+    end
+    check(reg_irq === 1'b1,
+          $sformatf("overflow: reg_irq high %0d clk_reg cycles after the terminating byte", edges));
+    wait (u_afe.position == stim_words);
+    wait_mac(20000, "overflow: terminating byte 0x00 with mac_last and mac_error");
+    expect_reg(STATUS, NOT_DONE, 16'(1 << RING_OVF), "overflow: STATUS.RING_OVF alone");
+    check_frames(frames_expected, "overflow");
+    reg_write(STATUS, 16'(1 << RING_OVF));
+    check_irq(1'b0, 6, "overflow: reg_irq after STATUS.RING_OVF is cleared");
+
+    // the ring recovers at the nominal rate
+    set_afe_offset(0);
+    u_mac.clear();
+    expect_frame();
+    play_case(30000, "overflow case decoded at the nominal clk_afe");
+    check_frames(1, "overflow, nominal clk_afe");
+    check_status(16'(1 << FRAME_DONE), "overflow, nominal clk_afe");
+  endtask
+
+  task automatic run_two_frames();
+    start_run();
+    load_case("two_frames");
+    configure(head[9][15:0]);
+    reg_write(IRQ_EN, 16'(1 << SFD_TIMEOUT));
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "two frames at the shortest gap, a preamble without SFD, a good frame");
+    check_frames(frames_expected, "two_frames");
+    check_irq(1'b1, 6, "two_frames: reg_irq with IRQ_EN.SFD_TIMEOUT");
+    check_status(16'((1 << FRAME_DONE) | (1 << SFD_TIMEOUT)), "two_frames");
+    check_irq(1'b0, 6, "two_frames: reg_irq after STATUS is cleared");
+  endtask
+
+  // one pass of the mac_stall case with mac_ready low for stall cycles,
+  // starting offset cycles after the first byte of the frame
+  task automatic stall_pass(input int offset, input int stall, input bit overrun, input string text);
+    u_mac.clear();
+    expect_mac();
+    u_mac.abort_allowed = overrun;
+    start_stimulus();
+    wait_first_byte(40000, text);
+    core_cycles(offset);
+    $display("%s: mac_ready low for %0d cycles from byte %0d", text, stall, u_mac.received);
+    u_mac.stall(stall);
+    wait (u_afe.position == stim_words);
+    wait_mac(40000, text);
+    u_mac.abort_allowed = 1'b0;
+    if (overrun) begin
+      check(u_mac.terminations == 1,
+            $sformatf("%s: terminating byte after %0d bytes", text, u_mac.received - 1));
+      expect_reg(STATUS, NOT_DONE, 16'(1 << OUT_OVR), {text, ": STATUS.OUT_OVR alone"});
+      check_frames(0, text);
+      clear_status();
+    end else begin
+      check(u_mac.terminations == 0, $sformatf("%s: no terminating byte", text));
+      check_frames(frames_expected, text);
+    end
+  endtask
+
+  // bytes leave one bank of 256 steps (4096 cycles) at a time, the first
+  // bank after step 511; a stall that starts 64 cycles before a bank's bytes
+  // would leave meets the worst phase of the bank ring within a frame
+  task automatic run_mac_stall();
+    int before_last_bank;
+    start_run();
+    load_case("mac_stall");
+    configure(head[9][15:0]);
+
+    stall_pass(BANK_CYCLES - 64, STALL_LIMIT + BANK_CYCLES, 1'b1,
+               "mac_ready low one bank past the limit");
+    stall_pass(BANK_CYCLES - 64, STALL_LIMIT, 1'b0,
+               "mac_ready low at the limit across a bank boundary");
+
+    // the stall covers the frame's last banks, and the next frame follows
+    // the last sample at once
+    before_last_bank = BANK_CYCLES * ((8 * int'(head[3]) + 6) / 256 - 2) - 64;
+    u_mac.clear();
+    expect_mac();
+    expect_mac();
+    start_stimulus();
+    wait_first_byte(40000, "frame end");
+    fork
+      begin
+        core_cycles(before_last_bank);
+        u_mac.stall(STALL_LIMIT);
+      end
+    join_none
+    wait (u_afe.position == stim_words);
+    u_afe.play();
+    wait_mac(40000, "mac_ready low at the limit across a frame end, next frame at once");
+    check(u_mac.terminations == 0, "mac_ready low across a frame end: no terminating byte");
+    check_frames(2 * frames_expected, "mac_ready low across a frame end");
+    check_status(16'(1 << FRAME_DONE), "mac_stall");
+  endtask
+
+  task automatic run_abrupt_end();
+    int reset_word;
+    start_run();
+    load_case("abrupt_end");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "samples end with the frame's last chip");
+    check_frames(frames_expected, "abrupt_end");
+    check_status(16'(1 << FRAME_DONE), "abrupt_end");
+
+    // rst_afe_n well inside the payload, where the equalizer is in DATA
+    reset_word = payload_word(payload_chips / 2);
+    u_mac.clear();
+    expect_mac();
+    u_mac.abort_allowed = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    u_afe.stop = 1'b1;
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+    wait_mac(30000, "rst_afe_n during the payload");
+    check(u_mac.terminations == 1, "rst_afe_n during the payload: terminating byte");
+    u_mac.abort_allowed = 1'b0;
+    check_frames(0, "rst_afe_n during the payload");
+    expect_reg(STATUS, NOT_DONE, 16'(1 << AFE_ABORT), "rst_afe_n during the payload: STATUS.AFE_ABORT alone");
+    clear_status();
+
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "frame after the AFE reset");
+    check_frames(frames_expected, "frame after the AFE reset");
+    check_status(16'(1 << FRAME_DONE), "frame after the AFE reset");
+  endtask
+
+  // ring word at an address, read through CAP_ADDR, as {Q1, I1, Q0, I0}
+  task automatic read_ring(input int address, output logic [31:0] word);
+    logic [15:0] low;
+    logic [15:0] high;
+    reg_write(CAP_ADDR, 16'(address & 511));
+    reg_read(CAP_LO, low);
+    reg_read(CAP_HI, high);
+    word = {high, low};
+  endtask
+
+  function automatic logic [31:0] stimulus_chip(input int chip);
+    logic [16:0] first;
+    logic [16:0] second;
+    first = u_afe.words[u_afe.sample_word[2 * chip]];
+    second = u_afe.words[u_afe.sample_word[2 * chip + 1]];
+    return {second[7:0], second[15:8], first[7:0], first[15:8]};
+  endfunction
+
+  function automatic logic [31:0] ramp_chip(input int first);
+    return {~8'(first + 1), 8'(first + 1), ~8'(first), 8'(first)};
+  endfunction
+
+  task automatic run_regs();
+    field_t read_write [11];
+    logic [7:0] read_only [10];
+    logic [7:0] unlisted [10];
+    logic [15:0] patterns [3];
+    int ring_chips [3];
+    logic [15:0] data;
+    logic [15:0] previous;
+    logic [15:0] tap_i;
+    logic [15:0] tap_q;
+    logic [31:0] word;
+    longint chips [2];
+    longint cycles [2];
+    realtime requested;
+    longint low;
+    longint high;
+    int chip;
+    int nonzero;
+
+    read_write = '{
+      '{CTRL, 16'h0000, 16'h0003}, '{IRQ_EN, 16'h0000, 16'h00FF},
+      '{FRAME_BYTES, 16'd64, 16'h0FFF}, '{LAG, 16'd256, 16'h01FF},
+      '{DETECT, 16'h1028, 16'h1F7F}, '{LOOP, 16'h5339, 16'hFFFF},
+      '{REF_AMP, 16'd256, 16'h07FF}, '{SOFT_SHIFT, 16'd7, 16'h000F},
+      '{TAP_SEL, 16'h0000, 16'h000F}, '{CAP_ADDR, 16'h0000, 16'h01FF},
+      '{STATUS, 16'h0000, 16'h00FF}
+    };
+    read_only = '{STATE, FILL, FRAMES, CHIPS_LO, CHIPS_HI, CYCLES_LO, CYCLES_HI,
+                  CAP_LO, CAP_HI, ID};
+    unlisted = '{8'h0D, 8'h0E, 8'h0F, 8'h15, 8'h17, 8'h1B, 8'h1F, 8'h20, 8'h80, 8'hFF};
+    ring_chips = '{0, 17, 39};
+
+    start_run();
+
+    // reset values
+    foreach (read_write[k]) begin
+      expect_reg(read_write[k].addr, 16'hFFFF, read_write[k].reset, "reset value");
+    end
+    foreach (read_only[k]) begin
+      expect_reg(read_only[k], 16'hFFFF, read_only[k] == ID ? 16'hE512 : 16'h0000, "reset value");
+    end
+    foreach (unlisted[k]) begin
+      expect_reg(unlisted[k], 16'hFFFF, 16'h0000, "unlisted address reads 0");
+    end
+
+    // access types; CONFIRM and SFD_TIMEOUT stay in their ranges
+    foreach (read_write[k]) begin
+      if (read_write[k].addr == STATUS) begin
+        continue;
+      end
+      patterns = '{read_write[k].mask, 16'hAAAA & read_write[k].mask, 16'h5555 & read_write[k].mask};
+      if (read_write[k].addr == DETECT) begin
+        patterns = '{16'h1F7F, 16'h0A25, 16'h1552};
+      end
+      if (read_write[k].addr == FRAME_BYTES) begin
+        patterns = '{16'h0FFF, 16'h0AAA, 16'h0555};
+      end
+      foreach (patterns[j]) begin
+        reg_write(read_write[k].addr, patterns[j]);
+        expect_reg(read_write[k].addr, read_write[k].mask, patterns[j], "RW readback");
+      end
+      reg_write(read_write[k].addr, read_write[k].reset);
+    end
+    reg_write(FRAME_BYTES, 16'h0000);
+    expect_reg(FRAME_BYTES, 16'h0FFF, 16'd1, "FRAME_BYTES written with 0 stores 1");
+    reg_write(DETECT, 16'h0008);
+    expect_reg(DETECT, 16'h1F7F, 16'h0118, "CONFIRM and SFD_TIMEOUT written with 0 store 1");
+    reg_write(FRAME_BYTES, 16'd64);
+    reg_write(DETECT, 16'h1028);
+    reg_write(STATUS, 16'hFFFF);
+    expect_reg(STATUS, 16'hFFFF, 16'h0000, "STATUS W1C with no event set");
+    foreach (read_only[k]) begin
+      reg_read(read_only[k], previous);
+      reg_write(read_only[k], ~previous);
+      expect_reg(read_only[k], 16'hFFFF, previous, "RO register ignores a write");
+    end
+    foreach (unlisted[k]) begin
+      reg_write(unlisted[k], 16'hFFFF);
+      expect_reg(unlisted[k], 16'hFFFF, 16'h0000, "write to an unlisted address ignored");
+    end
+    foreach (read_write[k]) begin
+      expect_reg(read_write[k].addr, 16'hFFFF, read_write[k].reset, "value after the access tests");
+    end
+
+    // counters while idle
+    requested = $realtime;
+    snapshot(chips[0], cycles[0]);
+    low = longint'((requested - core_release) / core_period) - 4;
+    high = longint'(($realtime - core_release) / core_period) + 1;
+    check(chips[0] == 0, $sformatf("SNAP with no chips: CHIPS %0d", chips[0]));
+    check(cycles[0] >= low && cycles[0] <= high,
+          $sformatf("SNAP: CYCLES %0d, expected %0d to %0d", cycles[0], low, high));
+    #(4000.0);
+    requested = $realtime;
+    snapshot(chips[1], cycles[1]);
+    low = longint'((requested - core_release) / core_period) - 4;
+    high = longint'(($realtime - core_release) / core_period) + 1;
+    check(cycles[1] >= low && cycles[1] <= high,
+          $sformatf("second SNAP: CYCLES %0d, expected %0d to %0d", cycles[1], low, high));
+
+    // ring words against known samples: 40 chips at addresses 0 to 39
+    fork
+      u_afe.ramp(32, 80);
+    join_none
+    wait (u_afe.presented == 80);
+    afe_cycles(10);
+    expect_reg(FILL, 16'h03FF, 16'd40, "FILL after 40 chips");
+    foreach (ring_chips[j]) begin
+      chip = ring_chips[j];
+      read_ring(chip, word);
+      check(word == ramp_chip(32 + 2 * chip),
+            $sformatf("CAP_LO and CAP_HI of address %0d: %08h, expected %08h", chip, word, ramp_chip(32 + 2 * chip)));
+    end
+
+    // a frame with the interrupt masked
+    load_case("trace");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    start_stimulus();
+
+    // taps while training
+    do begin
+      reg_read(STATE, data);
+    end while (data[5:4] == 2'b00 && u_afe.position < stim_words);
+    check(data[5:4] != 2'b00, $sformatf("STATE shows the back sequencer working (%04h)", data));
+    for (int tap = CENTER - 1; tap <= CENTER + 1; tap++) begin
+      reg_write(TAP_SEL, 16'(tap));
+      expect_reg(TAP_SEL, 16'h000F, 16'(tap), "TAP_SEL readback while training");
+      reg_read(TAP_I, tap_i);
+      reg_read(TAP_Q, tap_q);
+      check(!$isunknown({tap_i, tap_q}), $sformatf("tap %0d while training: %0d %0d", tap, $signed(tap_i), $signed(tap_q)));
+    end
+
+    // ring words while chips arrive; the chip written 100 chips ago is stable
+    wait (u_afe.position >= stim_words / 2);
+    chip = 40 + u_afe.played / 2 - 100;
+    read_ring(chip, word);
+    check(word == stimulus_chip(chip - 40),
+          $sformatf("CAP of chip %0d during traffic: %08h, expected %08h", chip, word, stimulus_chip(chip - 40)));
+    chip = 40 + u_afe.played / 2 + 1;
+    read_ring(chip, word);
+    check(word == stimulus_chip(chip - 40 - 512) || word == stimulus_chip(chip - 40),
+          $sformatf("CAP of the address being written: %08h, expected %08h or %08h",
+                    word, stimulus_chip(chip - 40 - 512), stimulus_chip(chip - 40)));
+
+    // the equalizer reads at most one chip every four cycles
+    snapshot(chips[0], cycles[0]);
+    #(3000.0);
+    snapshot(chips[1], cycles[1]);
+    check(chips[1] > chips[0] && 4 * (chips[1] - chips[0]) <= cycles[1] - cycles[0] + 4,
+          $sformatf("%0d chips in %0d cycles during the frame", chips[1] - chips[0], cycles[1] - cycles[0]));
+
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, "regs: frame");
+    check_frames(frames_expected, "regs");
+
+    // interrupt enable and W1C
+    repeat (10) @(posedge clk_reg);
+    check(reg_irq === 1'b0, "reg_irq low with IRQ_EN clear and FRAME_DONE set");
+    expect_reg(STATUS, 16'h00FF, 16'(1 << FRAME_DONE), "STATUS after the frame");
+    reg_write(STATUS, 16'h0000);
+    expect_reg(STATUS, 16'h00FF, 16'(1 << FRAME_DONE), "STATUS kept by a write of 0");
+    reg_write(IRQ_EN, 16'(1 << FRAME_DONE));
+    check_irq(1'b1, 6, "reg_irq after IRQ_EN.FRAME_DONE is set");
+    reg_write(IRQ_EN, 16'h00FF & ~16'(1 << FRAME_DONE));
+    check_irq(1'b0, 6, "reg_irq with every other enable set");
+    reg_write(IRQ_EN, 16'(1 << FRAME_DONE));
+    check_irq(1'b1, 6, "reg_irq enabled again");
+    reg_write(STATUS, 16'h00FF & ~16'(1 << FRAME_DONE));
+    expect_reg(STATUS, 16'h00FF, 16'(1 << FRAME_DONE), "W1C of other bits keeps FRAME_DONE");
+    reg_write(STATUS, 16'(1 << FRAME_DONE));
+    check_irq(1'b0, 6, "reg_irq after W1C of FRAME_DONE");
+    expect_reg(STATUS, 16'h00FF, 16'h0000, "STATUS after W1C");
+
+    // taps hold once the frame is over, and ignore writes
+    nonzero = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      reg_write(TAP_SEL, 16'(tap));
+      reg_read(TAP_I, tap_i);
+      reg_read(TAP_Q, tap_q);
+      nonzero += int'(tap_i != 0 || tap_q != 0);
+      reg_write(TAP_I, ~tap_i);
+      reg_write(TAP_Q, ~tap_q);
+      expect_reg(TAP_I, 16'hFFFF, tap_i, $sformatf("tap %0d holds after the frame (c_I)", tap));
+      expect_reg(TAP_Q, 16'hFFFF, tap_q, $sformatf("tap %0d holds after the frame (c_Q)", tap));
+    end
+    check(nonzero > 0, $sformatf("%0d taps nonzero after a decoded frame", nonzero));
+    for (int tap = TAPS; tap < 16; tap += TAPS / 2) begin
+      reg_write(TAP_SEL, 16'(tap));
+      expect_reg(TAP_I, 16'hFFFF, 16'h0000, $sformatf("TAP_I of TAP_SEL %0d", tap));
+      expect_reg(TAP_Q, 16'hFFFF, 16'h0000, $sformatf("TAP_Q of TAP_SEL %0d", tap));
+    end
+
+    // a LAG below the acquisition latency loses the frame
+    reg_write(LAG, 16'd16);
+    u_mac.clear();
+    play_case(4000, "frame with LAG 16");
+    core_cycles(4000);
+    check(u_mac.received == 0, "frame with LAG 16: no MAC byte");
+    expect_reg(STATUS, NOT_DONE, 16'(1 << LAG_LATE), "frame with LAG 16: STATUS.LAG_LATE alone");
+    check_frames(0, "frame with LAG 16");
+    reg_write(LAG, head[4][15:0]);
+  endtask
+
+  // resets
+  task automatic run_resets();
+    int limit;
+    start_run();
+
+    // a request while the core is in reset is held; the reset is long
+    // enough for the port to see it
+    rst_core_n = 1'b0;
+    fork
+      reg_write(FRAME_BYTES, 16'd77);
+      begin
+        #(4.0 * RESET_NS);
+        rst_core_n = 1'b1;
+        core_release = $realtime;
+      end
+    join
+    check(u_reg.ack_time > core_release, "register write issued during a core reset is acknowledged after it");
+    expect_reg(FRAME_BYTES, 16'hFFFF, 16'd77, "write held through a core reset is carried out");
+
+    // accesses in the first clk_reg cycle after each release
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    expect_reg(ID, 16'hFFFF, 16'hE512, "read in the first clk_reg cycle after rst_core_n rises");
+    expect_reg(FRAME_BYTES, 16'hFFFF, 16'd64, "FRAME_BYTES back to its reset value");
+    pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+    reg_write(FRAME_BYTES, 16'd99);
+    expect_reg(FRAME_BYTES, 16'hFFFF, 16'd99, "write in the first clk_reg cycle after rst_reg_n rises");
+    pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+    expect_reg(ID, 16'hFFFF, 16'hE512, "read in the first clk_reg cycle after all resets");
+
+    fifo_sweep(1'b0, 1'b1, "rst_afe_n");
+    fifo_sweep(1'b1, 1'b0, "rst_core_n");
+    fifo_sweep(1'b1, 1'b1, "all resets");
+
+    handshake_length(limit);
+    port_sweep(1'b1, 1'b0, 1'b0, limit, "rst_core_n");
+    port_sweep(1'b0, 1'b0, 1'b1, limit, "rst_reg_n");
+    port_sweep(1'b0, 1'b1, 1'b0, limit, "rst_afe_n");
+    port_sweep(1'b1, 1'b1, 1'b1, limit, "all resets");
+
+    traffic_resets();
+  endtask
+
+  // core cycles that cover one register write, from reg_req to reg_ack
+  task automatic handshake_length(output int steps);
+    reg_write(FRAME_BYTES, 16'd64);
+    steps = ((u_reg.last_edges + 1) * reg_period_ps) / int'(core_period * 1000.0) + 2;
+    $display("register write takes %0d clk_reg cycles, swept over %0d core cycles", u_reg.last_edges, steps);
+  endtask
+
+  // assertion instant swept over the core cycles of a FIFO pointer increment
+  // and its synchronization in both directions, with distinct samples
+  task automatic fifo_sweep(input bit core, input bit afe, input string text);
+    for (int step = 0; step < 12; step++) begin
+      fifo_point(core, afe, step, text);
+    end
+  endtask
+
+  task automatic fifo_point(input bit core, input bit afe, input int step, input string text);
+    realtime delay;
+    int first_after;
+    int at_reset;
+    int last_value;
+    int fill;
+    int stored_before;
+    int start;
+    int expected_fill;
+    logic [15:0] data;
+    logic [31:0] word;
+    logic [7:0] values [64];
+    bit ok;
+    string label;
+
+    label = $sformatf("%s at core cycle %0d of a pair", text, step);
+    reset_quiet();
+    fork
+      u_afe.ramp(0, 0);
+    join_none
+
+    // sample 17 completes a pair at the next rising edge
+    wait (u_afe.presented == 18);
+    delay = real'(step) * core_period + real'(random_range(10, int'(core_period * 1000.0) - 10)) / 1000.0;
+    #(delay);
+    at_reset = int'(afe_i);
+    if (core) rst_core_n = 1'b0;
+    if (afe) rst_afe_n = 1'b0;
+    #(RESET_NS);
+    if (core) begin
+      rst_core_n = 1'b1;
+      core_release = $realtime;
+    end
+    if (afe) rst_afe_n = 1'b1;
+    @(posedge clk_afe);
+    first_after = int'(afe_i);
+    afe_cycles(23);
+    u_afe.stop = 1'b1;
+    afe_cycles(2);
+    last_value = u_afe.presented - 1;
+    afe_cycles(12);
+
+    reg_read(FILL, data);
+    fill = int'(data[9:0]);
+    ok = fill > 0 && fill <= 64;
+    for (int k = 0; k < fill && k < 64; k++) begin
+      reg_write(CAP_ADDR, 16'(k));
+      reg_read(CAP_LO, data);
+      values[k] = data[7:0];
+      ok &= data[15:8] == ~data[7:0];
+    end
+
+    // chips kept from before the reset, then chips from the first accepted sample on
+    stored_before = 0;
+    if (!core) begin
+      while (stored_before < fill && int'(values[stored_before]) == 2 * stored_before) begin
+        stored_before++;
+      end
+      ok &= 2 * stored_before <= at_reset;
+    end
+    start = fill > stored_before ? int'(values[stored_before]) : -1;
+    expected_fill = stored_before + (last_value - start + 1) / 2;
+    for (int k = stored_before; k < fill && k < 64; k++) begin
+      ok &= int'(values[k]) == start + 2 * (k - stored_before);
+    end
+    check(ok && fill == expected_fill,
+          $sformatf("%s: %0d chips stored, %0d kept, expected %0d, ring consecutive", label, fill, stored_before, expected_fill));
+    check(start - first_after + 1 >= 3 && start - first_after + 1 <= 6,
+          $sformatf("%s: first sample accepted at clk_afe edge %0d after the release", label, start - first_after + 1));
+    read_ring(fill - 1, word);
+    check(word == ramp_chip(start + 2 * (fill - 1 - stored_before)),
+          $sformatf("%s: last chip %08h", label, word));
+  endtask
+
+  // reset assertion swept over the core cycles of one register write
+  task automatic port_sweep(input bit core, input bit afe, input bit port, input int steps, input string text);
+    for (int step = 0; step < steps; step++) begin
+      port_point(core, afe, port, step, text);
+    end
+  endtask
+
+  task automatic port_point(input bit core, input bit afe, input bit port, input int step, input string text);
+    logic [15:0] value;
+    logic [15:0] unused;
+    logic [15:0] data;
+    bit done;
+    realtime released;
+    realtime acked;
+    realtime delay;
+    string label;
+
+    value = 16'h0100 + 16'(step);
+    label = $sformatf("%s at core cycle %0d of a register write", text, step);
+    released = 0;
+    fork
+      u_reg.access(1'b1, FRAME_BYTES, value, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        delay = real'(step) * core_period + real'(random_range(10, int'(core_period * 1000.0) - 10)) / 1000.0;
+        #(delay);
+        pulse_resets(core, afe, port, RESET_NS);
+        released = $realtime;
+      end
+    join
+    acked = u_reg.ack_time;
+    if (!port) begin
+      check(done, {label, ": write completes"});
+    end
+    repeat (4) @(posedge clk_reg);
+    reg_read(FRAME_BYTES, data);
+
+    // an ack before the core reset ended means the write was done before it
+    if (!core) begin
+      check(data == value || (!done && data == 16'd64),
+            $sformatf("%s: FRAME_BYTES %0d, expected %0d%s", label, data, value, done ? "" : " or 64"));
+    end else if (done && acked < released) begin
+      check(data == 16'd64, $sformatf("%s: FRAME_BYTES %0d after a reset that followed the ack", label, data));
+    end else if (!done) begin
+      check(data == value || data == 16'd64,
+            $sformatf("%s: FRAME_BYTES %0d, expected %0d or 64", label, data, value));
+    end else begin
+      check(data == value, $sformatf("%s: FRAME_BYTES %0d, expected %0d (restarted)", label, data, value));
+    end
+    reg_write(FRAME_BYTES, 16'd64);
+  endtask
+
+  // resets in the middle of frames
+  task automatic traffic_resets();
+    int reset_word;
+    load_case("abrupt_end");
+    reset_quiet();
+    configure(head[9][15:0]);
+
+    // rst_afe_n before the equalizer reaches the payload: the frame sends nothing
+    u_mac.clear();
+    reset_word = payload_word(100);
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    u_afe.stop = 1'b1;
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+    core_cycles(2000);
+    check(u_mac.received == 0, "rst_afe_n in the payload before DATA: no MAC byte");
+    expect_reg(STATUS, NOT_DONE, 16'(1 << AFE_ABORT), "rst_afe_n in the payload: STATUS.AFE_ABORT alone");
+    clear_status();
+    afe_cycles(10);
+
+    // rst_reg_n during a frame leaves the frame alone
+    u_mac.clear();
+    expect_mac();
+    reset_word = payload_word(600);
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, "frame through rst_reg_n");
+
+    // rst_core_n with bytes waiting: mac_valid drops and nothing follows
+    u_mac.clear();
+    expect_mac();
+    u_mac.hold = 1'b1;
+    u_afe.play();
+    wait_first_byte(20000, "bytes held with mac_ready low");
+    reset_word = payload_word(200);
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    u_afe.stop = 1'b1;
+    u_mac.expected.delete();
+    check(mac_valid === 1'b1, "bytes waiting on the MAC link before rst_core_n");
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    u_mac.hold = 1'b0;
+    core_cycles(4000);
+    check(u_mac.received == 0, "rst_core_n drops the waiting bytes");
+    afe_cycles(10);
+    configure(head[9][15:0]);
+    frames_seen = 0;
+
+    // all resets in the payload, then a whole frame
+    reset_word = payload_word(600);
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    u_afe.stop = 1'b1;
+    pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+    afe_cycles(10);
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, "frame after all resets in a payload");
+    check_frames(frames_expected, "frame after all resets in a payload");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 7.5;
+    end
+    random_state = 32'h9E3779B9 ^ unsigned'(seed);
+    void'(next_random());
+    set_afe_offset(0);
+    reg_period_ps = 20000;
+    $display("test %s, seed %0d, clk_core %0.3f ns", test, seed, core_period);
+
+    fork
+      run_core_clock(random_range(0, int'(core_period * 1000.0) - 1));
+      run_afe_clock(random_range(0, afe_period_ps - 1));
+      run_reg_clock(random_range(0, 19999));
+    join_none
+
+    case (test)
+      "workload":   watchdog_ns = 1.0e6;
+      "mac_stall":  watchdog_ns = 2.0e6;
+      "resets":     watchdog_ns = 3.0e6;
+      default:      watchdog_ns = 1.0e6;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog after %0t in %s", $realtime, test);
+        $finish;
+      end
+    join_none
+
+    #1.0;
+    case (test)
+      "workload":   run_workload();
+      "trace":      run_trace();
+      "offset":     run_offset();
+      "overflow":   run_overflow();
+      "resets":     run_resets();
+      "two_frames": run_two_frames();
+      "mac_stall":  run_mac_stall();
+      "regs":       run_regs();
+      "abrupt_end": run_abrupt_end();
+      default:      check(1'b0, {"unknown test ", test});
+    endcase
+
+    // nothing may follow the last expected word
+    core_cycles(3000);
+    check(u_mac.expected.size() == 0, "no MAC word outstanding");
+    errors += u_mac.errors + u_reg.errors;
+    $display("%0d checks, %0d errors, %0d MAC words, %0d register accesses",
+             checks, errors, u_mac.received, u_reg.accesses);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", test);
+    end
+    $finish;
+  end
+
+endmodule
