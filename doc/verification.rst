@@ -1,0 +1,257 @@
+Verification
+============
+
+Oban-EQRX is verified against a bit-true reference model, which produces the
+stimulus and the expected MAC bytes of every testbench case. The testbench
+plays the cases through the RTL, and assertions in the RTL watch the two
+adaptation loops in every run. The project's own checks cover X propagation
+after reset, the scan chains, clock slew and TopMetal2 spacing.
+
+Reference model
+---------------
+
+The model is written in Python with integer arithmetic and follows the
+Oban-EQRX specification step by step, pad chips included. Its choices where
+the specification leaves one are stated in the Reference model document. The
+model tests (``python3 -m pytest model``) check its tables, the encoder, the
+latencies of the tap and carrier loops, the trace record layout, Viterbi error
+correction and a loopback over a clean and a three-path channel.
+
+The cases are written by ``python3 model/gen_cases.py``. Each frame is sent
+through a three-path channel with a carrier offset, noise at 20 dB SNR and
+8-bit quantization, and the generator stops unless the model recovers every
+payload with no bit error. The model tests fail when a committed case differs
+from what the generator writes. The file formats and the seven cases are
+described in the Testbench cases document.
+
+Testbench
+---------
+
+The testbench ``eqrx_tb`` holds one instance of ``eqrx`` and three agents.
+
+==============  ==============================================================
+Agent           Function and checks
+==============  ==============================================================
+afe_source      plays a case's stimulus words, one per clk_afe cycle, or a
+                ramp of distinct samples
+mac_monitor     compares every MAC byte with the expected list, drives
+                mac_ready and checks that mac_valid stays low in reset, does
+                not follow mac_ready within a cycle, and holds with its data
+                until the transfer
+reg_host        carries out register accesses and checks that reg_ack is one
+                cycle long, comes within 16 clk_reg cycles, never comes while
+                the core is in reset or without a request, and returns zero
+                data for a write
+==============  ==============================================================
+
+The seed sets the phases of the three clocks and every random instant. Each
+run starts by asserting the three resets together and releasing them in a
+random order 101 to 400 ns later. A run passes when its last line is ``BENCH
+PASS`` with no ``BENCH FAIL`` before it. A watchdog ends a run after 1 ms of
+simulated time (2 ms for mac_stall, 3 ms for resets), and a failed RTL
+assertion also fails it.
+
+Runs
+~~~~
+
+The last column gives the rows of the Design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Run
+     - Checks
+     - Rows
+   * - ``test=workload``
+     - A 300-byte frame at the nominal clocks, decoded bytes against the
+       model, FRAMES and STATUS.FRAME_DONE alone. Two SNAP copies give the
+       sustained rate (see Sustained workload).
+     -
+   * - ``test=trace``
+     - Every trace record of a 40-byte frame against the model, then the
+       same frame decoded with CTRL.TRACE clear. With mac_ready low for 300
+       cycles mid-frame, the records that leave must be whole and in order,
+       the first after the gap must carry mac_error, and STATUS.TRACE_LOSS
+       must be set alone.
+     - DR9, S1
+   * - ``test=offset``
+     - One frame with clk_afe 0.1% fast and again 0.1% slow, with afe_valid
+       gaps between chips and one inside a chip, decoded bytes against the
+       model.
+     - DR1, R3
+   * - ``test=overflow``
+     - LAG 448 and clk_afe 5% fast. The ring overflows in the payload, the
+       frame ends with the terminating byte, STATUS.RING_OVF is set alone and
+       reg_irq follows within 6 clk_reg cycles and clears after the W1C. The
+       same case then decodes whole at the nominal clock.
+     - DR1, R5, S4
+   * - ``test=resets``, seeds 1 to 4
+     - A write issued during a core reset is held and carried out after it,
+       and accesses are made in the first clk_reg cycle after each release.
+       Each reset alone and all together, swept over 12 core cycles of a FIFO
+       pointer increment and its synchronization, must leave consecutive
+       chips in the ring and accept the first sample 3 to 6 clk_afe cycles
+       after release.
+       Each reset swept over every core cycle of a register write must give
+       an outcome that the interface allows. In traffic, rst_afe_n before DATA
+       sends nothing and sets STATUS.AFE_ABORT, rst_reg_n leaves the frame
+       alone, rst_core_n drops waiting bytes, and a frame after all resets is
+       decoded.
+     - DR2, R1
+   * - ``test=two_frames``
+     - Two frames with the shortest preamble and no gap, 20 pilot periods
+       without an SFD, then a good frame. Three frames decoded,
+       STATUS.SFD_TIMEOUT and FRAME_DONE set, reg_irq raised by
+       IRQ_EN.SFD_TIMEOUT.
+     - DR3, R2, S3
+   * - ``test=mac_stall``
+     - mac_ready low one bank (4,096 cycles) past the limit ends the frame
+       with the terminating byte and STATUS.OUT_OVR. Low for exactly 7,783
+       cycles across a bank boundary, and across a frame end with the next
+       frame right behind it, loses nothing.
+     - DR4
+   * - ``test=regs``
+     - Reset values, read-write patterns, the stored 1 for a written 0,
+       read-only and unlisted addresses, W1C, SNAP counters, ring words
+       through CAP_ADDR idle and during traffic, taps readable while training
+       and still after the frame, TAP_SEL of TAPS and above, reg_irq against
+       IRQ_EN, at most one chip every four cycles, and LAG 16 losing the frame
+       with STATUS.LAG_LATE.
+     - S2
+   * - ``test=abrupt_end``
+     - Samples end with the frame's last chip and the frame still completes.
+       rst_afe_n in the middle of the payload ends the frame with the
+       terminating byte and STATUS.AFE_ABORT, and the next frame is decoded.
+     - R4, R5
+
+The review rows DR5 to DR8 are covered by sign-off checks on the layout and
+not by the testbench. No run writes LOOP, REF_AMP, SOFT_SHIFT or FRAME_BYTES
+while a frame is received, so row S5 is not covered yet.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run copies the chip and cycle counters at a quarter and at 17/20
+of its stimulus and prints the ratio as ``FIGURE cycles_per_kchip``. At the
+nominal clocks a chip arrives every four core cycles and the equalizer takes
+one in each four-cycle slot, so the figure is 4,000. It is produced by
+
+.. code-block:: sh
+
+   signoff run signoff/eqrx.toml --only lock,design,bench
+
+which gives ``bench_cycles_per_kchip=4000`` (6,175 chips in 24,701 cycles).
+The specification's bounds for this figure are 3,960 to 4,000.
+
+RTL assertions
+--------------
+
+The assertions are immediate assertions in clocked processes, checked in
+every testbench run. The loop latencies count from the cycle in which y(n) is
+registered, and only in slots that carry a chip, as the specification counts
+them. The copy in a_tap_before_copy is the holding copy that the filter reads.
+
+=================  ============  ==========================================
+Assertion          Module        Property
+=================  ============  ==========================================
+a_tap_loop         equalizer     tap update of chip n written within 12 cycles
+a_tap_before_copy  equalizer     that update written before chip n+4's copy
+a_phase_loop       carrier_loop  NCO phase of chip n written within 6 cycles
+a_y_phase          carrier_loop  y(n) arrives in phase 0 of its slot
+a_step_spacing     viterbi       trellis steps 16 cycles apart
+a_marker_order     viterbi       no symbol taken while a frame marker waits
+a_bank_apart       survivor_mem  no bank written and read in one cycle
+a_queue_room       traceback     no job added to a full queue
+a_one_event        despreader    no symbol ends with an abort or early end
+a_record_spacing   mac_out       a traced chip finds at most one byte left
+=================  ============  ==========================================
+
+Own checks
+----------
+
+Each check under ``scripts/checks`` exits with an error on a violation and
+when it cannot run. ``tests/cases/checks/selftest.sh`` runs each of them on an
+input built to break it, and on a clean input where one exists, and passes
+only when every outcome and message is the expected one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Check
+     - Proves
+     - Seen to fail on
+   * - xprop_reset
+     - After the resets together and each alone, mac_valid, mac_last,
+       mac_error, reg_ack and reg_irq are never X or Z, also 1 ns after the
+       reset edge. It simulates the RTL (or a gate netlist) in four states
+       with the kit's cell models.
+     - an RTL copy without the reset of reg_ack
+   * - scan_shift
+     - In a scan-inserted netlist every register is on a chain, every chain
+       runs from its scan input to its scan output within one clock domain
+       with its enables from scan_en, and each shifts random patterns at 40 ns
+       with test_mode and scan_en at 1, one clock at a time.
+     - a netlist with one scan input cut
+   * - clock_slew
+     - Every pin of a clock network meets the clock-path max transition of
+       its mode's SDC, at the slow and fast corners.
+     - an example clock tree against a tight limit
+   * - tm2_spacing
+     - No two TopMetal2 lines in a GDS break TM2.bR (5 um where one is wider
+       than 5 um over a parallel run above 50 um), shapes of every level
+       merged.
+     - two lines 3 um apart over 60 um
+
+The testbench simulates in two states, so xprop_reset carries the X checks on
+the control outputs. Run on the RTL, it finds no X or Z. The other three have
+run only on their self-test inputs, because the block's scan-inserted
+netlist, clock tree and GDS are not built yet. The mode SDC files set no
+clock-path max transition yet, so clock_slew has no limit to apply to them.
+
+Sign-off checks
+---------------
+
+The sign-off command makes these checks on the block, by group. Function has
+design, bench, coverage, mutants and gatesim. Logic has size, equiv, rtl,
+structure, crossings and frozen. Layout has placement, macros, grid, routing,
+antenna, power and ir, and the decks are drc and lvs. Timing has corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions, and the
+project group has lock, rebuilt, levels, goals, faults and record.
+
+Known weaknesses
+----------------
+
+* In ``test=regs`` TAP_I and TAP_Q are only checked for being readable while
+  training and for holding still after a frame, because the interface fixes
+  no coefficient value.
+* In ``test=resets`` a reg_ack within the first five clk_reg edges after
+  rst_core_n falls is accepted, as the interface allows for an acknowledge
+  already on its way, so a stale acknowledge in that window goes unnoticed.
+* No run raises STATUS.FIFO_OVF, and no run produces a STATUS event in the
+  same cycle as the W1C of its bit.
+* The unknown-value checks on the mac and reg outputs have no effect under
+  Verilator, which simulates two states.
+
+Results to date
+---------------
+
+The bench run above passes lock, design and bench. Coverage and mutants were
+run with ``signoff run signoff/eqrx.toml --only coverage,mutants``, whose
+verdict is SIGNOFF FAIL because of the mutants.
+
+=======================  ======================  =====
+Item                     Result                  Bar
+=======================  ======================  =====
+coverage, lines          98.6% (1,568 of 1,590)  90%
+coverage, branches       97.7% (642 of 657)      90%
+mutants, all modules     24 of 30 caught (80%)   85%
+mutants, control logic   16 of 20 caught (80%)   70%
+=======================  ======================  =====
+
+The ten surviving mutants include lost resets on an equalizer sample register
+and an output-stage slot, the first stage of the AFE reset synchronizer stuck
+at 1, mac_error held at 0 when a byte is loaded, and the SNAP decode with its
+write qualifier inverted. Gate-level simulation, equivalence and every check
+on the netlist and layout have not been run.
