@@ -245,9 +245,13 @@ module eqrx_tb;
   endtask
 
   task automatic snapshot(output longint chips, output longint cycles);
+    reg_write(SNAP, 16'h0001);
+    read_counters(chips, cycles);
+  endtask
+
+  task automatic read_counters(output longint chips, output longint cycles);
     logic [15:0] low;
     logic [15:0] high;
-    reg_write(SNAP, 16'h0001);
     reg_read(CHIPS_LO, low);
     reg_read(CHIPS_HI, high);
     chips = longint'({high, low});
@@ -470,12 +474,35 @@ module eqrx_tb;
 
   task automatic run_trace();
     logic [15:0] data;
+    int count;
+    bit ok;
     start_run();
     load_case("trace");
     configure(head[9][15:0] | 16'h0002);
+
+    // rst_core_n in the payload, once the taps, the carrier loop, the power
+    // and energy sums and the output FIFO all hold frame data; the records
+    // up to the reset are the first words of the case
+    u_mac.clear();
+    u_mac.collect = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= stim_words * 3 / 5);
+    u_afe.stop = 1'b1;
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    u_mac.collect = 1'b0;
+    count = u_mac.collected.size();
+    ok = count > 4 * 256 && count <= trace_count;
+    for (int k = 0; ok && k < count; k++) begin
+      ok &= u_mac.collected[k] == trace_words[k];
+    end
+    check(ok, $sformatf("trace: %0d words before rst_core_n in the payload, all as expected", count));
+    afe_cycles(10);
+
+    // the whole frame again, bit-exact, from the state the reset left
+    configure(head[9][15:0] | 16'h0002);
     u_mac.clear();
     expect_trace();
-    play_case(30000, "trace records with CTRL.TRACE set");
+    play_case(30000, "trace records after rst_core_n in a payload");
 
     // FRAMES and FRAME_DONE are not defined for a trace frame
     reg_read(STATUS, data);
@@ -492,36 +519,37 @@ module eqrx_tb;
     check_status(16'(1 << FRAME_DONE), "trace, second pass");
 
     trace_loss();
+    trace_saturation();
   endtask
 
-  // records dropped while mac_ready is low; the records that leave are
-  // whole, in order, and the first one after a gap carries mac_error
-  task automatic trace_loss();
+  // samples near full scale, REF_AMP 2047 and a fast carrier loop drive y, z,
+  // eps, W and freq into saturation
+  task automatic trace_saturation();
+    logic [15:0] data;
+    load_case("saturation");
+    configure(head[9][15:0] | 16'h0002);
+    u_mac.clear();
+    expect_trace();
+    play_case(30000, "trace records with every saturation reached");
+    reg_read(STATUS, data);
+    check((data[7:0] & ~8'(1 << FRAME_DONE)) == 8'h00,
+          $sformatf("saturation: STATUS reads %02h, no error bit", data[7:0]));
+    clear_status();
+  endtask
+
+  // collected words from first on, as whole records of the case in order; a
+  // record that follows dropped ones carries mac_error on its byte 3
+  task automatic check_records(input int first, output int last, output int dropped, output bit ok);
     logic [9:0] record [4];
     int expected_index;
     int found;
-    int dropped;
     int count;
-    bit ok;
-
-    reg_write(CTRL, head[9][15:0] | 16'h0002);
-    u_mac.clear();
-    u_mac.collect = 1'b1;
-    start_stimulus();
-    wait (u_afe.position >= stim_words / 2);
-    u_mac.stall(300);
-    wait (u_afe.position == stim_words);
-    count = -1;
-    while (count != u_mac.collected.size()) begin
-      count = u_mac.collected.size();
-      core_cycles(4000);
-    end
-    u_mac.collect = 1'b0;
-
-    ok = count % 4 == 0 && count > 0;
+    count = u_mac.collected.size();
+    ok = (count - first) % 4 == 0 && count > first;
     expected_index = 0;
     dropped = 0;
-    for (int k = 0; ok && k < count; k += 4) begin
+    last = -1;
+    for (int k = first; ok && k < count; k += 4) begin
       for (int j = 0; j < 4; j++) begin
         record[j] = u_mac.collected[k + j];
         ok &= record[j][8] == (j == 3);
@@ -537,9 +565,42 @@ module eqrx_tb;
       ok &= found >= 0 && record[3][9] == (found > expected_index);
       dropped += found - expected_index;
       expected_index = found + 1;
+      last = found;
     end
+  endtask
+
+  // collect until the link has been quiet for 4000 cycles
+  task automatic collect_all();
+    int count;
+    u_mac.collect = 1'b1;
+    count = -1;
+    while (count != u_mac.collected.size()) begin
+      count = u_mac.collected.size();
+      core_cycles(4000);
+    end
+    u_mac.collect = 1'b0;
+  endtask
+
+  // records dropped while mac_ready is low; the records that leave are
+  // whole, in order, and the first one after a gap carries mac_error
+  task automatic trace_loss();
+    int last;
+    int dropped;
+    bit ok;
+
+    reg_write(CTRL, head[9][15:0] | 16'h0002);
+    u_mac.clear();
+    u_mac.collect = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= stim_words / 2);
+    u_mac.stall(300);
+    wait (u_afe.position == stim_words);
+    collect_all();
+
+    check_records(0, last, dropped, ok);
     check(ok && dropped > 0,
-          $sformatf("trace with mac_ready low for 300 cycles: %0d records out, %0d dropped, whole and in order", count / 4, dropped));
+          $sformatf("trace with mac_ready low for 300 cycles: %0d records out, %0d dropped, whole and in order",
+                    u_mac.collected.size() / 4, dropped));
     expect_reg(STATUS, NOT_DONE, 16'(1 << TRACE_LOSS), "trace with mac_ready low: STATUS.TRACE_LOSS alone");
     clear_status();
     reg_write(CTRL, head[9][15:0]);
@@ -604,8 +665,52 @@ module eqrx_tb;
     check_status(16'(1 << FRAME_DONE), "overflow, nominal clk_afe");
   endtask
 
+  // the model finds no hit in this input, so the front sequencer must stay in
+  // SEARCH, which STATE shows as its reset value 0; with CONFIRM and
+  // SFD_TIMEOUT at 1, a frame confirmed on false hits also leaves
+  // STATUS.SFD_TIMEOUT within three periods
+  task automatic quiet_input();
+    logic [15:0] data;
+    int reads;
+    int busy;
+    load_case("quiet");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    start_stimulus();
+    reads = 0;
+    busy = 0;
+    while (u_afe.position < stim_words) begin
+      reg_read(STATE, data);
+      reads++;
+      busy += int'(data[2:0] != 3'd0);
+    end
+    core_cycles(200);
+    check(busy == 0, $sformatf("quiet input: front sequencer out of SEARCH in %0d of %0d STATE reads", busy, reads));
+    check_status(16'h0000, "quiet input");
+  endtask
+
+  // the first of two pilot periods misses the hit threshold and the second
+  // passes it, each by at most 32 in M - 4 THRESH E, so an error in M or E
+  // moves the frame's start by a period and changes every trace record
+  task automatic detector_edge();
+    logic [15:0] data;
+    load_case("threshold");
+    configure(head[9][15:0] | 16'h0002);
+    u_mac.clear();
+    expect_trace();
+    play_case(30000, "threshold: trace records of a frame confirmed just above THRESH");
+    reg_read(STATUS, data);
+    check((data[7:0] & ~8'(1 << FRAME_DONE)) == 8'h00,
+          $sformatf("threshold: STATUS reads %02h, no error bit", data[7:0]));
+    clear_status();
+    reg_read(FRAMES, data);
+    frames_seen = int'(data);
+  endtask
+
   task automatic run_two_frames();
     start_run();
+    quiet_input();
+    detector_edge();
     load_case("two_frames");
     configure(head[9][15:0]);
     reg_write(IRQ_EN, 16'(1 << SFD_TIMEOUT));
@@ -616,6 +721,48 @@ module eqrx_tb;
     check_irq(1'b1, 6, "two_frames: reg_irq with IRQ_EN.SFD_TIMEOUT");
     check_status(16'((1 << FRAME_DONE) | (1 << SFD_TIMEOUT)), "two_frames");
     check_irq(1'b0, 6, "two_frames: reg_irq after STATUS is cleared");
+    reg_write(IRQ_EN, 16'h0000);
+    handover();
+  endtask
+
+  // a decoded frame and a traced one right after it; CTRL.TRACE is set half
+  // way through the stimulus, between the two first TRAIN chips, and
+  // mac_ready is held low from the first decoded byte, so records meet
+  // decoded bytes that wait in the output FIFO
+  task automatic handover();
+    logic [15:0] data;
+    int last;
+    int dropped;
+    bit ok;
+    load_case("handover");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    u_mac.collect = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= stim_words / 2);
+    reg_write(CTRL, head[9][15:0] | 16'h0002);
+    wait_first_byte(40000, "handover: first decoded byte");
+    u_mac.stall(1000);
+    wait (u_afe.position == stim_words);
+    collect_all();
+
+    ok = u_mac.collected.size() > mac_count;
+    for (int k = 0; ok && k < mac_count; k++) begin
+      ok &= u_mac.collected[k] == mac_words[k];
+    end
+    check(ok, $sformatf("handover: the %0d decoded bytes leave whole before any record", mac_count));
+    check_records(mac_count, last, dropped, ok);
+    check(ok && dropped > 0 && last == trace_count / 4 - 1,
+          $sformatf("handover: %0d records out, %0d dropped, whole, in order and through the last",
+                    (u_mac.collected.size() - mac_count) / 4, dropped));
+
+    // FRAMES is not defined for a traced frame
+    reg_read(FRAMES, data);
+    check(data == 16'(frames_seen + 1) || data == 16'(frames_seen + 2),
+          $sformatf("handover: FRAMES reads %0d, expected %0d or %0d", data, frames_seen + 1, frames_seen + 2));
+    frames_seen = int'(data);
+    expect_reg(STATUS, 16'h00FF, 16'((1 << FRAME_DONE) | (1 << TRACE_LOSS)), "handover: FRAME_DONE and TRACE_LOSS");
+    clear_status();
   endtask
 
   // one pass of the mac_stall case with mac_ready low for stall cycles,
@@ -700,6 +847,16 @@ module eqrx_tb;
     wait (u_afe.position >= reset_word);
     u_afe.stop = 1'b1;
     pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+
+    // no bank has filled yet, so the terminating byte comes first; it must
+    // hold mac_error while mac_ready is low
+    u_mac.hold = 1'b1;
+    wait_first_byte(30000, "terminating byte with mac_ready low");
+    core_cycles(16);
+    check({mac_valid, mac_error, mac_last, mac_data} === 11'h700,
+          $sformatf("terminating byte held 16 cycles: valid %b error %b last %b data %02h",
+                    mac_valid, mac_error, mac_last, mac_data));
+    u_mac.hold = 1'b0;
     wait_mac(30000, "rst_afe_n during the payload");
     check(u_mac.terminations == 1, "rst_afe_n during the payload: terminating byte");
     u_mac.abort_allowed = 1'b0;
@@ -835,6 +992,22 @@ module eqrx_tb;
     high = longint'(($realtime - core_release) / core_period) + 1;
     check(cycles[1] >= low && cycles[1] <= high,
           $sformatf("second SNAP: CYCLES %0d, expected %0d to %0d", cycles[1], low, high));
+
+    // the copy belongs to the write, and a read of SNAP copies nothing
+    requested = $realtime;
+    reg_write(SNAP, 16'h0001);
+    low = longint'((requested - core_release) / core_period) - 4;
+    high = longint'((u_reg.ack_time - core_release) / core_period) + 1;
+    #(2000.0);
+    read_counters(chips[0], cycles[0]);
+    check(cycles[0] >= low && cycles[0] <= high,
+          $sformatf("SNAP read 2 us after its write: CYCLES %0d, expected %0d to %0d", cycles[0], low, high));
+    reg_read(SNAP, data);
+    #(2000.0);
+    read_counters(chips[1], cycles[1]);
+    check(chips[1] == chips[0] && cycles[1] == cycles[0],
+          $sformatf("read of SNAP: CHIPS %0d and CYCLES %0d, expected %0d and %0d unchanged",
+                    chips[1], cycles[1], chips[0], cycles[0]));
 
     // ring words against known samples: 40 chips at addresses 0 to 39
     fork
