@@ -1,0 +1,70 @@
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= $(CURDIR)/design.json
+WORK ?= $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
+
+# ORFS keeps one database per stage under WORK and reruns a stage when its
+# inputs or hooks change (flow/config.mk).
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
+
+.PHONY: all test model-test function synth floorplan place cts route final flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+
+all: final
+
+# flow stages
+synth:
+	$(orfs) synth
+
+floorplan:
+	$(orfs) floorplan
+
+place:
+	$(orfs) place
+
+cts:
+	$(orfs) cts
+
+route:
+	$(orfs) route
+
+final:
+	$(orfs) finish
+
+# through global placement, for CI
+flow-gpl:
+	$(orfs) 3_3_place_gp
+
+check-floorplan: flow-gpl
+	openroad -python -no_splash -exit scripts/flow/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb
+
+ci-flow:
+	scripts/flow/ci_flow.sh
+
+# the test command of CI
+test: model-test function ci-flow checks-selftest
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the whole sign-off, then the checks that the signoff command does not make
+signoff: final
+	signoff run signoff/eqrx.toml; status=$$?; $(MAKE) checks; exit $$(( status | $$? ))
+
+CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
+
+checks:
+	python3 scripts/checks/xprop_reset.py
+	python3 scripts/checks/xprop_reset.py --netlist $(RESULTS)/6_final.v --work build/checks/xprop_final
+	python3 scripts/checks/scan_shift.py $(RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_1_place_gp_skip_io.log
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
+	$${PYTHON_EXE:-python3} scripts/checks/tm2_spacing.py $(RESULTS)/6_final.gds
+
+checks-selftest:
+	tests/cases/checks/selftest.sh
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,14 @@
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
+create_clock -name clk_afe -period 15.0 [get_ports clk_afe]
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# every port
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.020 [all_outputs]

@@ -1,0 +1,103 @@
+export DESIGN_NAME = eqrx
+export DESIGN_NICKNAME = eqrx
+export PLATFORM = ihp-sg13g2
+
+root := $(abspath $(dir $(DESIGN_CONFIG))..)
+flow := $(root)/flow
+
+# sources, from the design description
+DESIGN_JSON ?= $(root)/design.json
+export VERILOG_FILES = $(addprefix $(root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+
+# The flow repairs against its own constraints, which leave the scan enable
+# free. The same file is read again once the clock tree is built.
+export SDC_FILE = $(root)/constraints/repair/eqrx.sdc
+export EQRX_SDC = $(SDC_FILE)
+
+# memories
+sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+macros := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(sram)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(macros),$(sram)/gds/$(macro).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(macros),$(sram)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(macros),$(sram)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# runs
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 2
+export MAKE_TRACKS = $(flow)/tracks.tcl
+export FASTROUTE_TCL = $(flow)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(flow)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(flow)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(flow)/regions.tcl
+export TAPCELL_TCL = $(flow)/rows.tcl
+export PDN_TCL = $(flow)/pdn.tcl
+export SRAM_KEEPOUT = 10
+export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
+
+# Placement. Timing-driven global placement kept 11,000 buffers from its
+# trial repairs, mostly on the survivor banks' 800 um data nets, and filled
+# the equalizer region past legalizing, so repair is left to the resizer.
+# The target density stays above the west end and equalizer region, which
+# start near 59% full: at 0.60 the placer diverged (GPL-0307).
+export PLACE_DENSITY = 0.65
+
+# The sparse cells left outside the regions made the placer's top level
+# oscillate and stop (GPL-0307), so its step is capped, as the tool advises.
+# The placement without pins takes the cap only through the extra arguments.
+export MAX_PLACE_STEP_COEF = 1.0
+export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.0
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow)/scan.tcl
+export PRE_IO_PLACEMENT_TCL = $(flow)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow)/place.tcl
+export POST_RESIZE_TCL = $(flow)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(flow)/repair.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Stage results depend on the hooks that made them, so a changed hook reruns
+# its stage and everything after it.
+results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(results)/1_1_yosys_canonicalize.rtlil: $(DESIGN_JSON)
+$(results)/1_synth.odb: $(wildcard $(root)/constraints/*/*.sdc)
+$(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl
+$(results)/2_2_floorplan_macro.odb: $(flow)/regions.tcl
+$(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl
+$(results)/3_2_place_iop.odb: $(flow)/pins.tcl
+$(results)/3_3_place_gp.odb: $(flow)/place.tcl
+$(results)/3_4_place_resized.odb: $(flow)/connect.tcl
+$(results)/3_5_place_dp.odb: $(flow)/repair.tcl
+$(results)/4_1_cts.odb: $(flow)/cts.tcl

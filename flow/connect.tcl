@@ -1,0 +1,2 @@
+# cells added by repair get their supplies
+global_connect

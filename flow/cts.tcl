@@ -1,0 +1,9 @@
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again on the built tree before timing is repaired.
+set ::clock_tree_built 1
+source $::env(EQRX_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,34 @@
+# The core holds the synthesized cells and the six SRAMs at 52% in a 4:1
+# strip (CORE_UTILIZATION, CORE_ASPECT_RATIO). With A the cell area plus
+# 0.4717 mm2 of SRAM, divided by 0.52, the core is 2 sqrt(A) wide and
+# sqrt(A)/2 high: 0.55 mm2 of cells gives 2,800 by 700 um. The die adds a
+# margin of 2 um (CORE_MARGIN) on each side, which keeps the rails and
+# Metal5 straps off the outline, so that only TopMetal2 makes supply pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+utl::info FLW 901 [format "core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of SRAM: %.1f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The clock gates are instantiated by name and are dont_use for everything
+# else, so every one of them must have come through synthesis.
+set gates [llength [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+utl::info FLW 902 "$gates clock gates (sg13g2_slgcp_1)"
+
+# Scan flops replace plain ones before the grid is built, since scan_replace
+# fails once the grid exists. Their scan pins are wired after global placement.
+scan_replace

@@ -1,0 +1,128 @@
+# Placement regions follow the data flow from west to east. The AFE input,
+# FIFO, preamble detector and front sequencer hold the west end at full
+# height. The equalizer and the carrier loop share the equalizer region, with
+# the capture ring that feeds them, under the capture banks and up to the
+# survivor banks. The decoder sits in the middle of the survivor banks' span,
+# and the MAC link and register logic at the east edge. Other units are
+# placed freely in the east band. The west end and the equalizer region
+# split the room west of the survivor banks so that both are equally full.
+# The decoder and port regions are sized from their members' area at 50%.
+#
+# The equalizer's input power and normalization (u_norm) stays in the
+# equalizer region, although it lies outside both loops: its shift count
+# reaches the error broadcast registers through logic, and from the east band
+# that path missed by 1.2 ns at placement.
+#
+# Global placement treats every region as a fence. The fences are lifted
+# once it is done (place.tcl), and each region's boxes stay on the block as
+# the property "region NAME" for the floorplan check.
+set keepout $::env(SRAM_KEEPOUT)
+set density 0.50
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# banks as placed
+set capture_left $core_right
+set capture_bottom $core_top
+set survivor_west $core_right
+set channel_bottom $core_bottom
+set channel_top $core_top
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {[regexp {^u_capture[./]} [$inst getName]]} {
+    set capture_left [expr {min($capture_left, $left)}]
+    set capture_bottom [expr {min($capture_bottom, $bottom)}]
+  } elseif {$bottom > $core_bottom} {
+    set survivor_west [expr {min($survivor_west, $left)}]
+    set channel_top [expr {min($channel_top, $bottom)}]
+  } else {
+    set channel_bottom [expr {max($channel_bottom, $top)}]
+  }
+}
+set channel_bottom [expr {$channel_bottom + $keepout}]
+set channel_top [expr {$channel_top - $keepout}]
+
+proc members {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc make_region {block name insts boxes} {
+  set region [odb::dbRegion_create $block $name]
+  set room 0.0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    set room [expr {$room + ($right - $left) * ($top - $bottom)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  odb::dbStringProperty_create $block "region $name" $boxes
+  utl::info FLW 920 [format "region %s: %s, %d cells, %.0f um2, %.1f%% of %.0f um2" \
+    $name [lmap box $boxes { lmap value $box { format %.1f $value } }] [llength $insts] [area_of $insts] [expr {100.0 * [area_of $insts] / $room}] $room]
+}
+
+# west end and equalizer region, equally full
+set west [members $block {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]}]
+set equalizer [members $block {^(u_equalizer|u_carrier_loop|u_capture)[./]}]
+set west_area [area_of $west]
+set equalizer_area [area_of $equalizer]
+set height [expr {$core_top - $core_bottom}]
+set lower [expr {$capture_bottom - $keepout - $core_bottom}]
+set low_edge $core_left
+set high_edge [expr {$capture_left - $keepout}]
+for {set step 0} {$step < 40} {incr step} {
+  set west_edge [expr {($low_edge + $high_edge) / 2}]
+  set west_room [expr {($west_edge - $core_left) * $height}]
+  set equalizer_room [expr {($survivor_west - $keepout - $west_edge) * $lower
+    + ($capture_left - $keepout - $west_edge) * ($height - $lower)}]
+  if {$west_area / $west_room > $equalizer_area / $equalizer_room} {
+    set low_edge $west_edge
+  } else {
+    set high_edge $west_edge
+  }
+}
+make_region $block west $west [list [list $core_left $core_bottom $west_edge $core_top]]
+make_region $block equalizer $equalizer [list \
+  [list $west_edge $core_bottom [expr {$survivor_west - $keepout}] [expr {$capture_bottom - $keepout}]] \
+  [list $west_edge [expr {$capture_bottom - $keepout}] [expr {$capture_left - $keepout}] $core_top]]
+
+# decoder, centred on the survivor banks
+set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
+set width [expr {max(20.0, [area_of $decoder] / ($density * ($channel_top - $channel_bottom)))}]
+set middle [expr {($survivor_west + $core_right) / 2}]
+make_region $block decoder $decoder [list [list [expr {$middle - $width / 2}] $channel_bottom \
+  [expr {$middle + $width / 2}] $channel_top]]
+
+# MAC link and register port, at the east edge beside their pins
+set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]
+set width [expr {max(20.0, [area_of $port] / ($density * ($channel_top - $channel_bottom)))}]
+make_region $block port $port [list [list [expr {$core_right - $width}] $channel_bottom $core_right $channel_top]]
