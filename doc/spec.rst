@@ -327,8 +327,9 @@ Cycle  Stage
 5      NCO phase register
 =====  ===============================================================
 
-The table read and the products A x COS and A x SIN follow in cycles 6 and 7,
-so chip n+2 is rotated with the phase corrected by chip n. Formally, chip m is
+The table read follows in cycle 6, so chip n+2 is rotated with the phase
+corrected by chip n. The products A x COS and A x SIN take cycles 7 and 8,
+because they are first needed by the error stage of chip n+2 (cycle 11). Formally, chip m is
 rotated with phi after the updates of every chip up to m-2. The limit for this
 loop is 6 cycles.
 

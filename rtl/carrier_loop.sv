@@ -38,6 +38,75 @@ module carrier_loop
     return value[23:0];
   endfunction
 
+  // radix-4 Booth digits of a table value, each digit one of 0, +-1 and +-2
+  typedef struct packed {
+    logic [5:0] negative;
+    logic [5:0] one;
+    logic [5:0] two;
+  } digits_t;
+
+  function automatic digits_t booth_digits(input logic signed [11:0] value);
+    logic [12:0] bits;
+    digits_t     digits;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      digits.negative[k] = bits[2*k+2];
+      digits.one[k]      = bits[2*k+1] ^ bits[2*k];
+      digits.two[k]      = bits[2*k+2] ? ~bits[2*k+1] & ~bits[2*k] : bits[2*k+1] & bits[2*k];
+    end
+    return digits;
+  endfunction
+
+  // A negated row is the inverted multiple plus one, and the ones of all six rows share row 6.
+  function automatic logic [6:0][23:0] booth_rows(input logic signed [11:0] multiplicand,
+                                                  input digits_t            digits);
+    logic [6:0][23:0]   rows;
+    logic signed [12:0] multiple;
+    logic signed [12:0] flipped;
+
+    rows = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (digits.two[k])
+        multiple = {multiplicand, 1'b0};
+      else if (digits.one[k])
+        multiple = 13'(multiplicand);
+      else
+        multiple = 13'sd0;
+      flipped      = multiple ^ {13{digits.negative[k]}};
+      rows[k]      = 24'(flipped) << (2 * k);
+      rows[6][2*k] = digits.negative[k];
+    end
+    return rows;
+  endfunction
+
+  // carry-save reduction, three rows into two until two are left
+  function automatic logic [1:0][23:0] carry_save(input logic [13:0][23:0] rows, input int count);
+    logic [13:0][23:0] level;
+    logic [23:0]       a;
+    logic [23:0]       b;
+    logic [23:0]       c;
+    int                left;
+    int                triples;
+
+    level = rows;
+    left  = count;
+    while (left > 2) begin
+      triples = left / 3;
+      for (int t = 0; t < triples; t++) begin
+        a = level[3*t];
+        b = level[3*t+1];
+        c = level[3*t+2];
+        level[2*t]   = a ^ b ^ c;
+        level[2*t+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int r = 3 * triples; r < left; r++)
+        level[r-triples] = level[r];
+      left = left - triples;
+    end
+    return {level[1], level[0]};
+  endfunction
+
   // y arrives in phase 0 of a slot, so every stage below has a fixed phase
   logic [3:0] at_phase;
 
@@ -63,6 +132,7 @@ module carrier_loop
 
   logic tracking;
   logic cos_clk;
+  logic amp_clk;
   logic rotate_clk;
   logic rotated_clk;
   logic error_clk;
@@ -113,102 +183,184 @@ module carrier_loop
     .gated_clk   (cos_clk)
   );
 
-  // rotator products
-  logic signed [11:0] cos_value;
-  logic signed [11:0] sin_value;
-  logic signed [22:0] yc_i;
-  logic signed [22:0] ys_q;
-  logic signed [22:0] yc_q;
-  logic signed [22:0] ys_i;
+  clock_gate u_amp_gate (
+    .clk         (clk),
+    .enable      (at_phase[3] || (at_phase[1] && y_tag.first)),
+    .test_enable (scan_en),
+    .gated_clk   (amp_clk)
+  );
+
+  // Rotator sums in carry-save form, y_I COS + y_Q SIN + 512 and y_Q COS - y_I SIN + 512. The
+  // final carry propagation is left to the next cycle. The rounding constant takes bit 9 of the
+  // first ones row, which is free because the ones sit on even bits.
+  digits_t            cos_digits;
+  digits_t            sin_digits;
+  digits_t            minus_sin_digits;
+  logic [13:0][23:0]  rows_i;
+  logic [13:0][23:0]  rows_q;
+  logic [1:0][23:0]   reduced_i;
+  logic [1:0][23:0]   reduced_q;
+  logic [23:0]        rotate_sum_i;
+  logic [23:0]        rotate_carry_i;
+  logic [23:0]        rotate_sum_q;
+  logic [23:0]        rotate_carry_q;
+
+  assign minus_sin_digits = '{negative: ~sin_digits.negative,
+                              one:      sin_digits.one,
+                              two:      sin_digits.two};
+
+  always_comb begin
+    rows_i = {booth_rows(y_q, sin_digits), booth_rows(y_i, cos_digits)};
+    rows_q = {booth_rows(y_i, minus_sin_digits), booth_rows(y_q, cos_digits)};
+    rows_i[6][9] = 1'b1;
+    rows_q[6][9] = 1'b1;
+  end
+
+  assign reduced_i = carry_save(rows_i, 14);
+  assign reduced_q = carry_save(rows_q, 14);
 
   always_ff @(posedge rotate_clk or negedge rst_n)
     if (!rst_n) begin
-      yc_i <= '0;
-      ys_q <= '0;
-      yc_q <= '0;
-      ys_i <= '0;
+      rotate_sum_i   <= '0;
+      rotate_carry_i <= '0;
+      rotate_sum_q   <= '0;
+      rotate_carry_q <= '0;
     end else begin
-      yc_i <= y_i * cos_value;
-      ys_q <= y_q * sin_value;
-      yc_q <= y_q * cos_value;
-      ys_i <= y_i * sin_value;
+      rotate_sum_i   <= reduced_i[0];
+      rotate_carry_i <= reduced_i[1];
+      rotate_sum_q   <= reduced_q[0];
+      rotate_carry_q <= reduced_q[1];
     end
 
   // rotated output
+  logic signed [23:0] total_i;
+  logic signed [23:0] total_q;
   logic signed [13:0] sum_i;
   logic signed [13:0] sum_q;
 
-  assign sum_i = 14'((24'(yc_i) + 24'(ys_q) + 24'sd512) >>> 10);
-  assign sum_q = 14'((24'(yc_q) - 24'(ys_i) + 24'sd512) >>> 10);
+  assign total_i = rotate_sum_i + rotate_carry_i;
+  assign total_q = rotate_sum_q + rotate_carry_q;
+  assign sum_i   = 14'(total_i >>> 10);
+  assign sum_q   = 14'(total_q >>> 10);
 
   // The first training chip and the one after it are rotated with table entry 0. For the first
   // chip the products already use the old entry, so z is taken from y * 1023 / 1024 directly.
   logic signed [11:0] fresh_i;
   logic signed [11:0] fresh_q;
+  logic signed [11:0] rotated_i;
+  logic signed [11:0] rotated_q;
 
-  assign fresh_i = y_i + 12'((14'sd512 - 14'(y_i)) >>> 10);
-  assign fresh_q = y_q + 12'((14'sd512 - 14'(y_q)) >>> 10);
+  assign fresh_i   = y_i + 12'((14'sd512 - 14'(y_i)) >>> 10);
+  assign fresh_q   = y_q + 12'((14'sd512 - 14'(y_q)) >>> 10);
+  assign rotated_i = y_tag.first ? fresh_i : sat12(sum_i);
+  assign rotated_q = y_tag.first ? fresh_q : sat12(sum_q);
+
+  // The decision signs are registered with z, so that their wide fanout in the error stage
+  // starts at a flop.
+  logic neg_i;
+  logic neg_q;
 
   always_ff @(posedge rotated_clk or negedge rst_n)
     if (!rst_n) begin
       z_i   <= '0;
       z_q   <= '0;
       z_tag <= '0;
+      neg_i <= 1'b0;
+      neg_q <= 1'b0;
     end else begin
-      z_i   <= y_tag.first ? fresh_i : sat12(sum_i);
-      z_q   <= y_tag.first ? fresh_q : sat12(sum_q);
+      z_i   <= rotated_i;
+      z_q   <= rotated_q;
       z_tag <= y_tag;
+      neg_i <= (y_tag.mode == MODE_TRAIN) ? y_tag.ref_i : rotated_i[11];
+      neg_q <= (y_tag.mode == MODE_TRAIN) ? y_tag.ref_q : rotated_q[11];
     end
 
   // decision, error and phase error
-  logic               neg_i;
-  logic               neg_q;
   logic signed [11:0] a_cos;
   logic signed [11:0] a_sin;
-  logic signed [11:0] first_cos;
-  logic signed [11:0] use_cos;
-  logic signed [11:0] use_sin;
-  logic signed [12:0] si_cos;
-  logic signed [12:0] si_sin;
-  logic signed [12:0] sq_cos;
-  logic signed [12:0] sq_sin;
+  logic [13:0]        cos_term_i;
+  logic [13:0]        sin_term_i;
+  logic [13:0]        sin_term_q;
+  logic [13:0]        cos_term_q;
   logic signed [12:0] si_zq;
   logic signed [12:0] sq_zi;
   logic signed [13:0] phase_error;
-  logic signed [22:0] amp_cos;
-  logic signed [22:0] amp_sin;
 
-  assign neg_i = (z_tag.mode == MODE_TRAIN) ? z_tag.ref_i : z_i[11];
-  assign neg_q = (z_tag.mode == MODE_TRAIN) ? z_tag.ref_q : z_q[11];
+  // Each sign is applied as an inversion, and its +1 joins the final sum with the one of -y.
+  assign cos_term_i = 14'(a_cos) ^ {14{neg_i}};
+  assign sin_term_i = 14'(a_sin) ^ {14{~neg_q}};
+  assign sin_term_q = 14'(a_sin) ^ {14{neg_i}};
+  assign cos_term_q = 14'(a_cos) ^ {14{neg_q}};
 
-  // A x COS[0] / 1024 is A less A / 1024 rounded up
-  assign first_cos = signed'({1'b0, local_ref_amp}) - signed'((12'(local_ref_amp) + 12'd1023) >> 10);
-  assign use_cos   = z_tag.first ? first_cos : a_cos;
-  assign use_sin   = z_tag.first ? 12'sd0 : a_sin;
-
-  assign si_cos = neg_i ? -13'(use_cos) : 13'(use_cos);
-  assign si_sin = neg_i ? -13'(use_sin) : 13'(use_sin);
-  assign sq_cos = neg_q ? -13'(use_cos) : 13'(use_cos);
-  assign sq_sin = neg_q ? -13'(use_sin) : 13'(use_sin);
-  assign si_zq  = neg_i ? -13'(z_q) : 13'(z_q);
-  assign sq_zi  = neg_q ? -13'(z_i) : 13'(z_i);
-
-  assign amp_cos = signed'({1'b0, local_ref_amp}) * cos_value;
-  assign amp_sin = signed'({1'b0, local_ref_amp}) * sin_value;
+  assign si_zq = neg_i ? -13'(z_q) : 13'(z_q);
+  assign sq_zi = neg_q ? -13'(z_i) : 13'(z_i);
 
   always_ff @(posedge error_clk or negedge rst_n)
     if (!rst_n) begin
       e_i         <= '0;
       e_q         <= '0;
       phase_error <= '0;
-      a_cos       <= '0;
-      a_sin       <= '0;
     end else begin
-      e_i         <= 14'(si_cos) - 14'(sq_sin) - 14'(y_i);
-      e_q         <= 14'(si_sin) + 14'(sq_cos) - 14'(y_q);
+      e_i         <= cos_term_i + sin_term_i + ~14'(y_i) + 14'(neg_i) + 14'(!neg_q) + 14'd1;
+      e_q         <= sin_term_q + cos_term_q + ~14'(y_q) + 14'(neg_i) + 14'(neg_q) + 14'd1;
       phase_error <= 14'(si_zq) - 14'(sq_zi);
-      a_cos       <= 12'(amp_cos >>> 10);
-      a_sin       <= 12'(amp_sin >>> 10);
+    end
+
+  // A x COS and A x SIN over two cycles, kept as bits 21 to 10 of the carry-save pair and the
+  // carry out of the bits below
+  logic signed [11:0] amplitude;
+  logic [1:0][23:0]   amp_cos_pair;
+  logic [1:0][23:0]   amp_sin_pair;
+  logic               amp_cos_low;
+  logic               amp_sin_low;
+  logic [11:0]        amp_cos_sum;
+  logic [11:0]        amp_cos_carry;
+  logic               amp_cos_round;
+  logic [11:0]        amp_sin_sum;
+  logic [11:0]        amp_sin_carry;
+  logic               amp_sin_round;
+
+  assign amplitude    = signed'({1'b0, local_ref_amp});
+  assign amp_cos_pair = carry_save({168'd0, booth_rows(amplitude, cos_digits)}, 7);
+  assign amp_sin_pair = carry_save({168'd0, booth_rows(amplitude, sin_digits)}, 7);
+  assign amp_cos_low  = 1'((11'(amp_cos_pair[0][9:0]) + 11'(amp_cos_pair[1][9:0])) >> 10);
+  assign amp_sin_low  = 1'((11'(amp_sin_pair[0][9:0]) + 11'(amp_sin_pair[1][9:0])) >> 10);
+
+  always_ff @(posedge error_clk or negedge rst_n)
+    if (!rst_n) begin
+      amp_cos_sum   <= '0;
+      amp_cos_carry <= '0;
+      amp_cos_round <= 1'b0;
+      amp_sin_sum   <= '0;
+      amp_sin_carry <= '0;
+      amp_sin_round <= 1'b0;
+    end else begin
+      amp_cos_sum   <= amp_cos_pair[0][21:10];
+      amp_cos_carry <= amp_cos_pair[1][21:10];
+      amp_cos_round <= amp_cos_low;
+      amp_sin_sum   <= amp_sin_pair[0][21:10];
+      amp_sin_carry <= amp_sin_pair[1][21:10];
+      amp_sin_round <= amp_sin_low;
+    end
+
+  // A first chip has its error formed with table entry 0, so A x COS[0] and zero are written in
+  // its phase 1, and the products written in phase 3 serve the chip after it. A x COS[0] / 1024
+  // is A less A / 1024 rounded up. It is taken from ref_amp, one cycle ahead of local_ref_amp, so
+  // that it holds the setting in force when the error is formed.
+  logic signed [11:0] first_cos;
+
+  assign first_cos = signed'({1'b0, ref_amp}) - signed'((12'(ref_amp) + 12'd1023) >> 10);
+
+  always_ff @(posedge amp_clk or negedge rst_n)
+    if (!rst_n) begin
+      a_cos <= '0;
+      a_sin <= '0;
+    end else if (slot_phase == 2'd1) begin
+      a_cos <= first_cos;
+      a_sin <= '0;
+    end else begin
+      a_cos <= amp_cos_sum + amp_cos_carry + 12'(amp_cos_round);
+      a_sin <= amp_sin_sum + amp_sin_carry + 12'(amp_sin_round);
     end
 
   // loop filter
@@ -240,7 +392,7 @@ module carrier_loop
     else
       phi <= phi_base + freq + proportional;
 
-  // table read for the chip two slots on
+  // table read for the chip two slots on, stored as Booth digits
   logic signed [11:0] table_cos;
   logic signed [11:0] table_sin;
 
@@ -250,13 +402,14 @@ module carrier_loop
     .sin_value (table_sin)
   );
 
+  // reset to the digits of 1023 and of 0
   always_ff @(posedge cos_clk or negedge rst_n)
     if (!rst_n) begin
-      cos_value <= 12'sd1023;
-      sin_value <= 12'sd0;
+      cos_digits <= '{negative: 6'b011111, one: 6'b100001, two: 6'b000000};
+      sin_digits <= '0;
     end else begin
-      cos_value <= table_cos;
-      sin_value <= table_sin;
+      cos_digits <= booth_digits(table_cos);
+      sin_digits <= booth_digits(table_sin);
     end
 
   // valid pulses

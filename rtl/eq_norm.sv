@@ -41,12 +41,14 @@ module eq_norm (
     endcase
   endfunction
 
-  function automatic logic signed [11:0] sat12(input logic signed [23:0] value);
-    if (value > 24'sd2047)
+  // (value + 1) >>> 1 saturated to 12 bits. The limits are tested on value itself, so only the
+  // low 13 bits pass through the increment.
+  function automatic logic signed [11:0] round_sat12(input logic signed [22:0] value);
+    if (value > 23'sd4094)
       return 12'sd2047;
-    if (value < -24'sd2048)
+    if (value < -23'sd4096)
       return -12'sd2048;
-    return value[11:0];
+    return 12'((value[12:0] + 13'd1) >> 1);
   endfunction
 
   logic run_clk;
@@ -173,26 +175,32 @@ module eq_norm (
     else
       shift <= shift_raw[5] ? 5'd0 : shift_raw[4:0];
 
-  // error times reciprocal, with the rounding constant added in the same product
-  logic signed [23:0] scaled_i;
-  logic signed [23:0] scaled_q;
+  // error times reciprocal, within 22 bits since R is at most 256
+  logic signed [21:0] scaled_i;
+  logic signed [21:0] scaled_q;
   logic signed [9:0]  scale_signed;
-  logic signed [23:0] rounding;
 
   assign scale_signed = signed'({1'b0, scale});
-  assign rounding     = (shift == '0) ? 24'sd0 : 24'sd1 <<< (shift - 5'd1);
 
   always_ff @(posedge step_clk or negedge rst_n)
     if (!rst_n) begin
       scaled_i <= '0;
       scaled_q <= '0;
     end else begin
-      scaled_i <= e_i * scale_signed + rounding;
-      scaled_q <= e_q * scale_signed + rounding;
+      scaled_i <= e_i * scale_signed;
+      scaled_q <= e_q * scale_signed;
     end
 
-  // shift and saturation, the shift register still holding this chip's value
-  assign eps_i = sat12(scaled_i >>> shift);
-  assign eps_q = sat12(scaled_q >>> shift);
+  // Rounding, shift and saturation, the shift register still holding this chip's value. The
+  // shift keeps one bit below the result, so adding one and dropping that bit rounds as adding
+  // 2^(sh-1) first would.
+  logic signed [22:0] shifted_i;
+  logic signed [22:0] shifted_q;
+
+  assign shifted_i = signed'({scaled_i, 1'b0}) >>> shift;
+  assign shifted_q = signed'({scaled_q, 1'b0}) >>> shift;
+
+  assign eps_i = round_sat12(shifted_i);
+  assign eps_q = round_sat12(shifted_q);
 
 endmodule

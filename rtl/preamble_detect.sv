@@ -56,6 +56,112 @@ module preamble_detect (
     return value[9] ? 10'(-value) : 10'(value);
   endfunction
 
+  // (ones + negative)^2 of a 14-bit magnitude as a carry-save pair. The partial products are
+  // those of the squarer, reduced column by column in Dadda stages, each one full adder deep,
+  // until every column holds two bits. A stage counts the carries that the column below passes
+  // up in the same stage, so that no carry ripples from stage to stage. No partial product is
+  // negative, so the two rows add up to the square itself.
+  function automatic logic [1:0][28:0] square_pair(input logic [13:0] ones, input logic negative);
+    logic [15:0] heap [29];
+    logic [15:0] next [29];
+    int          height [29];
+    int          next_height [29];
+    int          targets [8];
+    int          stages;
+    int          tallest;
+    int          used;
+    int          incoming;
+    int          full_adders;
+    int          half_adders;
+    logic        a;
+    logic        b;
+    logic        c;
+    logic [1:0][28:0] pair;
+
+    // partial products
+    for (int column = 0; column < 29; column++) begin
+      heap[column]   = '0;
+      height[column] = 0;
+    end
+    for (int i = 0; i < 14; i++) begin
+      heap[2 * i][height[2 * i]] = ones[i];
+      height[2 * i] += 1;
+      for (int j = i + 1; j < 14; j++) begin
+        heap[i + j + 1][height[i + j + 1]] = ones[i] & ones[j];
+        height[i + j + 1] += 1;
+      end
+    end
+    heap[0][height[0]] = negative;
+    height[0] += 1;
+    for (int k = 0; k < 14; k++) begin
+      heap[k + 1][height[k + 1]] = negative & ones[k];
+      height[k + 1] += 1;
+    end
+
+    // stage heights 2, 3, 4, 6 and so on, below the tallest column
+    tallest = 0;
+    for (int column = 0; column < 29; column++) begin
+      if (height[column] > tallest) begin
+        tallest = height[column];
+      end
+    end
+    stages = 0;
+    for (int target = 2; target < tallest; target = target * 3 / 2) begin
+      targets[stages] = target;
+      stages += 1;
+    end
+
+    for (int stage = stages - 1; stage >= 0; stage--) begin
+      for (int column = 0; column < 29; column++) begin
+        next[column]        = '0;
+        next_height[column] = 0;
+      end
+      incoming = 0;
+      for (int column = 0; column < 29; column++) begin
+        full_adders = 0;
+        half_adders = 0;
+        while (height[column] - 2 * full_adders - half_adders + incoming > targets[stage]) begin
+          if (height[column] - 2 * full_adders - half_adders + incoming - targets[stage] >= 2 &&
+              height[column] - 3 * full_adders - 2 * half_adders >= 3) begin
+            full_adders += 1;
+          end else begin
+            half_adders += 1;
+          end
+        end
+
+        used = 0;
+        for (int adder = 0; adder < full_adders + half_adders; adder++) begin
+          a = heap[column][used];
+          b = heap[column][used + 1];
+          c = (adder < full_adders) ? heap[column][used + 2] : 1'b0;
+          used += (adder < full_adders) ? 3 : 2;
+          next[column][next_height[column]] = a ^ b ^ c;
+          next_height[column] += 1;
+          if (column < 28) begin
+            next[column + 1][next_height[column + 1]] = (a & b) | (a & c) | (b & c);
+            next_height[column + 1] += 1;
+          end
+        end
+        while (used < height[column]) begin
+          next[column][next_height[column]] = heap[column][used];
+          next_height[column] += 1;
+          used += 1;
+        end
+        incoming = full_adders + half_adders;
+      end
+      for (int column = 0; column < 29; column++) begin
+        heap[column]   = next[column];
+        height[column] = next_height[column];
+      end
+    end
+
+    for (int column = 0; column < 29; column++) begin
+      pair[0][column] = heap[column][0];
+      pair[1][column] = heap[column][1];
+    end
+    return pair;
+  endfunction
+
   // chip sums
   logic signed [8:0] r_i;
   logic signed [8:0] r_q;
@@ -261,10 +367,9 @@ module preamble_detect (
     end
   end
 
-  // |C| of either pass as ones' complement and carry, so the squarer reads registers only
-  logic [13:0] square_ones;
-  logic        square_carry;
-  logic        square_input_clk;
+  // C of either pass, so that the squarer reads registers only
+  logic signed [14:0] square_in;
+  logic               square_input_clk;
 
   clock_gate u_square_input_gate (
     .clk         (clk),
@@ -275,27 +380,20 @@ module preamble_detect (
 
   always_ff @(posedge square_input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_ones  <= '0;
-      square_carry <= 1'b0;
+      square_in <= '0;
     end else begin
-      square_ones  <= correlation[13:0] ^ {14{correlation[14]}};
-      square_carry <= correlation[14];
+      square_in <= correlation;
     end
   end
 
-  // |C|^2 on one squarer over two cycles
-  logic [28:0] square_c_next;
-  logic [28:0] square_c;
-  logic        square_c_clk;
+  // |C|^2 over two cycles, registered as a carry-save pair. |C| is passed as ones' complement
+  // and sign, and the final carry propagation waits for the metric.
+  logic [1:0][28:0] square_c_pair;
+  logic [28:0]      square_c_sum;
+  logic [28:0]      square_c_carry;
+  logic             square_c_clk;
 
-  squarer #(
-    .WIDTH     (14),
-    .OUT_WIDTH (29)
-  ) u_square_c (
-    .ones   (square_ones),
-    .carry  (square_carry),
-    .square (square_c_next)
-  );
+  assign square_c_pair = square_pair(square_in[13:0] ^ {14{square_in[14]}}, square_in[14]);
 
   clock_gate u_square_c_gate (
     .clk         (clk),
@@ -306,9 +404,11 @@ module preamble_detect (
 
   always_ff @(posedge square_c_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_c <= '0;
+      square_c_sum   <= '0;
+      square_c_carry <= '0;
     end else begin
-      square_c <= square_c_next;
+      square_c_sum   <= square_c_pair[0];
+      square_c_carry <= square_c_pair[1];
     end
   end
 
@@ -340,7 +440,7 @@ module preamble_detect (
       det_cq    <= '0;
       det_seq   <= '0;
     end else begin
-      square_ci <= square_c;
+      square_ci <= square_c_sum + square_c_carry;
       threshold <= (scaled[0] + scaled[1]) + (scaled[2] + scaled[3]);
       det_ci    <= corr_i;
       det_cq    <= corr_q;
@@ -352,7 +452,7 @@ module preamble_detect (
   logic [29:0] metric;
   logic        result_clk;
 
-  assign metric = {1'b0, square_ci} + {1'b0, square_c};
+  assign metric = {1'b0, square_ci} + {1'b0, square_c_sum} + {1'b0, square_c_carry};
 
   clock_gate u_result_gate (
     .clk         (clk),
