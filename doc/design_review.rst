@@ -144,7 +144,7 @@ writing the specification.
      - minor
      - Chips carry 16-bit sequence numbers compared modulo 2^16. A late
        descriptor is dropped with STATUS.LAG_LATE.
-     - ``test=two_frames``
+     - ``test=regs`` (LAG 16 gives LAG_LATE)
    * - S3
      - With a high fill two frames can end before the reader reaches the first
        end, so one pending end is not enough.
@@ -164,4 +164,5 @@ writing the specification.
      - minor
      - Each frame takes its own copy of the settings at its SFD or its first
        TRAIN chip.
-     - ``test=regs``
+     - not covered yet: no run writes these registers during a frame (listed
+       in the sign-off pending list)
