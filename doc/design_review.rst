@@ -164,5 +164,5 @@ writing the specification.
      - minor
      - Each frame takes its own copy of the settings at its SFD or its first
        TRAIN chip.
-     - not covered yet: no run writes these registers during a frame (listed
-       in the sign-off pending list)
+     - ``test=trace`` (LOOP, REF_AMP, SOFT_SHIFT and CTRL.TRACE) and
+       ``test=abrupt_end`` (FRAME_BYTES)

@@ -498,11 +498,26 @@ module eqrx_tb;
     check(ok, $sformatf("trace: %0d words before rst_core_n in the payload, all as expected", count));
     afe_cycles(10);
 
-    // the whole frame again, bit-exact, from the state the reset left
+    // the whole frame again, bit-exact, from the state the reset left. The
+    // settings are changed once the first record is out, which shows that the
+    // frame has taken its copy, and only the next frame may use them.
     configure(head[9][15:0] | 16'h0002);
     u_mac.clear();
     expect_trace();
-    play_case(30000, "trace records after rst_core_n in a payload");
+    start_stimulus();
+    wait_first_byte(30000, "trace: first record");
+    reg_write(LOOP, 16'hC8A2);
+    reg_write(REF_AMP, 16'd1500);
+    reg_write(SOFT_SHIFT, 16'd2);
+    reg_write(CTRL, head[9][15:0]);
+    count = u_mac.received;
+    check(count < trace_count / 2,
+          $sformatf("trace: LOOP, REF_AMP, SOFT_SHIFT and CTRL written with %0d of %0d words out", count, trace_count));
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, "trace records after rst_core_n in a payload, settings written during the frame");
+    reg_write(LOOP, head[6][15:0]);
+    reg_write(REF_AMP, head[7][15:0]);
+    reg_write(SOFT_SHIFT, head[8][15:0]);
 
     // FRAMES and FRAME_DONE are not defined for a trace frame
     reg_read(STATUS, data);
@@ -829,6 +844,7 @@ module eqrx_tb;
 
   task automatic run_abrupt_end();
     int reset_word;
+    int write_word;
     start_run();
     load_case("abrupt_end");
     configure(head[9][15:0]);
@@ -864,11 +880,22 @@ module eqrx_tb;
     expect_reg(STATUS, NOT_DONE, 16'(1 << AFE_ABORT), "rst_afe_n during the payload: STATUS.AFE_ABORT alone");
     clear_status();
 
+    // FRAME_BYTES is halved 100 payload chips after the SFD, before any byte
+    // of the frame is out. The frame must keep the length taken at its SFD.
+    write_word = payload_word(100);
     u_mac.clear();
     expect_mac();
-    play_case(30000, "frame after the AFE reset");
+    start_stimulus();
+    wait (u_afe.position >= write_word);
+    reg_write(FRAME_BYTES, head[3][15:0] / 2);
+    check(u_mac.received == 0,
+          $sformatf("FRAME_BYTES written after the SFD with %0d bytes out", u_mac.received));
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, "frame after the AFE reset, FRAME_BYTES written after its SFD");
     check_frames(frames_expected, "frame after the AFE reset");
     check_status(16'(1 << FRAME_DONE), "frame after the AFE reset");
+    expect_reg(FRAME_BYTES, 16'h0FFF, head[3][15:0] / 2, "FRAME_BYTES keeps the write made during the frame");
+    reg_write(FRAME_BYTES, head[3][15:0]);
   endtask
 
   // ring word at an address, read through CAP_ADDR, as {Q1, I1, Q0, I0}
