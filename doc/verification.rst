@@ -126,8 +126,9 @@ The last column gives the rows of the Design review document.
      - R4, R5
 
 The review rows DR5 to DR8 are covered by sign-off checks on the layout and
-not by the testbench. No run writes LOOP, REF_AMP, SOFT_SHIFT or FRAME_BYTES
-while a frame is received, so row S5 is not covered yet.
+not by the testbench. Row S5 is covered by writes of LOOP, REF_AMP,
+SOFT_SHIFT and CTRL.TRACE during the trace run's frame and of FRAME_BYTES
+after the SFD in abrupt_end.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -238,20 +239,21 @@ Results to date
 ---------------
 
 The bench run above passes lock, design and bench. Coverage and mutants were
-run with ``signoff run signoff/eqrx.toml --only coverage,mutants``, whose
-verdict is SIGNOFF FAIL because of the mutants.
+run on the RTL of commit a608713 with ``signoff run signoff/eqrx.toml -j 6
+--only coverage,mutants``, and both pass.
 
 =======================  ======================  =====
 Item                     Result                  Bar
 =======================  ======================  =====
-coverage, lines          98.6% (1,568 of 1,590)  90%
-coverage, branches       97.7% (642 of 657)      90%
-mutants, all modules     24 of 30 caught (80%)   85%
-mutants, control logic   16 of 20 caught (80%)   70%
+coverage, lines          98.8% (1,712 of 1,733)  90%
+coverage, branches       97.9% (647 of 661)      90%
+mutants, all modules     27 of 30 caught (90%)   85%
+mutants, control logic   17 of 20 caught (85%)   70%
 =======================  ======================  =====
 
-The ten surviving mutants include lost resets on an equalizer sample register
-and an output-stage slot, the first stage of the AFE reset synchronizer stuck
-at 1, mac_error held at 0 when a byte is loaded, and the SNAP decode with its
-write qualifier inverted. Gate-level simulation, equivalence and every check
+The surviving mutants include a lost reset on an equalizer sample register,
+whose first product after reset multiplies a coefficient that is reset to
+zero, a lost reset on an output FIFO slot, which is always written before it
+is read, and core_up held at 1 in the AFE FIFO's accept term, which shows only
+with a core reset shorter than the specified minimum. Gate-level simulation, equivalence and every check
 on the netlist and layout have not been run.
