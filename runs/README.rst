@@ -27,3 +27,13 @@ One row per run that decided something. Timing is at the slow corner
      - n/a
      - 822,651 (TAPS 8)
      - Tap count from the first synthesis
+   * - first placement
+     - a608713
+     - detailed placement
+     - -0.466
+     - -3.14
+     - -0.206 (slow), -0.092 (fast)
+     - n/a
+     - n/a
+     - 1,376,019 (synthesis with SRAMs, before scan)
+     - First placement of the full design
