@@ -3,8 +3,8 @@ First placement of the full design
 
 The RTL of commit a608713 (TAPS = 8) was taken through synthesis, floorplan,
 scan insertion and placement with ``make place NUM_CORES=8`` (the flow's own
-setting is 4 threads; this run used 8 and is not bit-identical to a 4-thread
-run). Timing was read with ``scripts/flow/report_timing.tcl`` on
+setting is 4 threads). A 4-thread run of the CI flow in a fresh clone wrote a
+global placement database with the same hash (0c5520508bf5) as this run. Timing was read with ``scripts/flow/report_timing.tcl`` on
 ``3_place.odb``: both corners, placement parasitics, ideal clocks, 5%
 derates and the specification's uncertainty, in the func and shift modes.
 
