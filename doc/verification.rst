@@ -255,5 +255,10 @@ The surviving mutants include a lost reset on an equalizer sample register,
 whose first product after reset multiplies a coefficient that is reset to
 zero, a lost reset on an output FIFO slot, which is always written before it
 is read, and core_up held at 1 in the AFE FIFO's accept term, which shows only
-with a core reset shorter than the specified minimum. Gate-level simulation, equivalence and every check
+with a core reset shorter than the specified minimum.
+
+On the synthesized netlist of a608713 all twelve runs pass from three random
+starts and from all ones (``signoff run signoff/eqrx.toml --only
+gatesim,size``). The final netlist does not exist yet, so its gate-level run,
+equivalence and every check
 on the netlist and layout have not been run.
