@@ -37,3 +37,13 @@ One row per run that decided something. Timing is at the slow corner
      - n/a
      - 1,376,019 (synthesis with SRAMs, before scan)
      - First placement of the full design
+   * - clock tree and global route
+     - a608713
+     - global route
+     - -0.46
+     - -4.06
+     - repaired by the flow (458 hold buffers), not read at sign-off
+     - 0
+     - n/a
+     - n/a
+     - Clock tree and global route of the first placement
