@@ -47,3 +47,13 @@ One row per run that decided something. Timing is at the slow corner
      - n/a
      - n/a
      - Clock tree and global route of the first placement
+   * - detailed route
+     - a608713
+     - final report (no GDS yet)
+     - -1.01
+     - -6.99
+     - repaired by the flow, not read at sign-off
+     - 0
+     - 0 (router)
+     - n/a
+     - Detailed route of the first placement
