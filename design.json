@@ -4,6 +4,7 @@
     "rtl/eqrx_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/ihp/clock_gate.sv",
     "rtl/ihp/sram_256x32.sv",
     "rtl/ihp/sram_256x64.sv",

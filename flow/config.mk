@@ -73,6 +73,13 @@ export PRE_IO_PLACEMENT_TCL = $(flow)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow)/place.tcl
 export POST_RESIZE_TCL = $(flow)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(flow)/repair.tcl
+
+# Repair margins. On a608713 the resizer left single-drive gates and flops on
+# 50 to 430 fF, which sign-off found over the capacitance and slew limits and
+# 1.2 ns slower than the flow's own estimate on one tap's filter product.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
@@ -81,7 +88,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# The routed layout of a608713 missed hold by up to 0.19 ns at sign-off on
+# survivor bank data pins (the banks' clock arrives after their gated write
+# registers) where the flow had repaired to 0.05 ns, so the margin covers
+# the gap between the flow's parasitics and the extracted ones.
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -21,10 +21,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Metal5 straps, narrow since signals share the layer. They make a grid of
 # their own on the same TopMetal1 straps: inside the standard cell grid,
 # pdngen takes Metal5 for the layer that the rails must reach and stops with
-# PDN-0179. Each strap lies over a Metal1 rail of its own net (rows of
-# 3.78 um, VSS at the core's bottom edge), clear of the other net's stacks.
+# PDN-0179. Each strap must be centred on a Metal1 rail of its own net, or
+# the other net's rail-to-TopMetal1 stacks short to it on Metal5. The first
+# strap (VSS) goes on the VSS rail six rows up, found from the first row.
+set row_height [expr {[[[[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
+set strap_offset [expr {6 * $row_height}]
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 1.0 -pitch 52.92 -offset 25.96 -spacing 25.46
+add_pdn_stripe -grid straps -layer Metal5 -width 1.0 -pitch [expr {14 * $row_height}] -offset $strap_offset -spacing [expr {7 * $row_height - 1.0}]
 add_pdn_stripe -grid straps -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 35.6
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 

@@ -53,6 +53,120 @@ module eqrx #(
     .rst_out_n (core_rst_n)
   );
 
+  // release of the core reset, one stage per unit
+  logic fifo_rst_n;
+  logic capture_rst_n;
+  logic detect_rst_n;
+  logic front_rst_n;
+  logic back_rst_n;
+  logic equalizer_rst_n;
+  logic carrier_rst_n;
+  logic despreader_rst_n;
+  logic viterbi_rst_n;
+  logic survivor_rst_n;
+  logic traceback_rst_n;
+  logic mac_rst_n;
+  logic port_rst_n;
+  logic registers_rst_n;
+
+  reset_stage u_fifo_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_rst_n)
+  );
+
+  reset_stage u_capture_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (capture_rst_n)
+  );
+
+  reset_stage u_detect_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (detect_rst_n)
+  );
+
+  reset_stage u_front_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (front_rst_n)
+  );
+
+  reset_stage u_back_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (back_rst_n)
+  );
+
+  reset_stage u_equalizer_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (equalizer_rst_n)
+  );
+
+  reset_stage u_carrier_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (carrier_rst_n)
+  );
+
+  reset_stage u_despreader_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (despreader_rst_n)
+  );
+
+  reset_stage u_viterbi_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (viterbi_rst_n)
+  );
+
+  reset_stage u_survivor_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (survivor_rst_n)
+  );
+
+  reset_stage u_traceback_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (traceback_rst_n)
+  );
+
+  reset_stage u_mac_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (mac_rst_n)
+  );
+
+  reset_stage u_port_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n)
+  );
+
+  reset_stage u_registers_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (registers_rst_n)
+  );
+
   reset_sync u_afe_reset (
     .clk       (clk_afe),
     .rst_in_n  (rst_afe_n),
@@ -106,7 +220,7 @@ module eqrx #(
     .afe_rst_n     (afe_rst_n),
     .core_reset_n  (rst_core_n),
     .clk_core      (clk_core),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (fifo_rst_n),
     .afe_reset_n   (rst_afe_n),
     .scan_en       (scan_en),
     .afe_valid     (afe_valid),
@@ -135,7 +249,7 @@ module eqrx #(
     .PAD_CHIPS (PAD_CHIPS)
   ) u_capture (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (capture_rst_n),
     .scan_en       (scan_en),
     .chip_valid    (chip_valid),
     .chip_data     (chip_data),
@@ -166,7 +280,7 @@ module eqrx #(
 
   preamble_detect u_preamble_detect (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (detect_rst_n),
     .scan_en    (scan_en),
     .chip_valid (chip_valid),
     .chip_data  (chip_data),
@@ -194,7 +308,7 @@ module eqrx #(
 
   rx_front u_rx_front (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (front_rst_n),
     .scan_en          (scan_en),
     .afe_clear        (afe_clear),
     .ring_abort       (ring_overflow),
@@ -234,7 +348,7 @@ module eqrx #(
 
   rx_back u_rx_back (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (back_rst_n),
     .scan_en          (scan_en),
     .ring_abort       (ring_overflow),
     .desc_start       (desc_start),
@@ -288,7 +402,7 @@ module eqrx #(
     .TAPS (TAPS)
   ) u_equalizer (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (equalizer_rst_n),
     .scan_en       (scan_en),
     .eq_chip_valid (eq_chip_valid),
     .eq_chip_data  (eq_chip_data),
@@ -323,7 +437,7 @@ module eqrx #(
 
   carrier_loop u_carrier_loop (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (carrier_rst_n),
     .scan_en    (scan_en),
     .slot_run   (slot_run),
     .slot_phase (slot_phase),
@@ -358,7 +472,7 @@ module eqrx #(
 
   despreader u_despreader (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (despreader_rst_n),
     .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_i              (z_i),
@@ -395,7 +509,7 @@ module eqrx #(
 
   viterbi u_viterbi (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (viterbi_rst_n),
     .scan_en         (scan_en),
     .sym_valid       (sym_valid),
     .sym_abort       (sym_abort),
@@ -428,7 +542,7 @@ module eqrx #(
 
   survivor_mem u_survivor (
     .clk      (clk_core),
-    .rst_n    (core_rst_n),
+    .rst_n    (survivor_rst_n),
     .scan_en  (scan_en),
     .wr_valid (dec_valid),
     .wr_bank  (dec_bank),
@@ -449,7 +563,7 @@ module eqrx #(
 
   traceback u_traceback (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (traceback_rst_n),
     .scan_en      (scan_en),
     .job_push     (job_push),
     .job_final    (job_final),
@@ -475,7 +589,7 @@ module eqrx #(
 
   mac_out u_mac_out (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (mac_rst_n),
     .scan_en         (scan_en),
     .byte_valid      (byte_valid),
     .byte_data       (byte_data),
@@ -512,7 +626,7 @@ module eqrx #(
     .reg_rst_n    (reg_rst_n),
     .core_reset_n (rst_core_n),
     .clk_core     (clk_core),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (port_rst_n),
     .reg_reset_n  (rst_reg_n),
     .scan_en      (scan_en),
     .reg_req      (reg_req),
@@ -532,7 +646,7 @@ module eqrx #(
 
   reg_file u_reg_file (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (registers_rst_n),
     .scan_en         (scan_en),
     .access          (core_access),
     .write           (core_write),
