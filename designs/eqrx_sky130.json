@@ -4,6 +4,7 @@
     "rtl/eqrx_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sky130/clock_gate.sv",
     "rtl/sky130/sram_256x32.sv",
     "rtl/sky130/sram_256x64.sv",

@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # PDN-0179. Each strap must be centred on a Metal1 rail of its own net, or
 # the other net's rail-to-TopMetal1 stacks short to it on Metal5. The first
 # strap (VSS) goes on the VSS rail six rows up, found from the first row.
-set row_height [expr {[[[[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
+set first_row [lindex [[ord::get_db_block] getRows] 0]
+set row_height [expr {[[$first_row getSite] getHeight] / 1000.0}]
 set strap_offset [expr {6 * $row_height}]
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width 1.0 -pitch [expr {14 * $row_height}] -offset $strap_offset -spacing [expr {7 * $row_height - 1.0}]

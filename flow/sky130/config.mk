@@ -27,7 +27,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 
-# A changed file list or setting reruns synthesis.
+# A changed file list, source content or setting reruns synthesis.
 results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(results)/1_1_yosys_canonicalize.rtlil: $(DESIGN_JSON) $(root)/flow/sky130/config.mk
+$(results)/1_1_yosys_canonicalize.rtlil: $(or $(wildcard $(WORK_HOME)/sources.sha256),$(DESIGN_JSON)) $(root)/flow/sky130/config.mk
 $(results)/1_synth.odb: $(wildcard $(root)/constraints/func/*.sdc $(root)/flow/sky130/*.sdc)
