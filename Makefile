@@ -52,15 +52,29 @@ function:
 
 # the whole sign-off, then the checks that the signoff command does not make
 signoff: final
-	signoff run signoff/eqrx.toml; status=$$?; $(MAKE) checks; exit $$(( status | $$? ))
+	signoff run signoff/eqrx.toml; status=$$?; $(MAKE) -k checks; exit $$(( status | $$? ))
 
 CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
 
-checks:
+CHECKS = check-xprop check-xprop-final check-scan check-clock-slew check-tm2
+.PHONY: $(CHECKS)
+
+# every check runs, and any failure fails the target
+checks: $(CHECKS)
+
+check-xprop:
 	python3 scripts/checks/xprop_reset.py
+
+check-xprop-final:
 	python3 scripts/checks/xprop_reset.py --netlist $(RESULTS)/6_final.v --work build/checks/xprop_final
+
+check-scan:
 	python3 scripts/checks/scan_shift.py $(RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_1_place_gp_skip_io.log
+
+check-clock-slew:
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
+
+check-tm2:
 	$${PYTHON_EXE:-python3} scripts/checks/tm2_spacing.py $(RESULTS)/6_final.gds
 
 checks-selftest:

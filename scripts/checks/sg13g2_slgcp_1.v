@@ -9,6 +9,9 @@ module sg13g2_slgcp_1 (
 
   reg enable;
 
+  // the latch is transparent from time zero, before any input has changed
+  initial #0 if (!CLK) enable = GATE | SCE;
+
   // latch, transparent while CLK is low
   always @(CLK or GATE or SCE) begin
     if (!CLK) begin
