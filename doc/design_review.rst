@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again against a second set of cases. Each row
 gives the failing case as it stood in the plan, its severity, the fix now in the
 specification, and the testbench run (``test=NAME``) or flow run that covers
-it. Rows R1 to R5 came from the second set of cases, and rows S1 to S5 from
-writing the specification.
+it. Rows R1 to R5 came from the second set of cases, rows S1 to S5 from
+writing the specification, and row S6 from the first routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,12 @@ writing the specification.
        TRAIN chip.
      - ``test=trace`` (LOOP, REF_AMP, SOFT_SHIFT and CTRL.TRACE) and
        ``test=abrupt_end`` (FRAME_BYTES)
+   * - S6
+     - The synchronized core reset fanned out to every clk_core register from
+       one flip-flop, so its release crossed the strip through a 2 mm buffer
+       tree in one cycle (-1.01 ns of recovery slack in the flow's report of
+       the first routed layout).
+     - minor
+     - Each unit takes the core reset from a register of its own, so every
+       release tree is local and all units leave reset on the same edge.
+     - ``test=resets``, and the recovery paths in the sign-off slack check

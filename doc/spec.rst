@@ -432,10 +432,14 @@ Resets
 
 Each domain has its own active-low reset (rst_core_n, rst_afe_n, rst_reg_n),
 asserted asynchronously within the domain and released through a two-stage
-synchronizer. In test mode the synchronizers are bypassed. A reset of one
-domain reaches logic in another domain only through a two-stage synchronizer,
-as a synchronous clear on that logic's own clock edges, to avoid an
-asynchronous change inside a running domain.
+synchronizer. The synchronized core reset reaches each clk_core unit through
+one more register of that unit, so that no release has to cross the strip in
+one cycle. Every unit of the core leaves reset on the same edge, the third or
+fourth clk_core edge after rst_core_n rises. In test mode the synchronizers and
+the unit registers are bypassed. A reset of one domain reaches logic in another
+domain only through a two-stage synchronizer, as a synchronous clear on that
+logic's own clock edges, to avoid an asynchronous change inside a running
+domain.
 
 ==========  ==============================  =================================
 Reset       Own domain                      Other domains

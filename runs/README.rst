@@ -57,3 +57,13 @@ One row per run that decided something. Timing is at the slow corner
      - 0 (router)
      - n/a
      - Detailed route of the first placement
+   * - sign-off of the first layout
+     - a608713 (run from 70f52a0)
+     - whole sign-off run and own checks
+     - -1.477
+     - -17.26
+     - -0.193
+     - 0
+     - 1 short (Metal5 supply)
+     - n/a
+     - First sign-off run of the routed design

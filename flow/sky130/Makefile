@@ -48,12 +48,10 @@ wrappers:
 signoff-bench: designs/eqrx_sky130.json
 	signoff run signoff/eqrx_sky130.toml --only design,bench -j 4 --out $(WORK)/signoff-bench
 
-# The reference has no layout, so signoff fails the final netlist's item and
-# exits 1. The report is judged instead, and every other item must pass.
+# The reference has no layout, so the final netlist's item stands in the
+# pending list.
 signoff-gatesim: synth
-	rm -f $(WORK)/signoff-gatesim/report.json
-	-signoff run signoff/eqrx_sky130.toml --only design,gatesim -j 4 --out $(WORK)/signoff-gatesim
-	python3 flow/sky130/gatesim_verdict.py $(WORK)/signoff-gatesim/report.json
+	signoff run signoff/eqrx_sky130.toml --only design,gatesim -j 4 --out $(WORK)/signoff-gatesim
 
 # setup estimate on the synthesized netlist
 synth-timing: synth
@@ -61,7 +59,7 @@ synth-timing: synth
 	for corner in $(CORNERS); do \
 		CORNER=$$corner NETLIST=$(RESULTS)/1_2_yosys.v \
 			sta -no_init -no_splash -threads 4 -exit flow/sky130/synth_timing.tcl > $(WORK)/timing/$$corner.log || exit 1; \
-		grep -A 12 "^corner" $(WORK)/timing/$$corner.log; \
+		grep -A 7 "^corner" $(WORK)/timing/$$corner.log; \
 	done
 
 clean:

@@ -20,7 +20,10 @@ export ADDITIONAL_LIBS = $(sram)/lib/$(macro)_TT_1p8V_25C.lib
 # runs
 export NUM_CORES = 4
 
-# synthesis, with the settings of the IHP build
+# Synthesis, with the settings of the IHP build. The sky130hd platform's own
+# adder map makes ripple chains of full adders, which missed 90 MHz by
+# 9.1 ns at ss_100C_1v60 at synthesis, and the IHP platform has none.
+export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
