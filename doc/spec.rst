@@ -273,22 +273,22 @@ occupy slots like other chips, so they count in these latencies. The
 loop is scheduled as follows, cycle 0 being the cycle in which y(n) is
 registered; the limit is 12 cycles.
 
-=====  ===============================================================
-Cycle  Stage
-=====  ===============================================================
-0      y(n) registered at the filter output
-1      rotator products y e^(-j phi)
-2      z(n) registered
-3      decision d, error e = d e^(j phi) - y (additions only)
-4      e multiplied by R
-5      rounding, shift and saturation to eps, replicated broadcast
-       registers
-6, 7   tap products eps conj(x(k)), two real multipliers per tap over two
-       cycles
-8      partial sums
-9      tap accumulators updated
-10, 11 reserved for wire stages that placement shows are needed
-=====  ===============================================================
+======  ===============================================================
+Cycle   Stage
+======  ===============================================================
+0       y(n) registered at the filter output
+1       rotator products y e^(-j phi)
+2       z(n) registered
+3       decision d, error e = d e^(j phi) - y (additions only)
+4       e multiplied by R
+5       rounding, shift and saturation to eps, replicated broadcast
+        registers
+6, 7    tap products eps conj(x(k)), two real multipliers per tap over two
+        cycles
+8       partial sums
+9       tap accumulators updated
+10, 11  reserved for wire stages that placement shows are needed
+======  ===============================================================
 
 The filter takes six cycles from the holding copy to y, so the holding copy of
 chip n+4 is taken in cycle 10, right after the last tap accumulator is

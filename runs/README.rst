@@ -4,6 +4,20 @@ Runs
 One row per run that decided something. Timing is at the slow corner
 (slow_1p08V_125C) unless a row says otherwise; hold is at the fast corner.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d0b0251 (rtl/ and design.json's file list), with
+TAPS = 8. At that commit the bench passes all 17 items, and coverage on the
+previous RTL was 98.8% of lines and 97.9% of branches; coverage runs in CI.
+On the netlist of the clean build the 52% starting utilization and the 4:1
+strip give a die of 3,258.785 by 817.695 um (2,664,692 um2). A later change
+to the RTL names, in its commit, the report, review row or failing test that
+calls for it.
+
+Run table
+---------
+
 .. list-table::
    :header-rows: 1
 

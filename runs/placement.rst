@@ -54,12 +54,12 @@ An earlier run of the same flow on an intermediate version of the
 pipelining changes reached +0.001 ns. That version was not committed, so the
 figure is not reproducible and is not claimed.
 
-=====================  ================  ==============
+=====================  =================  ==============
 Figure                 Before pipelining  a608713
-=====================  ================  ==============
-slow setup WNS (ns)    -0.69             -0.466
-worst stage            A x COS product   tap 3 product
-=====================  ================  ==============
+=====================  =================  ==============
+slow setup WNS (ns)    -0.69              -0.466
+worst stage            A x COS product    tap 3 product
+=====================  =================  ==============
 
 The figure before pipelining comes from the placement of commit 543d006's
 RTL read with placement parasitics and no timing repair, so the two columns

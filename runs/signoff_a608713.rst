@@ -23,7 +23,7 @@ mutants               PASS      survivors: 3 of all, 3 of control (listed below)
 equiv, rtl            PASS      88 of 25,103 points of rtl rest on random runs
 crossings             FAIL      1,089 (func) and 8,406 (shift) crossings unlisted
 electrical            FAIL      33 pins over 300 fF, 15 over 2.507 ns (slow)
-slack                 FAIL      setup -1.477 ns (func, slow); hold -0.193 ns (fast)
+slack                 FAIL      setup -1.477 ns (func, slow), hold -0.193 ns
 routing               FAIL      1 short, VDD to VSS on Metal5 at (53.8, 30.1) um
 lvs                   FAIL      the same short
 clocks, sdc           PASS      22 and 22 items
@@ -34,7 +34,7 @@ grid, macros          PASS
 power                 PASS      64.8 mW on the workload (typical corner)
 ir                    PASS      0.12% on each rail (supplies ideal at the
                                 TopMetal2 pins)
-drc                   (see below)
+drc                   running   no violation in the 6 of 8 decks finished
 ====================  ========  =================================================
 
 Setup fails in func at the slow corner on 48 endpoints, by 17.26 ns in all.
