@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function synth floorplan place cts route final flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function synth floorplan place cts route final eco flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -30,6 +30,18 @@ route:
 
 final:
 	$(orfs) finish
+
+# Engineering change on the routed layout, written as the flow variant eco.
+# ECO_SPEF_DIR may name a folder of sign-off parasitics (CORNER_*.spef), which
+# are then read in place of the flow's own extraction.
+ECO_THREADS ?= 4
+ECO_SPEF_DIR ?=
+eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	$(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+
+eco: final
+	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(eco_orfs) do-6_report do-gds
 
 # through global placement, for CI
 flow-gpl:
