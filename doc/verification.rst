@@ -251,11 +251,36 @@ mutants, all modules     27 of 30 caught (90%)   85%
 mutants, control logic   17 of 20 caught (85%)   70%
 =======================  ======================  =====
 
-The surviving mutants include a lost reset on an equalizer sample register,
-whose first product after reset multiplies a coefficient that is reset to
-zero, a lost reset on an output FIFO slot, which is always written before it
-is read, and core_up held at 1 in the AFE FIFO's accept term, which shows only
-with a core reset shorter than the specified minimum.
+Every survivor of the a608713 draw was applied by hand and traced with
+probe assertions in all twelve runs. None can be caught by a check that
+follows from the specification:
+
+==================================  =========================================
+Survivor                            Reason no port check catches it
+==================================  =========================================
+equalizer tap sample never reset    the coefficient it multiplies is reset to
+                                    zero and loaded on the same clock, so the
+                                    first product is zero
+output FIFO slot never reset        a slot reaches mac_data only after it has
+                                    been written
+AFE reset synchronizer first stage  the first sample after an AFE release
+stuck at 1                          moves from the fifth to the fourth
+                                    clk_afe edge, inside the 3 to 6 edges
+                                    that the interface allows
+Viterbi write stuck at 1 for the    rewrites the top of a pending job only on
+pending job's top                   steps that queue no job that reads it
+output FIFO record write ignored    no byte is offered while a trace record
+in byte_ready                       is written (about 6 cycles apart at best)
+AFE FIFO accept without core_up     differs only on the clk_afe edge after a
+                                    core reset starts, while the FIFO words
+                                    are still held in reset for at least
+                                    100 ns
+==================================  =========================================
+
+The third is the only one visible at a port. A narrower window for the AFE
+release alone (5 to 6 edges) in the interface would expose it. The others
+were not proved equivalent: a SymbiYosys run on the output FIFO did not
+converge, so they rest on the reasoning above and on the probes.
 
 On the synthesized netlist of a608713 all twelve runs pass from three random
 starts and from all ones (``signoff run signoff/eqrx.toml --only
