@@ -31,15 +31,21 @@ route:
 final:
 	$(orfs) finish
 
-# Engineering change on the routed layout, written as the flow variant eco.
-# ECO_SPEF_DIR may name a folder of sign-off parasitics (CORNER_*.spef), which
-# are then read in place of the flow's own extraction.
+# Timing and electrical repair on the routed layout, written as the flow
+# variant eco. It reads the parasitics that sign-off extracts from the base
+# layout (ECO_SPEF_DIR, CORNER_*.spef); with ECO_SPEF_DIR empty it extracts
+# its own.
 ECO_THREADS ?= 4
-ECO_SPEF_DIR ?=
-eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
+ECO_SPEF_DIR ?= build/signoff/parasitics_base/parasitics
+eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	$(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	signoff run signoff/eqrx.toml -D variant=base -j 4 --only parasitics --out build/signoff/parasitics_base
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
 
@@ -62,8 +68,9 @@ model-test:
 function:
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the whole sign-off, then the checks that the signoff command does not make
-signoff: final
+# the whole sign-off of the repaired layout, then the checks that the signoff
+# command does not make
+signoff: eco
 	signoff run signoff/eqrx.toml; status=$$?; $(MAKE) -k checks; exit $$(( status | $$? ))
 
 CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
@@ -78,16 +85,16 @@ check-xprop:
 	python3 scripts/checks/xprop_reset.py
 
 check-xprop-final:
-	python3 scripts/checks/xprop_reset.py --netlist $(RESULTS)/6_final.v --work build/checks/xprop_final
+	python3 scripts/checks/xprop_reset.py --netlist $(ECO_RESULTS)/6_final.v --work build/checks/xprop_final
 
 check-scan:
-	python3 scripts/checks/scan_shift.py $(RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_1_place_gp_skip_io.log
+	python3 scripts/checks/scan_shift.py $(ECO_RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_1_place_gp_skip_io.log
 
 check-clock-slew:
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
 
 check-tm2:
-	$${PYTHON_EXE:-python3} scripts/checks/tm2_spacing.py $(RESULTS)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/checks/tm2_spacing.py $(ECO_RESULTS)/6_final.gds
 
 checks-selftest:
 	tests/cases/checks/selftest.sh
