@@ -44,3 +44,76 @@ margin of 0.1 ns in the repair. The hold misses are SRAM pins with ideal
 clocks, which the clock-tree stage repairs. The floorplan check fails after
 repair, as before, on the west and equalizer regions (62.1% and 62.6%
 against at most 60%); the cells are about 1.6 times the planned area.
+
+Clock tree, route and sign-off of the routed layout
+---------------------------------------------------
+
+The tree took 786 s with its repair, which added 1,397 hold buffers with the
+hold margin of 0.15 ns (458 with 0.05 ns on a608713); setup read -0.46 ns
+after it. Global routing had no overflow (Metal2 at 41.8%, Metal3 at 48.6%
+of their resources). Its repair reached -0.076 ns before the last
+incremental route, after which the stage's report read -1.85 ns, all on the
+Viterbi unit's path-metric read select. Detailed routing ended with no
+violation after one antenna round (40 violations, one left), and the flow's
+final report read WNS -3.24 ns, TNS -51.31 ns.
+
+Insertion delay and spread from ``scripts/flow/clock_report.tcl`` (the
+flow's parasitics; six clk_core register clock pins have no arrival in that
+report and are left out):
+
+=========  ======  ===================  =======  ======================
+Clock      Corner  Insertion (ns)       Spread   Port registers from
+                                        (ns)     the mean (worst, ns)
+=========  ======  ===================  =======  ======================
+clk_core   slow    2.603 to 3.369       0.766    -0.058 (mac_valid)
+clk_core   typ     1.706 to 2.189       0.483    -0.051
+clk_core   fast    1.199 to 1.533       0.334    -0.034
+clk_afe    slow    1.052 to 1.271       0.219    -0.127
+clk_reg    slow    0.817 to 0.885       0.068    -0.037
+=========  ======  ===================  =======  ======================
+
+The whole sign-off run (``signoff run signoff/eqrx.toml``, started by
+``make signoff``) on this base layout:
+
+====================  ========  =================================================
+Check                 Result    Figure or first failure
+====================  ========  =================================================
+lock                  PASS      limits equal to the locked ones
+design, size, bench   PASS      17 bench items
+structure, placement  PASS
+equiv, rtl            PASS
+crossings             PASS      13 of 13, with the new entries
+coverage              PASS
+mutants               PASS      survivors: 4 of 30 (all), 2 of 20 (control)
+gatesim               PASS      24 runs
+grid, macros          PASS
+routing               PASS      the Metal5 short is gone
+lvs                   PASS
+antenna, parasitics   PASS
+power                 PASS      65.6 mW on the workload (typical corner)
+ir                    PASS      0.12% per rail (supplies at the TopMetal2 pins)
+clocks                FAIL      clock pin slew 171 ps at typical (limit 150),
+                                one pin, u_survivor/read_done[0]
+electrical            FAIL      slew 3.85 ns on a Viterbi net (limit 2.507),
+                                8 pins over 300 fF, two clock buffers with
+                                fanout 16 (limit 8)
+slack                 FAIL      setup -4.119 ns (func, slow), 82 endpoints
+sdc, constrained      PASS
+exceptions, corners   PASS
+====================  ========  =================================================
+
+Hold passes in both modes at every corner (+0.186, +0.079 and +0.002 ns at
+slow, typical and fast). Setup passes at the typical (+0.94 ns) and fast
+corners and in shift mode. The setup misses are one structure::
+
+    u_viterbi/read_select[0] -> u_viterbi/u_acs/q[23]                 -4.1190 ns
+     7  259.0599    1.3302    1.0415    4.4208 v u_viterbi/fanout6094/X (sg13g2_buf_1)
+     8  150.7538    0.7740    0.9457    5.3665 v u_viterbi/fanout6093/X (sg13g2_buf_1)
+     1  217.9903    3.8506    3.1521    9.5550 v u_viterbi/_3439_/Y (sg13g2_nand4_1)
+     1   52.1707    1.2342    1.7700   11.3249 ^ u_viterbi/_3445_/Y (sg13g2_nor2_1)
+
+A nand4_1 drives 218 fF, and the select is spread by single-drive fanout
+buffers of about 1 ns each. Global routing's estimate put these nets far
+lighter, so neither repair saw them. The new survivor of the mutants check
+is the front sequencer's reset register output held at 1; the other five
+are those of a608713.

@@ -27,6 +27,7 @@ slack                 FAIL      setup -1.477 ns (func, slow), hold -0.193 ns
 routing               FAIL      1 short, VDD to VSS on Metal5 at (53.8, 30.1) um
 lvs                   FAIL      the same short
 clocks, sdc           PASS      22 and 22 items
+goals                 PASS      bench_cycles_per_kchip 4,000
 constrained           PASS
 exceptions, corners   PASS
 parasitics, antenna   PASS
@@ -34,7 +35,8 @@ grid, macros          PASS
 power                 PASS      64.8 mW on the workload (typical corner)
 ir                    PASS      0.12% on each rail (supplies ideal at the
                                 TopMetal2 pins)
-drc                   running   no violation in the 6 of 8 decks finished
+drc                   PASS      no violation (7,723 s); density not checked
+record                ERROR     no runs/signoff.csv row yet (no --record run)
 ====================  ========  =================================================
 
 Setup fails in func at the slow corner on 48 endpoints, by 17.26 ns in all.
