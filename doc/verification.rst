@@ -277,6 +277,16 @@ AFE FIFO accept without core_up     differs only on the clk_afe edge after a
                                     100 ns
 ==================================  =========================================
 
+The draw of the frozen RTL (clean build of 651015d) added a seventh: the
+front sequencer's reset register output held at 1. In functional mode the
+AFE clear that a core reset raises inside the FIFO returns the front
+sequencer to SEARCH anyway, so the bench could not see it. ``test=resets``
+now also asserts rst_core_n with clk_core stopped in test mode and releases
+it without the synchronizers, as the specification's Resets section allows;
+STATUS and STATE must then read their reset values. With rx_front's reset
+tied high the four resets runs fail on that check (STATUS reads 0x0020) and
+the real design passes all 17 bench items.
+
 The third is the only one visible at a port. A narrower window for the AFE
 release alone (5 to 6 edges) in the interface would expose it. The others
 were not proved equivalent: a SymbiYosys run on the output FIFO did not

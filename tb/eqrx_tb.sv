@@ -110,6 +110,8 @@ module eqrx_tb;
   int seed;
   int unsigned random_state;
   real core_period;
+  real core_half;
+  bit core_held;
   int afe_period_ps;
   int reg_period_ps;
   realtime watchdog_ns;
@@ -152,6 +154,7 @@ module eqrx_tb;
     checks = 0;
     frames_seen = 0;
     core_release = 0;
+    core_held = 1'b0;
   end
 
   function automatic int unsigned next_random();
@@ -180,9 +183,11 @@ module eqrx_tb;
     #(real'(phase_ps) / 1000.0);
     forever begin
       clk_core = 1'b1;
-      #(core_period / 2.0);
+      #(core_half);
       clk_core = 1'b0;
-      #(core_period / 2.0);
+      #(core_half);
+      // stopped low while core_held is set
+      wait (!core_held);
     end
   endtask
 
@@ -1183,6 +1188,27 @@ module eqrx_tb;
     traffic_resets();
   endtask
 
+  // rst_core_n is asserted with clk_core stopped and must act without a
+  // clock edge. Test mode releases it without the synchronizers and unit
+  // registers, which lets the first edge after the release run the logic.
+  // clk_core runs at the test-mode period of 40 ns until test_mode falls.
+  task automatic test_mode_reset();
+    @(negedge clk_core);
+    core_held = 1'b1;
+    #(core_period);
+    test_mode = 1'b1;
+    #(core_period);
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    #(core_period);
+    core_half = 20.0;
+    core_held = 1'b0;
+    core_cycles(8);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    core_half = core_period / 2.0;
+    core_cycles(8);
+  endtask
+
   // core cycles that cover one register write, from reg_req to reg_ack
   task automatic handshake_length(output int steps);
     reg_write(FRAME_BYTES, 16'd64);
@@ -1374,6 +1400,20 @@ module eqrx_tb;
     configure(head[9][15:0]);
     frames_seen = 0;
 
+    // rst_core_n in the payload in test mode, with clk_core stopped
+    u_mac.clear();
+    reset_word = payload_word(200);
+    start_stimulus();
+    wait (u_afe.position >= reset_word);
+    u_afe.stop = 1'b1;
+    test_mode_reset();
+    core_cycles(2000);
+    check(u_mac.received == 0, "rst_core_n in test mode with clk_core stopped: no MAC byte");
+    expect_reg(STATUS, 16'h00FF, 16'h0000, "rst_core_n in test mode with clk_core stopped: STATUS at its reset value");
+    expect_reg(STATE, 16'h0337, 16'h0000, "rst_core_n in test mode with clk_core stopped: both sequencers idle");
+    afe_cycles(10);
+    configure(head[9][15:0]);
+
     // all resets in the payload, then a whole frame
     reset_word = payload_word(600);
     start_stimulus();
@@ -1398,6 +1438,7 @@ module eqrx_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 7.5;
     end
+    core_half = core_period / 2.0;
     random_state = 32'h9E3779B9 ^ unsigned'(seed);
     void'(next_random());
     set_afe_offset(0);
