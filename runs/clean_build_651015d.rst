@@ -117,3 +117,42 @@ buffers of about 1 ns each. Global routing's estimate put these nets far
 lighter, so neither repair saw them. The new survivor of the mutants check
 is the front sequencer's reset register output held at 1; the other five
 are those of a608713.
+
+ECO round on the routed layout
+------------------------------
+
+``make eco ECO_THREADS=8`` at commit f063087 ran ``flow/eco.tcl`` on the
+base layout with the parasitics that sign-off had extracted from it, and
+wrote the flow variant eco (32 minutes). It added 57 cells and rerouted
+202 nets; the detailed route and one antenna round ended with no violation.
+Its own report, on sign-off's parasitics for untouched nets and placement
+estimates for changed ones::
+
+    eco before slow setup wns -4.119 tns -146.546 hold wns 0.186 tns 0.000
+    eco before fast setup wns 2.866 tns 0.000 hold wns 0.002 tns 0.000
+    eco after slow setup wns 0.105 tns 0.000 hold wns 0.187 tns 0.000
+    eco after fast setup wns 2.866 tns 0.000 hold wns 0.051 tns 0.000
+
+The whole sign-off run on the eco variant (``signoff run signoff/eqrx.toml
+-j 8 --record``):
+
+==========================  ========  ==========================================
+Figure                      Base      ECO round
+==========================  ========  ==========================================
+setup, func slow (ns)       -4.119    -0.432 (14 endpoints, TNS -1.578)
+setup, func typ / fast      +0.94     +2.07 / +2.87
+hold, slow / typ / fast     +0.186    +0.187 / +0.112 / +0.051
+                            / +0.079
+                            / +0.002
+capacitance, slew misses    8, 3      0, 0
+clock buffers of fanout 16  2         2
+clock pin slew, typical     171 ps    169 ps (limit 150)
+power on the workload       65.6 mW   65.6 mW
+==========================  ========  ==========================================
+
+The remaining setup misses are the Viterbi read select again: the nets that
+the round rebuilt extract heavier than their placement estimates. The clock
+misses were out of the round's reach, since it left the clock nets alone.
+The project's own checks (``make -k checks``) pass on the eco variant:
+xprop_reset on the RTL and the final netlist, scan_shift (10 chains, 100 bits
+each), clock_slew (the SDC sets no clock-path limit) and tm2_spacing.
