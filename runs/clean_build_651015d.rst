@@ -100,7 +100,16 @@ electrical            FAIL      slew 3.85 ns on a Viterbi net (limit 2.507),
 slack                 FAIL      setup -4.119 ns (func, slow), 82 endpoints
 sdc, constrained      PASS
 exceptions, corners   PASS
+drc                   PASS      no violation (6,419 s); density not checked
+goals                 PASS      bench_cycles_per_kchip 4,000
+record                ERROR     no runs/signoff.csv yet
 ====================  ========  =================================================
+
+The verdict was ``SIGNOFF FAIL eqrx (not signed off): 26 passed; failed:
+slack, clocks, electrical, record``. ``make signoff`` then ran the own
+checks and exited 1. By then the clone had moved to a commit whose
+Makefile points them at the eco variant, so they ran on that layout (see
+below).
 
 Hold passes in both modes at every corner (+0.186, +0.079 and +0.002 ns at
 slow, typical and fast). Setup passes at the typical (+0.94 ns) and fast
@@ -156,3 +165,32 @@ misses were out of the round's reach, since it left the clock nets alone.
 The project's own checks (``make -k checks``) pass on the eco variant:
 xprop_reset on the RTL and the final netlist, scan_shift (10 chains, 100 bits
 each), clock_slew (the SDC sets no clock-path limit) and tm2_spacing.
+
+A second round, not adopted
+---------------------------
+
+The same script was run again on the eco variant, with the parasitics that
+sign-off had extracted from it, as the flow variant eco2 (6 threads). For
+this round only, a step split every clock net with more than eight loads,
+or with a sink above 0.16 ns of slew at the slow corner, by moving its
+farthest half of loads to a new sg13g2_buf_16 at their centroid. Four nets
+were split, 19 cells added and 78 nets rerouted. A sign-off run without
+drc, bench, coverage, mutants and gatesim gave:
+
+===========================  ===========  ==========================================
+Figure                       ECO round    Second round
+===========================  ===========  ==========================================
+setup, func slow (ns)        -0.432 (14)  -0.455 (18), now on the AFE FIFO to
+                                          preamble detector path
+gated clock roots' fanout    16           9 (the split left the root with eight
+                                          loads and the new buffer)
+clock pin slew, typical      169 ps       155 ps
+routing, lvs, power, ir      pass         pass
+===========================  ===========  ==========================================
+
+The setup misses moved instead of closing, because the changed nets and the
+moved clock arrivals are timed on placement estimates until they are
+extracted, and the split counted its own buffer wrongly (a root of 16 loads
+needs two new buffers). The step was taken out of ``flow/eco.tcl`` again,
+so the committed stage is the one that made the eco variant. What remains
+open is listed in ``signoff/pending``.
