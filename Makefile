@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function synth floorplan place cts route final eco flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -48,6 +48,26 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	signoff run signoff/eqrx.toml -D variant=base -j 4 --only parasitics --out build/signoff/parasitics_base
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
+
+# Hand-off views of the signed-off layout: GDS, netlist, parasitics, the
+# constraints by mode, an abstract LEF and a Liberty timing model for each
+# corner. Each model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output delays.
+HANDOFF = build/handoff
+
+handoff: eco
+	for corner in slow fast; do \
+		$(orfs) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
+		cp $(ECO_RESULTS)/eqrx_$$corner.lib $(ECO_RESULTS)/eqrx_$$corner.lib.keep; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	for corner in slow fast; do mv $(ECO_RESULTS)/eqrx_$$corner.lib.keep $(HANDOFF)/eqrx_$$corner.lib; done
+	cp $(ECO_RESULTS)/eqrx.lef $(HANDOFF)/eqrx.lef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eqrx.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/eqrx.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/eqrx.spef
+	cp -r constraints/func constraints/shift $(HANDOFF)/sdc/
 
 # through global placement, for CI
 flow-gpl:
