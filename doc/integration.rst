@@ -12,23 +12,24 @@ Oban-EQRX interface description.
 Deliverables
 ------------
 
-No layout view is kept in the repository. Each is built from it, and the SDC
-files are kept as source.
+No layout view is kept in the repository. ``make handoff`` builds them from
+it into ``build/handoff``, from the layout that the ECO stage repairs (the
+flow variant eco), and the SDC files are kept as source.
 
 =================  ==========================================  ====================
-View               Contents                                    Built by
+View               Contents                                    File
 =================  ==========================================  ====================
-GDS                full layout, SRAM macro layouts merged      ``make final``
-Netlist            final Verilog netlist, scan chains          ``make final``
+GDS                full layout, SRAM macro layouts merged      ``eqrx.gds``
+Netlist            final Verilog netlist, scan chains          ``eqrx.v``
                    stitched and timing repaired
-SPEF               parasitics extracted from the final         ``make final``
+SPEF               parasitics extracted from the final         ``eqrx.spef``
                    layout with the kit's extraction rules
-LEF abstract       outline, signal pins, TopMetal2 supply      implementation flow
+LEF abstract       outline, signal pins, TopMetal2 supply      ``eqrx.lef``
                    pins and routing blockages
-Liberty            timing model of the block, one per corner   implementation flow
-                   (slow_1p08V_125C and fast_1p32V_m40C)
-SDC, func          ``constraints/func/eqrx.sdc``               source
-SDC, shift         ``constraints/shift/eqrx.sdc``              source
+Liberty            timing model of the block, one per corner   ``eqrx_slow.lib``,
+                   (slow_1p08V_125C and fast_1p32V_m40C)       ``eqrx_fast.lib``
+SDC, func          ``constraints/func/eqrx.sdc``               ``sdc/func``
+SDC, shift         ``constraints/shift/eqrx.sdc``              ``sdc/shift``
 =================  ==========================================  ====================
 
 The SDC files are read from the repository root. Their port budgets are set
@@ -212,7 +213,8 @@ reg_irq is a level in clk_reg, high while any enabled STATUS bit is set.
 Sign-off status
 ---------------
 
-The block is not signed off. The GDS, LEF, Liberty, SPEF and final netlist
-listed above have not been built for the current RTL, so no figure that
-depends on them (outline, power, timing slack, IR drop, chain lengths) is
-given here. The open items are listed in the sign-off pending list.
+The block is not signed off. The layout of the frozen RTL misses setup by
+0.43 ns at the slow corner on the Viterbi unit's path-metric read, two
+gated clock roots exceed the fanout limit and one clock pin exceeds the
+clock slew limit at the typical corner. Its figures and the rest of the
+open items are in the project's run records and its sign-off pending list.
