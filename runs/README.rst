@@ -8,8 +8,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit d0b0251 (rtl/ and design.json's file list), with
-TAPS = 8. At that commit the bench passes all 17 items, and coverage on the
-previous RTL was 98.8% of lines and 97.9% of branches; coverage runs in CI.
+TAPS = 8. At that commit the bench passes all 17 items, and coverage is 98.8% of
+lines and 97.7% of branches (clean build); coverage runs in CI.
 On the netlist of the clean build the 52% starting utilization and the 4:1
 strip give a die of 3,258.785 by 817.695 um (2,664,692 um2). A later change
 to the RTL names, in its commit, the report, review row or failing test that
@@ -81,3 +81,33 @@ Run table
      - 1 short (Metal5 supply)
      - n/a
      - First sign-off run of the routed design
+   * - clean build, placement
+     - 651015d
+     - detailed placement
+     - +0.012
+     - 0.00
+     - -0.255 (slow), -0.102 (fast), before the tree
+     - n/a
+     - n/a
+     - 1,522,072 (with SRAMs)
+     - Clean build of the frozen RTL
+   * - clean build, base layout
+     - 651015d
+     - whole sign-off run and own checks
+     - -4.119
+     - -146.5 (flow's ECO report)
+     - +0.002
+     - 0
+     - 0 (DRC and router)
+     - 1,211,300 (sign-off figure)
+     - Clean build of the frozen RTL
+   * - clean build, ECO round
+     - f063087 on 651015d
+     - whole sign-off run and own checks
+     - -0.432
+     - -1.578
+     - +0.051
+     - 0
+     - see record
+     - n/a
+     - Clean build of the frozen RTL
