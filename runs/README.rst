@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner
 (slow_1p08V_125C) unless a row says otherwise; hold is at the fast corner.
+``signoff.csv`` holds the figures of the latest recorded sign-off run, as
+``signoff run --record`` wrote them.
 
 RTL freeze
 ----------
@@ -108,6 +110,6 @@ Run table
      - -1.578
      - +0.051
      - 0
-     - see record
+     - 0
      - n/a
      - Clean build of the frozen RTL

@@ -159,6 +159,13 @@ clock pin slew, typical     171 ps    169 ps (limit 150)
 power on the workload       65.6 mW   65.6 mW
 ==========================  ========  ==========================================
 
+DRC passes (6,151 s, density not checked), as do LVS, routing, antennas,
+crossings, gatesim, equiv, rtl, coverage and mutants (27 of 30 and 18 of 20
+caught). The verdict was ``SIGNOFF FAIL eqrx (not signed off): 26 passed;
+failed: slack, clocks, electrical``. The ``--record`` option wrote the
+run's figures to ``runs/signoff.csv``, which the sign-off tool generates and
+which is committed as it wrote it.
+
 The remaining setup misses are the Viterbi read select again: the nets that
 the round rebuilt extract heavier than their placement estimates. The clock
 misses were out of the round's reach, since it left the clock nets alone.
