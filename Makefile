@@ -90,9 +90,12 @@ function:
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the whole sign-off of the repaired layout, then the checks that the signoff
-# command does not make
+# command does not make. SIGNOFF_CORES leaves room for a second run beside it
+# (the release run); SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 signoff: eco
-	signoff run signoff/eqrx.toml; status=$$?; $(MAKE) -k checks; exit $$(( status | $$? ))
+	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks; exit $$(( status | $$? ))
 
 CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
 
