@@ -135,3 +135,23 @@ Run table
      - 0
      - 1,195,100 (sign-off figure)
      - Closure build
+   * - trial, hold margin 0.08 ns
+     - a73dd4d with HOLD_SLACK_MARGIN 0.08 (side clone)
+     - global route
+     - +0.101 (flow estimate)
+     - 0.00
+     - repaired by the flow, 630 delay cells
+     - 0
+     - n/a
+     - n/a
+     - Trial of a smaller hold margin and tree buffer
+   * - trial, hold margin 0.08 ns and sg13g2_buf_8 tree
+     - a73dd4d with HOLD_SLACK_MARGIN 0.08 and CTS_BUF_LIST sg13g2_buf_8 (side clone)
+     - global route
+     - +0.052 (flow estimate)
+     - 0.00
+     - repaired by the flow, 868 delay cells
+     - 0
+     - n/a
+     - n/a
+     - Trial of a smaller hold margin and tree buffer
