@@ -41,7 +41,9 @@ eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb $(orfs) FLOW_VARIANT=eco NUM_CORES=$(E
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/extract.tcl flow/setrc.tcl
+# ORFS merges the base GDS again on every call of its finish target, so the
+# stage depends on the routed database, which is rewritten only when it changes.
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/extract.tcl flow/setrc.tcl
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
 
