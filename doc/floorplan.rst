@@ -7,7 +7,9 @@ end, the equalizer under the capture banks, the carrier loop and despreader
 at the west end of the channel between the survivor banks, the decoder in the
 middle of that channel, and the MAC link and register port at the east edge
 beside their pins. The figures below come from the build of commit 71e2c38
-(runs, "Closure build"), unless a section names another run.
+(runs, "Closure build"), unless a section names another run. Release 1.0
+(a73dd4d) rebuilt that layout from a clean checkout with identical
+databases, so they stand for the release as well.
 
 Outline
 -------
@@ -210,6 +212,11 @@ Status
 ------
 
 The closure build meets setup, hold, slew, capacitance and fanout on its
-routed and repaired layout in sign-off (runs, "Closure build"). The fill of
-four regions exceeds 60% once the tree's hold repair has added its delay
-cells, most of them on scan shift paths.
+routed and repaired layout in sign-off (runs, "Closure build"), and so does
+release 1.0 (runs, "Release 1.0"). The fill of four regions exceeds 60%
+once the clock tree stage has added its buffers and the delay cells of its
+hold repair, most of them on scan shift paths. The tree of
+``sg13g2_buf_16`` alone holds about 103,000 um2. A trial with a hold margin
+of 0.08 ns and a tree of ``sg13g2_buf_8`` brought four of the five regions
+under 60% at global route, but moved hold misses onto the SRAM pins and is
+not in the flow (runs, "Trial of a smaller hold margin and tree buffer").

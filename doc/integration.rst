@@ -172,10 +172,10 @@ test_mode and scan_en are held at 0 in functional mode.
 Timing model figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures in this section were measured in the models written from the
-ECO layout of the closure build (base 71e2c38, ECO 99c3306). Clock latency
-is given for the rising edge, from the model's minimum to its maximum clock
-tree path between the clock pin and the block's registers.
+The figures in this section were measured in the models of release 1.0
+(a73dd4d), which are byte for byte those written from the closure build.
+Clock latency is given for the rising edge, from the model's minimum to its
+maximum clock tree path between the clock pin and the block's registers.
 
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
@@ -267,10 +267,9 @@ scan_reg_in, scan_reg_out           clk_reg   east    1       55
 
 Every flip-flop is on a chain, and each chain keeps to one clock domain. The
 chains are stitched by the implementation flow, and the RTL drives the scan
-outputs low until then. The lengths were counted in the netlist of the ECO
-layout of the closure build (base 71e2c38, ECO 99c3306), 7,851 flip-flops in
-all. The core chains 0 to 7 hold 901, 901, 901, 903, 901, 905, 905 and 902
-flip-flops. A full load or unload therefore takes 905 shifts, 36.2 us at
+outputs low until then. The lengths were counted in the final netlist of
+release 1.0 (a73dd4d), 7,851 flip-flops in all. The core chains 0 to 7 hold
+901, 901, 901, 903, 901, 905, 905 and 902 flip-flops. A full load or unload therefore takes 905 shifts, 36.2 us at
 40 ns. The chains do not invert.
 
 =========  =========  =======  ===============================
@@ -347,12 +346,11 @@ reg_irq is a level in clk_reg, high while any enabled STATUS bit is set.
 Sign-off status
 ---------------
 
-The ECO layout of the closure build (base 71e2c38, ECO 99c3306) passes the
-whole sign-off run, with +0.078 ns of setup slack at the slow corner and
-+0.102 ns of hold slack at the fast corner on extracted parasitics. The views
-above were written from it. The release run, one ``make signoff`` from a
-clean checkout followed by ``make handoff``, has not been made yet, so the
-views are those of that build and not of a release.
+Release 1.0 (a73dd4d) is signed off. One ``make signoff`` from a clean
+checkout gave SIGNOFF PASS with every own check passing, the release run of
+the sign-off command passed on the same layout, and the views above were
+written from it. Setup has +0.078 ns of slack at the slow corner and hold
++0.102 ns at the fast corner on extracted parasitics.
 
 What was not checked
 --------------------
@@ -372,5 +370,5 @@ The following was not checked for the hand-off views.
 * A chip router's access to the signal pins, which lie inside the Metal3
   obstruction at the short edges, was not tried. The abstract's pins and
   straps were compared with the DEF of the closure build's ECO layout (103
-  pins, every signal pin on Metal3), but its obstructions were not compared
-  with the GDS.
+  pins, every signal pin on Metal3), whose abstract is identical to that of
+  release 1.0, but its obstructions were not compared with the GDS.

@@ -253,8 +253,9 @@ each drop flipped a toggle into clk_core and two flips cancelled. The
 overflow toggle now waits for the core side's acknowledge (specification,
 section Clocks), and with that RTL all twelve runs pass (``signoff run
 signoff/eqrx.toml -j 6 --only design,bench``, 17 of 17 items). The whole
-sign-off run of the closure build (runs, "Closure build") ran coverage and
-mutants on that RTL, and both pass.
+sign-off runs of the closure build (runs, "Closure build") and of release
+1.0 (runs, "Release 1.0") ran coverage and mutants on that RTL with the same
+draw and the same results, and both pass.
 
 =======================  ======================  =====
 Item                     Result                  Bar
@@ -311,6 +312,11 @@ release alone (5 to 6 edges) in the interface would expose it. The others
 were not proved equivalent: a SymbiYosys run on the output FIFO did not
 converge, so they rest on the reasoning above and on the probes.
 
-In the closure build all twelve runs pass on the synthesized and on the
-final netlist (gatesim, 24 of 24 items), and the final netlist is equivalent
-to the synthesized one with scan_en at 0.
+In the closure build and in release 1.0 all twelve runs pass on the
+synthesized and on the final netlist (gatesim, 24 of 24 items), and the final
+netlist is equivalent to the synthesized one with scan_en at 0. In the
+release run of the sign-off command, which shared the machine with another
+sign-off run, the equivalence check left 71 of 25,151 compare points (sums
+inside the equalizer's tap groups) to 20,000 random cycles, so that run's
+check is not a full proof. The sign-off run of ``make signoff`` on the same
+layout, and that of the closure build, proved every point.

@@ -135,6 +135,17 @@ Run table
      - 0
      - 1,195,100 (sign-off figure)
      - Closure build
+   * - release 1.0
+     - a73dd4d
+     - make signoff from a clean checkout (SIGNOFF PASS), release run (SIGNOFF
+       PASS) and views
+     - +0.078
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 1,195,100 (sign-off figure)
+     - Release 1.0
    * - trial, hold margin 0.08 ns
      - a73dd4d with HOLD_SLACK_MARGIN 0.08 (side clone)
      - global route

@@ -103,7 +103,8 @@ TREE_ROWS = [
     },
 ]
 
-# cell drivers of clock nets in the routed layout of the clean build
+# cell drivers of clock nets in the routed layouts of the clean build and of
+# release 1.0
 IHP_TREE_CELLS = ["sg13g2_buf_16", "sg13g2_slgcp_1"]
 
 
@@ -531,8 +532,9 @@ def page(pdk):
     lines += paragraph(
         "The sky130hd reference is synthesized but not placed, so its tree "
         "buffer is the choice that OpenROAD makes on the reference netlist, not "
-        "a cell read from a layout. In the routed IHP layout of the clean build, "
-        "apart from the clock ports, only %s drive clock nets. The branch "
+        "a cell read from a layout. In the routed IHP layouts of the clean build "
+        "and of release 1.0, apart from the clock ports, only %s drive clock "
+        "nets. The branch "
         "buffers, the delay buffers that balance latency and the buffers that the "
         "flow adds to split overloaded leaf nets are therefore all of the one "
         "buffer type. No tree carries the clock through an inverter. "
