@@ -88,9 +88,10 @@ rewritten the round-1 parasitic files, which no check reads, and the stage's
 log, whose first version is kept in the output of ``make signoff``. The ECO stage's
 results, which both sign-off runs read, were not touched (their dates are
 those of the build). The views were then written with ``make -o eco
-handoff``. A later commit makes the ECO stage depend on the routed database
-instead of the GDS, so that ``make handoff`` after ``make signoff`` writes
-only the views.
+handoff``. A later commit (b8bb3ef) makes the ECO stage depend on the routed
+database instead of the GDS. With its Makefile, ``make handoff`` on the
+release build folder merged the base GDS again, found the ECO stage up to
+date and wrote the same views in 100 s.
 
 Sign-off
 --------
