@@ -27,9 +27,9 @@ and the ECO stage's ``6_final.odb`` and final netlist, have the same checksum
 as in the closure build (run B). The ECO stage's parasitic files differ from
 run B's only in their date line, and its GDS only in the dates of the
 library and its 259 cells (the BGNLIB and BGNSTR records, compared record by
-record). Only the global route database differs in
-checksum, with a log that is the same line for line, and the routed database
-after it is again identical. The difference that the reproduction of
+record). Only the global route database differs in checksum, with a log
+that is the same line for line, and the routed database after it is again
+identical. The difference that the reproduction of
 11f7aba found at that stage therefore does not reach the layout.
 
 =====================  ==========  ===========================================
@@ -85,24 +85,24 @@ the ECO stage again: ORFS merges the base layout's GDS on every call of its
 finish target (its rule has a phony prerequisite), and the ECO stage
 depended on that GDS. It was stopped after its first extraction had
 rewritten the round-1 parasitic files, which no check reads, and the stage's
-log, whose first version is kept in the output of ``make signoff``. The ECO stage's
-results, which both sign-off runs read, were not touched (their dates are
-those of the build). The views were then written with ``make -o eco
-handoff``. A later commit (b8bb3ef) makes the ECO stage depend on the routed
-database instead of the GDS. With its Makefile, ``make handoff`` on the
-release build folder merged the base GDS again, found the ECO stage up to
-date and wrote the same views in 100 s.
+log, whose first version is kept in the output of ``make signoff``. The ECO
+stage's results, which both sign-off runs read, were not touched (their
+dates are those of the build). The views were then written with ``make -o
+eco handoff``. A later commit (b8bb3ef) makes the ECO stage depend on the
+routed database instead of the GDS. With its Makefile, ``make handoff`` on
+the release build folder merged the base GDS again, found the ECO stage up
+to date and wrote the same views in 100 s.
 
 Sign-off
 --------
 
 Both runs gave SIGNOFF PASS for eqrx on the same layout. The run of ``make
-signoff`` took about 100 minutes with ``-j 8``, most of them in DRC
-(5,936 s), and the release run 24 minutes with ``-j 7`` beside it. The release run applies the release
-bars, under which no open item may stand, and leaves out the kit's extra
-DRC rules, as the command does for a release of over 10,000 cells. Its
-record check compared its figures with the committed record of the closure
-build, and all 16 lay within 2%. The ``--record`` run rewrote
+signoff`` took about 100 minutes with ``-j 8``, most of them in DRC (5,936
+s), and the release run 24 minutes with ``-j 7`` beside it. The release run
+applies the release bars, under which no open item may stand, and leaves out
+the kit's extra DRC rules, as the command does for a release of over 10,000
+cells. Its record check compared its figures with the committed record of
+the closure build, and all 16 lay within 2%. The ``--record`` run rewrote
 ``runs/signoff.csv`` with the same content as that record.
 
 ====================  ==================  ==================  =========================================
