@@ -78,8 +78,41 @@ proc walk {net parent} {
   }
 }
 
+# The placement estimate does not see what routing does to each branch. On
+# the layout of release 1.1 (f2346be), balanced on the estimate alone, the
+# west branch's registers arrived 0.07 ns earlier on the extraction than
+# estimated, the equalizer's about as estimated, and clk_core's spread grew
+# from 0.164 ns on the estimate to 0.308 ns on the extraction. Each sink's
+# estimate is corrected by the offset that scripts/flow/clock_offsets.py
+# measured on that layout: extraction less estimate, averaged over the
+# sinks of its leaf cell. A sink that the table does not name keeps its
+# estimate and is counted.
+set ::clock_offset_file [file join [file dirname [info script]] clock_offsets.tsv]
+if {![file exists $::clock_offset_file]} {
+  utl::error FLW 976 "missing $::clock_offset_file"
+}
+set ::clock_offset {}
+set channel [open $::clock_offset_file]
+while {[gets $channel line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength [split $line \t]] != 2 || ![string is double -strict [lindex [split $line \t] 1]]} {
+    utl::error FLW 977 "unparsed line in $::clock_offset_file: $line"
+  }
+  dict set ::clock_offset {*}[split $line \t]
+}
+close $channel
+set ::clock_offset_missing {}
+
 proc arrival {iterm} {
-  return [get_property [timing_pin $iterm] arrival_max_rise]
+  set value [get_property [timing_pin $iterm] arrival_max_rise]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[dict exists $::clock_offset $name]} {
+    return [expr {$value + [dict get $::clock_offset $name]}]
+  }
+  dict set ::clock_offset_missing $name 1
+  return $value
 }
 
 # latest arrival that a sink may have
@@ -179,7 +212,7 @@ proc report_arrivals {stage} {
         lappend registers [arrival $sink]
       }
     }
-    set line [format "%s %s: %d registers, arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock [llength $registers] \
+    set line [format "%s %s: %d registers, corrected arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock [llength $registers] \
       [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
       [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
     if {[llength $srams]} {
@@ -245,3 +278,4 @@ for {set round 0} {$round < 2} {incr round} {
   report_arrivals "balanced [expr {$round + 1}]"
 }
 utl::info FLW 973 "$::clock_pads clock pad buffers"
+utl::info FLW 978 "arrivals corrected by [dict size $::clock_offset] offsets of $::clock_offset_file, [dict size $::clock_offset_missing] sinks without one"

@@ -59,5 +59,21 @@ python="${PYTHON_EXE:-python3}"
 expect tm2_3um fail "violation: space 3.000 um" "$python" scripts/checks/tm2_spacing.py "$out/tm2_3.gds"
 expect tm2_6um pass "PASS" "$python" scripts/checks/tm2_spacing.py "$out/tm2_6.gds"
 
+# clock offsets for the tree balancing: two sinks under one leaf cell, and
+# extractions that name another sink or hold a word for an arrival
+printf 'a/CLK\tleaf_1\t1.0\nb/CLK\tleaf_1\t1.2\n' > "$out/offsets_estimate.tsv"
+printf 'a/CLK\tleaf_1\t1.1\nb/CLK\tleaf_1\t1.4\n' > "$out/offsets_extraction.tsv"
+printf 'a/CLK\tleaf_1\t1.1\nc/CLK\tleaf_1\t1.4\n' > "$out/offsets_other_sink.tsv"
+printf 'a/CLK\tleaf_1\t1.1\nb/CLK\tleaf_1\tlate\n' > "$out/offsets_word.tsv"
+expect offsets_mean pass "offsets +0.150 to +0.150 ns" \
+  python3 scripts/flow/clock_offsets.py --estimate "$out/offsets_estimate.tsv" \
+  --extraction "$out/offsets_extraction.tsv" --source selftest --out "$out/offsets.tsv"
+expect offsets_other_sink fail "in one file only" \
+  python3 scripts/flow/clock_offsets.py --estimate "$out/offsets_estimate.tsv" \
+  --extraction "$out/offsets_other_sink.tsv" --source selftest --out "$out/offsets.tsv"
+expect offsets_word fail "'late' is not a number" \
+  python3 scripts/flow/clock_offsets.py --estimate "$out/offsets_estimate.tsv" \
+  --extraction "$out/offsets_word.tsv" --source selftest --out "$out/offsets.tsv"
+
 echo "checks selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
