@@ -34,7 +34,10 @@ final:
 # Timing and electrical repair on the routed layout, written as the flow
 # variant eco (flow/eco.tcl). It extracts the layout with the kit's rules,
 # repairs, reroutes and extracts again, for up to ECO_ROUNDS rounds.
-ECO_THREADS ?= 12
+# Two builds of release 1.1 with 8 ECO threads reached the same layout, and
+# its release was built so; the stage is not known to repeat at another
+# thread count, so 8 is the default.
+ECO_THREADS ?= 8
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
 eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 

@@ -108,10 +108,10 @@ check-floorplan``) measures each region's fill against a limit of 60%.
 =====================  ==========  =========  ================  ============  ==============  ==============
 Region                 Room (um2)  Floorplan  Global placement  After repair  Tree, 1.0       Final, 1.1
 =====================  ==========  =========  ================  ============  ==============  ==============
-west                   374,372     52.4%      52.6%             54.9%         63.1%           57.7%
+west                   374,372     52.4%      52.6%             54.9%         63.1%           57.8%
 equalizer              851,597     52.4%      52.6%             55.3%         60.1%           57.1%
 carrier                189,220     50.0%      50.4%             54.1%         58.3%           55.8%
-decoder                268,669     50.0%      50.3%             54.1%         65.9%           57.8%
+decoder                268,669     50.0%      50.3%             54.1%         65.9%           57.7%
 port                   120,160     50.0%      48.5%             53.7%         66.3%           57.8%
 core, cells and SRAMs  2,632,161   55.5%      55.5%             57.8%         63.1%           59.6%
 =====================  ==========  =========  ================  ============  ==============  ==============
@@ -123,7 +123,7 @@ and both stay within 55.3% after timing repair. Release 1.0 took its tree
 from the tree builder, with ``sg13g2_buf_16`` only, and its hold repair
 then added 2,157 delay cells, most of them on scan shift paths. That added
 5.3 points of the core and left four regions above 60% (tree, 1.0; runs,
-"Closure build"). The designed tree of release 1.1 and its 85 delay cells
+"Closure build"). The designed tree of release 1.1 and its 118 delay cells
 add 1.8 points, and every region ends under 60% on the final layout (final,
 1.1; ``make check-floorplan-final``, runs, "Designed clock tree").
 
@@ -227,10 +227,16 @@ node of the tree takes as many stages as its whole subtree has room for, less
 what its parents took, and a register is never padded alone. A stage goes in
 only where it fits under the goal in full, because the pads read about 4%
 slower on the extraction than on this estimate. Two rounds on fresh arrivals
-bring the spread of clk_core from 1.05 ns as built to 0.16 ns on the
-placement estimate. That estimate does not see the trunk rule, and on the
-sign-off extraction of release 1.1 the spread is 0.308 ns (1.872 to 2.180
-ns), with the registers behind the far end of the trunk earliest. The script
+bring the spread of clk_core from 1.04 ns as built to 0.17 ns. The
+arrivals that the script balances are those of the placement estimate, each
+corrected by the offset from that estimate to sign-off's extraction that was
+measured, sink by sink and averaged over each leaf cell, on the layout of the
+earlier cut of release 1.1 (``flow/clock_offsets.tsv``). Without them the
+estimate put the west branch 0.073 ns later than the extraction did, and that
+cut spread 0.308 ns on the extraction; release 1.1 spreads 0.183 ns (1.916
+to 2.100 ns). The offsets hold for this placement and tree, and a change
+ahead of the clock tree stage needs them measured again (runs, "Designed
+clock tree", "Balancing on measured offsets"). The script
 looks up timing pins from the timing graph's side and maps them to database
 pins, since a name with escaped brackets is not always found by name (runs,
 "Designed clock tree").
@@ -240,7 +246,8 @@ share a leaf, or else a leaf's parent, and the constraints are read again,
 because the port budgets count from the mean clock arrival. Setup and hold
 are repaired with a hold margin of 0.08 ns, the loss of hold slack from
 global route to extraction (0.049 ns at fast in the closure build, 0.031 ns
-in the build of release 1.1) and a little more.
+in the build of 4dce339 and 0.042 ns in that of release 1.1) and a little
+more.
 
 clk_afe and clk_reg are built the same way, each as one branch fed from its
 pin.
@@ -249,9 +256,9 @@ Status
 ------
 
 The layout of release 1.1 meets setup, hold, slew, capacitance and fanout in
-sign-off, with +0.110 ns of setup at slow and +0.057 ns of hold at fast,
-every clock pin within the 150 ps clock-path bound (126.3 ps at slow), and
-every region under 60% to the final layout (runs, "Release 1.1"). Its
-clk_core spread at slow is 0.308 ns, 8 ps over the release's target. Release
+sign-off, with +0.128 ns of setup at slow and +0.037 ns of hold at fast,
+every clock pin within the 150 ps clock-path bound (119.4 ps at slow), every
+region under 60% to the final layout, and a clk_core spread at slow of
+0.183 ns (runs, "Release 1.1"). Release
 1.0 met the same checks, with four regions above 60% once its tree and hold
 cells were in (runs, "Release 1.0").

@@ -183,14 +183,17 @@ the block's registers.
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
 ========  ================  ================
-clk_core  1.405 to 2.024    0.618 to 0.871
-clk_afe   0.916 to 1.008    0.393 to 0.427
-clk_reg   0.762 to 0.840    0.319 to 0.355
+clk_core  1.386 to 1.948    0.620 to 0.876
+clk_afe   0.905 to 1.001    0.389 to 0.422
+clk_reg   0.757 to 0.842    0.318 to 0.355
 ========  ================  ================
 
 Each port figure is the larger of the rising and falling values. Setup and
-hold count from the clock edge at the block's pin, and the clock-to-output
-delay is read at the 20 fF load of the constraints. The
+hold count from the clock edge at the block's pin. The models give each
+output the capacitance of its net inside the block as the pin's own (36.8 fF
+for mac_valid at slow), and a chip's timing adds that to the load it puts on
+the pin, so the clock-to-output delay is read at the pin's capacitance plus
+the 20 fF load of the constraints. The
 budgets count from the mean clock arrival inside the block, so an input
 whose path is shorter than its clock tree has a negative setup and a
 positive hold, as afe_valid has. The AFE interface has no
@@ -199,14 +202,14 @@ functional output.
 ==========  ========  ===============  =========  =========
 Port        Clock     Arc              Slow (ns)  Fast (ns)
 ==========  ========  ===============  =========  =========
-afe_valid   clk_afe   setup            -0.199     -0.115
-afe_valid   clk_afe   hold             0.346      0.169
-mac_ready   clk_core  setup            0.965      0.230
-mac_ready   clk_core  hold             1.218      0.529
-mac_valid   clk_core  clock to output  2.695      1.128
-reg_req     clk_reg   setup            0.421      0.139
+afe_valid   clk_afe   setup            -0.201     -0.116
+afe_valid   clk_afe   hold             0.347      0.169
+mac_ready   clk_core  setup            1.094      0.270
+mac_ready   clk_core  hold             1.204      0.524
+mac_valid   clk_core  clock to output  2.855      1.178
+reg_req     clk_reg   setup            0.422      0.140
 reg_req     clk_reg   hold             0.096      0.045
-reg_ack     clk_reg   clock to output  1.474      0.606
+reg_ack     clk_reg   clock to output  1.506      0.617
 ==========  ========  ===============  =========  =========
 
 The capacitance of a pin is that of its net inside the block, with the
@@ -215,9 +218,9 @@ corner's parasitics.
 ==========  =========  =========
 Pin         Slow (fF)  Fast (fF)
 ==========  =========  =========
-afe_valid   59.7       47.7
-mac_ready   30.7       24.9
-reg_req     7.1        6.4
+afe_valid   61.0       48.7
+mac_ready   32.3       26.1
+reg_req     6.4        5.8
 clk_core    17.3       19.5
 clk_afe     18.1       20.1
 clk_reg     17.0       19.2
@@ -354,11 +357,12 @@ reg_irq is a level in clk_reg, high while any enabled STATUS bit is set.
 Sign-off status
 ---------------
 
-Release 1.1 (5f6e83d) is built from a clean checkout, and the views above
+Release 1.1 (7c7158e) is built from a clean checkout, and the views above
 were written from the final layout of that build. The release run of the
 sign-off command passes on that layout (runs, "Release 1.1"). On its extracted
-parasitics, sign-off finds +0.110 ns of setup slack at the slow corner and
-+0.057 ns of hold slack at the fast corner.
+parasitics, sign-off finds +0.128 ns of setup slack at the slow corner and
++0.037 ns of hold slack at the fast corner. The views of the earlier cut of
+release 1.1 (5f6e83d) are superseded.
 
 What was not checked
 --------------------
@@ -367,14 +371,18 @@ The following was not checked for the hand-off views.
 
 * The Liberty models were not compared with flat timing of the block's
   netlist and parasitics at a chip top. Against timing of the layout alone,
-  with the same constraints and parasitics and a 20 fF load, the slow
-  model's clock-to-output is 0.197 ns short for mac_valid (2.695 against
-  2.892 ns) and 0.008 ns for reg_ack (1.474 against 1.482 ns). The cause
-  was not found, so a chip top should keep that much margin on those
-  outputs.
+  with the same constraints and parasitics and a 20 fF load
+  (``scripts/flow/views.tcl`` with ``PORT_PATHS``), the models'
+  clock-to-output as a chip's timing reads them (``sta`` on the model with
+  a 20 fF load gave 2.855 ns for mac_valid, as the table) is 0.051 ns short
+  at slow for mac_valid (2.855 against 2.906 ns) and 0.021 ns at fast
+  (1.178 against 1.199 ns), where the model lumps the output net's 36.8 fF
+  and leaves out its resistance; for reg_ack it is 0.021 and 0.009 ns long
+  (1.506 against 1.485 ns, 0.617 against 0.608 ns). A chip top should keep
+  0.05 ns of margin on mac_valid.
 * The models' clock latencies are lower than the register arrivals that
-  sign-off times with the constraints' 5% derate (clk_core 1.872 to
-  2.180 ns at slow), and they are not the block's insertion delay.
+  sign-off times with the constraints' 5% derate (clk_core 1.916 to
+  2.100 ns at slow), and they are not the block's insertion delay.
 * The models hold scalar setup and hold values for an ideal edge at each pin.
   The effect of a slow transition from the chip's driver on the block's first
   gates is not in them.

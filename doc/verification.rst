@@ -322,8 +322,10 @@ In the closure build and in releases 1.0 and 1.1 all twelve runs pass on
 the synthesized and on the final netlist (gatesim, 24 of 24 items), and the
 final netlist is equivalent to the synthesized one with scan_en at 0. In
 the release runs of the sign-off command, which shared the machine with
-another sign-off run, the equivalence check left 71 (release 1.0) and 67
-(release 1.1) of 25,151 compare points (sums inside the equalizer's tap
-groups) to 20,000 random cycles, so those runs' checks are not a full
-proof. The sign-off runs of ``make signoff`` on the same layouts, and that
-of the closure build, proved every point.
+another sign-off run, the RTL check left 71 (release 1.0) and 67 (release
+1.1 and its earlier cut) of 25,151 compare points (sums inside the
+equalizer's tap groups) to 20,000 random cycles, and so did the sign-off
+run of ``make signoff`` of release 1.1 (67 points), so those runs' checks
+are not a full proof. The sign-off runs of ``make signoff`` of release 1.0
+and of the earlier cut of release 1.1, and that of the closure build,
+proved every point.

@@ -149,6 +149,7 @@ class Model:
     def __init__(self, path, corner, load, slew):
         self.path = path
         self.load = load
+        self.net_load = load
         self.slew = slew
         self.library = parse_liberty(path)
         name = self.library.args[0] if self.library.args else ""
@@ -258,7 +259,7 @@ class Model:
 
     def point(self, variable, table):
         if variable == "total_output_net_capacitance":
-            return self.load / self.capacitance_scale
+            return self.net_load / self.capacitance_scale
         if variable.endswith("_transition"):
             if self.slew is None:
                 fail(f"{self.where(table)}: the table depends on {variable}, give --slew")
@@ -298,7 +299,14 @@ class Model:
             return self.larger(self.arc(port, "setup_rising", clock), ("rise_constraint", "fall_constraint"))
         if kind == "hold":
             return self.larger(self.arc(port, "hold_rising", clock), ("rise_constraint", "fall_constraint"))
-        return self.larger(self.arc(port, "rising_edge", clock), ("cell_rise", "cell_fall"))
+        # The model gives an output the capacitance of its net inside the
+        # block as the pin's own, and a chip's timing adds it to the load
+        # that the chip puts on the pin: the table is read at their sum.
+        self.net_load = self.load + self.capacitance(port)
+        try:
+            return self.larger(self.arc(port, "rising_edge", clock), ("cell_rise", "cell_fall"))
+        finally:
+            self.net_load = self.load
 
     def capacitance(self, name):
         pin = self.pin(name)
@@ -328,7 +336,7 @@ def main():
     parser = argparse.ArgumentParser(description="Timing model figures of the hand-off views, as tables for the integration notes.")
     parser.add_argument("--slow", type=Path, default=ROOT / "build/handoff/eqrx_slow.lib")
     parser.add_argument("--fast", type=Path, default=ROOT / "build/handoff/eqrx_fast.lib")
-    parser.add_argument("--load", type=Decimal, default=Decimal(20), help="output load in fF (20, as in the constraints)")
+    parser.add_argument("--load", type=Decimal, default=Decimal(20), help="load in fF that the chip puts on each output (20, as in the constraints), to which the pin's own capacitance is added")
     parser.add_argument("--slew", type=Decimal, help="input transition in ns, needed only by tables that depend on one")
     args = parser.parse_args()
 

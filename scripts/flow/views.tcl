@@ -1,5 +1,6 @@
 # VIEW is lef, or the corner (slow or fast) of a timing model, which also
-# needs SPEF. Run from the project's root.
+# needs SPEF. Run from the project's root. With PORT_PATHS, a corner's run
+# reports those outputs' paths instead of writing its model (below).
 set view $::env(VIEW)
 set odb $::env(ODB)
 set out $::env(OUT)
@@ -93,4 +94,12 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model adds the source latency into the model
 set_clock_latency -source 0 [all_clocks]
+
+# PORT_PATHS names outputs whose paths are reported from the layout itself,
+# with the same constraints and parasitics, instead of writing the model,
+# so that the model's clock-to-output figures can be compared with them.
+if {[info exists ::env(PORT_PATHS)] && $::env(PORT_PATHS) ne ""} {
+  report_checks -to [get_ports $::env(PORT_PATHS)] -path_delay max -fields {cap slew} -digits 3 -group_path_count 2
+  exit 0
+}
 write_timing_model -library_name eqrx_$view -cell_name eqrx $out
