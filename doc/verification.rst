@@ -220,10 +220,16 @@ clock trees are built to (``set_max_transition -clock_path``), so clock_slew
 measures every clock pin in each mode at the slow and fast corners.
 Sign-off's electrical check does not show that bound: on the layout of
 4dce339 it passed, while clock_slew read 165.8 ps at slow on sign-off's own
-slow extraction (runs, "Release 1.1"), so clock_slew is the only check of
-it. Before
-that bound was stated, clock_slew reported NO LIMIT for each mode and passed
-having measured nothing.
+slow extraction (runs, "First release run: 35d06a4"), so clock_slew is the
+only check of it. Before that bound was stated, clock_slew reported NO LIMIT
+for each mode and passed having measured nothing.
+
+The same script runs the clock balancing's offset generator
+(``scripts/flow/clock_offsets.py``) on two sinks under one leaf cell, where
+it must write their mean offset, and on an extraction that names another
+sink or holds a word for an arrival, where it must stop. It also sources
+``flow/clock_balance.tcl`` beside a table with a word for an offset
+(FLW-0977) and beside no table (FLW-0976), and each must stop the session.
 
 Sign-off checks
 ---------------

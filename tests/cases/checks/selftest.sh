@@ -75,5 +75,15 @@ expect offsets_word fail "'late' is not a number" \
   python3 scripts/flow/clock_offsets.py --estimate "$out/offsets_estimate.tsv" \
   --extraction "$out/offsets_word.tsv" --source selftest --out "$out/offsets.tsv"
 
+# the balancing's reading of the offsets table: a copy of the script beside
+# a table with a word for an offset, and beside no table
+mkdir -p "$out/offsets_flow"
+cp flow/clock_balance.tcl "$out/offsets_flow/"
+printf '# header\na/CLK\tlate\n' > "$out/offsets_flow/clock_offsets.tsv"
+printf 'read_db build/checks/clock_example/clock_example.odb\nsource %s\n' "$out/offsets_flow/clock_balance.tcl" > "$out/offsets_flow/run.tcl"
+expect offsets_table_word fail "FLW-0977" openroad -no_init -exit "$out/offsets_flow/run.tcl"
+rm "$out/offsets_flow/clock_offsets.tsv"
+expect offsets_table_missing fail "FLW-0976" openroad -no_init -exit "$out/offsets_flow/run.tcl"
+
 echo "checks selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
