@@ -209,7 +209,8 @@ Run table
      - 0 (router), 1 open
      - n/a
      - Designed clock tree, "Clock-path slew on the extraction"
-   * - release 1.1
+   * - release 1.1, earlier cut (clk_core spread 0.308 ns, over its
+       target)
      - f2346be (record), 5f6e83d (release run)
      - make signoff from a clean checkout (SIGNOFF PASS, own checks
        passing), release run (SIGNOFF PASS) and views
@@ -219,4 +220,27 @@ Run table
      - 0
      - 0
      - 1,095,950 (sign-off figure)
+     - Release 1.1, "Earlier cut: 5f6e83d"
+   * - balancing on measured offsets, side build (clock tree stage onward
+       on the placement of f2346be)
+     - 82af31b
+     - ECO layout; sign-off's placement, parasitics, slack, clocks,
+       electrical, routing and power passed (clk_core spread 0.183 ns)
+     - +0.128
+     - 0.00
+     - +0.037
+     - 0
+     - 0
+     - 1,096,660 (sign-off figure)
+     - Designed clock tree, "Balancing on measured offsets"
+   * - release 1.1
+     - 82af31b (record), 7c7158e (release run)
+     - make signoff from a clean checkout (SIGNOFF PASS, own checks
+       passing), release run (SIGNOFF PASS) and views
+     - +0.128
+     - 0.00
+     - +0.037
+     - 0
+     - 0
+     - 1,096,660 (sign-off figure)
      - Release 1.1

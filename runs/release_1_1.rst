@@ -1,14 +1,177 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 5f6e83d, with the flow of f2346be. Its RTL, bench,
-outline and limits are those of release 1.0. Against 4dce339, whose release
-run is recorded below, the CTS stage puts each clock gate back beside its
-buffer after legalization, the clk_core trunk is routed at twice the width
-and spacing on Metal3 to Metal5, and the ECO stage names its input buffers
-without bus brackets (runs, "Designed clock tree", "Clock-path slew on the
-extraction"). From f2346be to 5f6e83d only ``runs/signoff.csv`` and
-``signoff/pending`` changed.
+Release 1.1 is commit 7c7158e, with the flow of 82af31b. Its RTL, bench,
+outline and limits are those of release 1.0. Against the earlier cut of
+release 1.1 (5f6e83d, below), the clock balancing reads each sink's
+placement estimate corrected by the offset to the extraction that was
+measured on the earlier cut's layout (``flow/clock_offsets.tsv``; runs,
+"Designed clock tree", "Balancing on measured offsets"). From 82af31b to
+7c7158e only ``runs/signoff.csv`` and ``signoff/pending`` changed.
+
+The release run took these steps, with ``NUM_CORES=8`` from the flow's
+configuration and ``ECO_THREADS=8`` on the command line:
+
+1. In a fresh clone of 82af31b whose build folder was a link to an empty
+   cache folder, ``make signoff SIGNOFF_ARGS=--record ECO_THREADS=8`` built
+   the layout from synthesis to GDS, ran the ECO stage and the whole
+   sign-off run with ``--record``, and then the own checks (``make -k
+   checks``).
+2. A side build of 82af31b, which ran the clock tree stage onward on the
+   placement of f2346be (same checksum), reached the same routed layout
+   (same netlist and DEF) 23 minutes earlier. In a clone on its build
+   folder, one ``signoff run --only ... --record`` run of every group that
+   yields a recorded figure wrote the 14 figures of ``runs/signoff.csv``,
+   and 7c7158e commits them.
+3. ``signoff run signoff/eqrx.toml --release -j 6 --out
+   build/signoff/release`` ran in a fresh clone of 7c7158e whose build link
+   points to the cache folder of step 1, beside the sign-off run of step 1.
+4. ``make -o eco handoff`` in that clone wrote the hand-off views.
+
+.. image:: layout_release_1_1.png
+   :width: 800
+
+.. image:: clock_tree_release_1_1.png
+   :width: 800
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The flow reached the base GDS in 67 minutes and the ECO stage's GDS in 90,
+beside the side build, with detailed route at 0 violations. The clock tree
+stage balanced clk_core to a corrected spread of 0.170 ns on the estimate
+with 515 pads, and global route repaired setup to its 0.1 ns margin and
+hold with 3 cells. The ECO stage's first extraction read +0.026 ns of setup
+at slow and +0.038 ns of hold at fast; a round of 43 cells and one of 1 cell
+repaired them, and the last extraction read +0.128 ns and +0.037 ns with
+nothing left to repair.
+
+The release run gave ``SIGNOFF PASS eqrx: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` in about 16 minutes with ``-j 6``, and its
+record check found all 16 items within 2% of ``runs/signoff.csv`` of
+7c7158e. Among its figures: clock_power_mw 12.44, the slowest register
+clock pin at typical 71.8 ps, port skew at most 0.097 ns, static IR drop
+0.13% (VDD) and 0.10% (VSS), coverage 98.9% of lines and 98.2% of branches,
+mutants 27 of 30 and 18 of 20 with the same survivors as before, and the RTL
+check left 67 of 25,151 points to random simulation, as in the earlier
+runs.
+
+The sign-off run of ``make signoff`` gave ``SIGNOFF PASS eqrx: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record``. Its drc group,
+which alone runs the kit's extra rules, took 5,406 s and found no marker.
+Its ``--record`` rewrote ``runs/signoff.csv`` with the content that
+7c7158e commits, and ``make -k checks`` at its end passed every own check.
+``make signoff`` ended with status 0 after 3 h 3 min, 1 h 33 min of it the
+sign-off run. CI (``.ci/run``) passed on 522c303, which changes the
+integration notes, two hand-off scripts and the ECO stage's default thread
+count.
+
+Own checks
+~~~~~~~~~~
+
+At the end of ``make signoff`` the clock slew check passed in both modes
+with the slowest clock pin at 119.4 ps at slow
+(``u_survivor/g_port[1].u_port/u_gate/u_cell/CLK``), and at 130.6 ps when
+given sign-off's slow extraction instead of the ECO stage's. The floorplan
+check passed with every region at 55.8 to 57.8% and 59.6% of the core. The
+other own checks passed there too: no X or Z on the control outputs after
+any reset on the RTL and the final netlist, all ten chains shifting at 40 ns
+with no mismatch (7,851 of 7,851 scan flip-flops on the chains), and no
+TM2.bR violation.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup path at slow runs from the equalizer's slot phase to a
+tap's coefficient register. Its last gate, an ``sg13g2_nand3_1``, drives
+0.12 pF at 1.57 ns of transition (excerpt of the sign-off report, func
+mode)::
+
+    Startpoint: u_equalizer/slot_phase[0]$_DFF_PN0_
+    Endpoint: u_equalizer/g_tap[7].u_tap/coef[6]$_DFF_PN0_
+         7   78.5878    0.0516    0.1693    1.9630 ^ clock_leaf_1385/X (sg13g2_buf_16)
+         2   43.9220    0.2896    0.5230    2.4888 ^ u_equalizer/slot_phase[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         1  115.4838    1.5664    1.2705    8.3356 v u_equalizer/g_tap[7].u_tap/_5500_/Y (sg13g2_nand3_1)
+                        1.5673    0.0336    8.3692 v u_equalizer/g_tap[7].u_tap/coef[6]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                        0.0568    0.0024    9.3078 ^ u_equalizer/g_tap[7].u_tap/coef[6]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.6608    8.4969   library setup time
+                                            0.1276   slack (MET)
+
+The worst hold path at fast ends on a survivor bank's address pin, whose
+clock leads the registers that drive it by design (floorplan notes, Clock
+tree)::
+
+    Startpoint: u_survivor/g_port[3].u_port/q[3]$_DFF_PN0_
+    Endpoint: u_survivor/u_bank3/u_macro
+                        0.0370    0.0005    0.7927 ^ u_survivor/g_port[3].u_port/q[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         1   27.9854    0.0312    0.0879    1.0510 ^ u_survivor/u_bank3/wire4228/X (sg13g2_buf_4)
+                        0.0422    0.0027    1.0538 ^ u_survivor/u_bank3/u_macro/A_ADDR[3] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                        0.0225    0.0002    0.7009 ^ u_survivor/u_bank3/u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                                  0.3191    1.0163   library hold time
+                                            0.0375   slack (MET)
+
+The ECO stage estimates that pin at +0.067 ns after each repair, and each
+new extraction reads +0.037 ns again, so its margin of 0.05 ns is not
+reached there.
+
+Hand-off views and tree cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o eco handoff`` wrote the nine views in 41 s, and the integration
+notes take their model figures from them (``scripts/flow/model_figures.py``).
+That script now reads each output's clock-to-output table at the pin's own
+capacitance plus the constraints' 20 fF, as a chip's timing does: the
+models give the net inside the block as the pin's capacitance (36.8 fF for
+mac_valid at slow), and ``sta`` on the slow model with a 20 fF load reads
+2.855 ns for mac_valid, the figure of the table. Read at 20 fF alone, as
+before, the table gave 2.693 ns, which is where the earlier cut's 0.197 ns
+gap to flat timing came from. Against timing of the layout itself
+(``scripts/flow/views.tcl`` with ``PORT_PATHS``: 2.906 ns at slow and
+1.199 ns at fast) the model is 0.051 and 0.021 ns short for mac_valid, and
+for reg_ack 0.021 and 0.009 ns long (1.485 and 0.608 ns flat).
+
+``python3 scripts/macro_map.py --netlist`` on the ECO netlist counts 2,115
+tree cells, all of them cells of the mapping table: 561 ``sg13g2_buf_2``
+(515 pads), 705 ``sg13g2_buf_4``, 553 ``sg13g2_buf_8`` and 296
+``sg13g2_buf_16`` (6 trunk).
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ================  ================  ================  ==============
+Target                                             Release 1.0       5f6e83d           Release 1.1       Limit
+=================================================  ================  ================  ================  ==============
+power on the workload, typical (mW)                63.6              51.5              51.5              at most 57.0
+clock_power_mw of sign-off (mW)                    23.6              12.5              12.4              at most 14.0
+clock tree cell area (um2)                         103,114           41,720            41,793            at most 60,000
+clk_core spread at the registers, slow (ns)        0.547             0.308             0.183             at most 0.30
+clk_core latest register, slow (ns)                2.940             2.180             2.100             at most 2.2
+hold delay cells                                   2,277             85                118               at most 800
+of them on scan inputs                             1,641             12                12                at most 200
+largest region fill, final layout                  66.6%             57.8%             57.8%             at most 60%
+slowest clock pin, slow, ECO extraction (ps)       not bounded       126.3             119.4             at most 150
+setup at slow, hold at fast (ns)                   +0.078, +0.102    +0.110, +0.057    +0.128, +0.037    no negative
+cell area, sign-off (um2)                          1,195,100         1,095,950         1,096,660
+wire length (m)                                    3.70              3.52              3.52
+=================================================  ================  ================  ================  ==============
+
+Every target is met. The hold delay cells rose from 85 to 118: 47 chains
+end on SRAM data pins against 17 in the earlier cut, and 30 on SRAM
+address pins against 27, while the other loads kept their counts. Why the
+banks' data pins took 30 more was not traced. Hold at fast has 0.020 ns
+less slack than in the earlier cut.
+
+Earlier cut: 5f6e83d
+--------------------
+
+The earlier cut of release 1.1 was commit 5f6e83d, with the flow of f2346be.
+Its RTL, bench, outline and limits are those of release 1.0. Against
+4dce339, whose release run is recorded below, the CTS stage puts each clock
+gate back beside its buffer after legalization, the clk_core trunk is routed
+at twice the width and spacing on Metal3 to Metal5, and the ECO stage names
+its input buffers without bus brackets (runs, "Designed clock tree",
+"Clock-path slew on the extraction"). From f2346be to 5f6e83d only
+``runs/signoff.csv`` and ``signoff/pending`` changed.
 
 The run followed the steps of the first release run below: ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone of f2346be with an empty build
@@ -18,10 +181,10 @@ own clock-slew and floorplan checks in a third; ``signoff run
 signoff/eqrx.toml --release -j 6`` in a fresh clone of 5f6e83d on the same
 build folder; and ``make -o eco handoff`` there.
 
-.. image:: layout_release_1_1.png
+.. image:: layout_5f6e83d.png
    :width: 800
 
-.. image:: clock_tree_release_1_1.png
+.. image:: clock_tree_5f6e83d.png
    :width: 800
 
 Build and sign-off
@@ -105,8 +268,8 @@ tree cells, all of them cells of the mapping table: 553 ``sg13g2_buf_2``
 (507 pads), 705 ``sg13g2_buf_4``, 553 ``sg13g2_buf_8`` and 296
 ``sg13g2_buf_16`` (6 trunk).
 
-Release 1.0 against release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.0 against this cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================================  ================  ================  ================  ==============
 Target                                             Release 1.0       4dce339           Release 1.1       Limit
@@ -125,15 +288,16 @@ cell area, sign-off (um2)                          1,195,100         1,095,650  
 wire length (m)                                    3.70              3.52              3.52
 =================================================  ================  ================  ================  ==============
 
-Release 1.1 misses one target: clk_core's spread at slow is 0.308 ns,
+This cut misses one target: clk_core's spread at slow is 0.308 ns,
 8 ps over the bound. The wide trunk rule speeds the far end of the trunk,
 where the west and equalizer branches tap it, but the balancing measures
 arrivals on placement parasitics, which do not see the rule. On that
 estimate the spread was 0.164 ns, and the earliest registers ended 0.096 ns
 earlier on the extraction than in the build of 4dce339 (1.872 against
 1.968 ns), while the latest moved 13 ps. The build of 4dce339 met the spread
-(0.225 ns) but failed the clock-path slew bound. A balancing that sees the
-trunk rule, or pads from the routed trunk, has not been tried.
+(0.225 ns) but failed the clock-path slew bound. Release 1.1 corrects the
+balancing for that error (runs, "Designed clock tree", "Balancing on
+measured offsets").
 
 First release run: 35d06a4
 --------------------------
