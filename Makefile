@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -94,6 +94,22 @@ model-test:
 function:
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# AFE_CFG.IQ_SWAP: the frozen sources with the change's patches applied, in a
+# copy that is made afresh each time, and a design file that points into it
+IQ_SWAP = build/eco/iq_swap
+IQ_SWAP_FOLDERS = rtl model tb tests
+IQ_SWAP_PATCHES = eco/iq_swap/rtl.patch eco/iq_swap/model.patch $(wildcard eco/iq_swap/tb.patch)
+
+eco-source:
+	rm -rf $(IQ_SWAP)/src $(IQ_SWAP)/design.json
+	mkdir -p $(IQ_SWAP)/src
+	cp -r $(IQ_SWAP_FOLDERS) design.json $(IQ_SWAP)/src/
+	for file in $(IQ_SWAP_PATCHES); do patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(IQ_SWAP)/src < $$file || exit 1; done
+	python3 scripts/eco/source.py --copy $(IQ_SWAP)/src --folders $(IQ_SWAP_FOLDERS) --bench eco/iq_swap/bench.json --out $(IQ_SWAP)/design.json
+
+eco-model-test: eco-source
+	python3 -m pytest -q $(IQ_SWAP)/src/model
+
 # the whole sign-off of the repaired layout, then the checks that the signoff
 # command does not make. SIGNOFF_CORES leaves room for a second run beside it
 # (the release run); SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
@@ -117,7 +133,7 @@ check-xprop-final:
 	python3 scripts/checks/xprop_reset.py --netlist $(ECO_RESULTS)/6_final.v --work build/checks/xprop_final
 
 check-scan:
-	python3 scripts/checks/scan_shift.py $(ECO_RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_1_place_gp_skip_io.log
+	python3 scripts/checks/scan_shift.py $(ECO_RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_4_place_resized.log
 
 check-clock-slew:
 	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl

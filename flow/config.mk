@@ -80,7 +80,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow)/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(flow)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow)/place.tcl
-export POST_RESIZE_TCL = $(flow)/connect.tcl
+# Spare cells for metal-only changes join once global placement and its
+# repair are done (flow/spares.tcl), ahead of legalizing.
+export POST_RESIZE_TCL = $(flow)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(flow)/repair.tcl
 
 # Repair margins. On a608713 the resizer left single-drive gates and flops on
@@ -129,6 +131,6 @@ $(results)/2_2_floorplan_macro.odb: $(flow)/regions.tcl
 $(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl
 $(results)/3_2_place_iop.odb: $(flow)/pins.tcl
 $(results)/3_3_place_gp.odb: $(flow)/place.tcl
-$(results)/3_4_place_resized.odb: $(flow)/connect.tcl
+$(results)/3_4_place_resized.odb: $(flow)/spares.tcl
 $(results)/3_5_place_dp.odb: $(flow)/repair.tcl
 $(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_offsets.tsv

@@ -1,2 +1,0 @@
-# cells added by repair get their supplies
-global_connect
