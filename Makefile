@@ -95,7 +95,9 @@ function:
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # AFE_CFG.IQ_SWAP: the frozen sources with the change's patches applied, in a
-# copy that is made afresh each time, and a design file that points into it
+# copy that is made afresh each time, and a design file that points into it.
+# eco/iq_swap/tb.patch and eco/iq_swap/bench.json (a "plusargs" list of at
+# most 12 runs for the copy's bench) are taken when present.
 IQ_SWAP = build/eco/iq_swap
 IQ_SWAP_FOLDERS = rtl model tb tests
 IQ_SWAP_PATCHES = eco/iq_swap/rtl.patch eco/iq_swap/model.patch $(wildcard eco/iq_swap/tb.patch)
@@ -135,8 +137,12 @@ check-xprop-final:
 check-scan:
 	python3 scripts/checks/scan_shift.py $(ECO_RESULTS)/6_final.v --log $(WORK)/logs/ihp-sg13g2/eqrx/base/3_4_place_resized.log
 
+CHECK_SPEF_SLOW = $(ECO_RESULTS)/6_final_slow.spef
+CHECK_SPEF_FAST = $(ECO_RESULTS)/6_final_fast.spef
+
 check-clock-slew:
-	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	  CHECK_MODES="$(CHECK_MODES)" openroad -no_init -exit scripts/checks/clock_slew.tcl
 
 check-tm2:
 	$${PYTHON_EXE:-python3} scripts/checks/tm2_spacing.py $(ECO_RESULTS)/6_final.gds

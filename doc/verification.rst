@@ -206,8 +206,11 @@ only when every outcome and message is the expected one.
      - a netlist with one scan input cut
    * - clock_slew
      - Every pin of a clock network meets the clock-path max transition of
-       its mode's SDC, at the slow and fast corners.
-     - an example clock tree against a tight limit
+       its mode's SDC at the slow and fast corners, each corner on its own
+       extraction.
+     - an example clock tree against a tight limit, against 150 ps with its
+       slow capacitance scaled by 4, and with a fast SPEF that is missing or
+       lacks the clock nets
    * - tm2_spacing
      - No two TopMetal2 lines in a GDS break TM2.bR (5 um where one is wider
        than 5 um over a parallel run above 50 um), shapes of every level
@@ -223,6 +226,16 @@ Sign-off's electrical check does not show that bound: on the layout of
 slow extraction (runs, "First release run: 35d06a4"), so clock_slew is the
 only check of it. Before that bound was stated, clock_slew reported NO LIMIT
 for each mode and passed having measured nothing.
+
+Each corner is timed on its own extraction. The slow corner reads the ECO
+stage's maximum RC extraction (``6_final_slow.spef``) and the fast corner its
+minimum RC one (``6_final_fast.spef``). A corner whose SPEF is missing, or
+holds no parasitics for a clock net, fails the check. ``CHECK_SPEF_SLOW`` and
+``CHECK_SPEF_FAST`` on the make command line point the check at other
+extractions, such as sign-off's. On the layout of release 1.1 (7c7158e) the
+slowest clock pin is at 130.6 ps at slow and 81.2 ps at fast, on the ECO
+stage's extraction and on sign-off's alike. The nominal extraction, which the
+check read at both corners before, gives 119.4 ps at slow.
 
 The same script runs the clock balancing's offset generator
 (``scripts/flow/clock_offsets.py``) on two sinks under one leaf cell, where

@@ -1,7 +1,7 @@
-# CHECK_MODES pairs each mode with its SDC file, and CHECK_SPEF is optional.
+# CHECK_MODES pairs each mode with its SDC file. CHECK_SPEF_SLOW and
+# CHECK_SPEF_FAST name the extraction of each corner.
 set odb $::env(CHECK_ODB)
 set modes $::env(CHECK_MODES)
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 
 # One OpenROAD run per mode. With several modes loaded at once, the clocks
 # reported at a pin are those of one mode only.
@@ -27,12 +27,6 @@ if {![info exists ::env(CHECK_MODE)]} {
 
 set mode $::env(CHECK_MODE)
 set sdc $::env(CHECK_SDC)
-foreach path [list $odb $sdc {*}[expr {$spef eq "" ? {} : [list $spef]}]] {
-  if {![file exists $path]} {
-    puts "error: missing $path"
-    exit 1
-  }
-}
 
 # corners of the flow, with the SRAM views that the database uses
 set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -40,6 +34,23 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corners [dict create \
   slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
   fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+
+# extraction of each corner
+set spefs {}
+foreach corner [dict keys $corners] {
+  set variable CHECK_SPEF_[string toupper $corner]
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "error: no SPEF for the $corner corner, $variable is not set"
+    exit 1
+  }
+  dict set spefs $corner $::env($variable)
+}
+foreach path [list $odb $sdc {*}[dict values $spefs]] {
+  if {![file exists $path]} {
+    puts "error: missing $path"
+    exit 1
+  }
+}
 
 read_db $odb
 set macros {}
@@ -90,20 +101,25 @@ if {![dict size $limits]} {
   exit 0
 }
 
-if {$spef ne ""} {
-  read_spef -name final $spef
-}
 dict for {corner files} $libraries {
-  if {$spef eq ""} {
-    define_scene $corner -liberty $files
-  } else {
-    define_scene $corner -liberty $files -spef final
-  }
+  define_scene $corner -liberty $files
 }
-if {$spef eq ""} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  puts "clock_slew mode $mode: no SPEF given, parasitics estimated from placement"
+
+# Each file is read under its own divider and the default is restored after,
+# because sign-off's extraction divides with | and names flat nets that
+# contain a slash.
+dict for {corner spef} $spefs {
+  set divider ""
+  set channel [open $spef]
+  while {[gets $channel line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+  close $channel
+  if {$divider eq ""} {
+    puts "error: $spef has no *DIVIDER line"
+    exit 1
+  }
+  sta::set_path_divider $divider
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
 }
 
 # slew at every pin of each limited clock's network, per corner
@@ -115,6 +131,7 @@ set checked 0
 set violations 0
 set worst {}
 set count {}
+set clock_pins {}
 foreach pin $pins {
   if {![sta::is_clock $pin]} {
     continue
@@ -124,6 +141,7 @@ foreach pin $pins {
     if {![dict exists $limits $clock]} {
       continue
     }
+    dict set clock_pins [get_full_name $pin] $clock
     foreach corner [dict keys $corners] {
       set scene [list [sta::find_scene $corner]]
       dict for {edge limit} [dict get $limits $clock] {
@@ -151,6 +169,37 @@ foreach pin $pins {
   }
 }
 
+# A clock net that a SPEF lacks is timed on its pin loads alone and its
+# slew reads low, so every driver in a limited clock network must be
+# annotated at every corner.
+dict for {corner spef} $spefs {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set report [sta::redirect_string_end]
+  set headers 0
+  set bare {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line]} {
+      incr headers
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      if {[dict exists $clock_pins $driver]} {
+        lappend bare $driver
+      }
+    } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
+      puts "error: unparsed line of the $corner annotation report: $line"
+      exit 1
+    }
+  }
+  if {$headers != 2} {
+    puts "error: no annotation report for the $corner corner"
+    exit 1
+  }
+  if {[llength $bare]} {
+    puts "error: $spef lacks parasitics of [llength $bare] clock drivers at $corner, [join [lrange $bare 0 4] {, }]"
+    exit 1
+  }
+}
+
 puts [format "  %-10s %-6s %7s %7s %10s  %s" clock corner limit values worst pin]
 foreach key [lsort [dict keys $count]] {
   lassign $key clock corner
@@ -159,10 +208,26 @@ foreach key [lsort [dict keys $count]] {
   puts [format "  %-10s %-6s %7.3f %7d %10.4f  %s" $clock $corner $limit [dict get $count $key] $slew $pin]
 }
 foreach clock [dict keys $limits] {
-  if {![dict exists $count [list $clock slow]]} {
-    puts "error: no pin of the clock network of $clock found"
-    exit 1
+  foreach corner [dict keys $corners] {
+    if {![dict exists $count [list $clock $corner]]} {
+      puts "error: no pin of the clock network of $clock found at $corner"
+      exit 1
+    }
   }
+}
+
+# slowest clock pin of each corner
+foreach corner [dict keys $corners] {
+  set slowest {}
+  dict for {key value} $worst {
+    if {[lindex $key 1] eq $corner && ($slowest eq "" || [lindex $value 0] > [lindex $slowest 0])} {
+      set slowest [list {*}$value [lindex $key 0]]
+    }
+  }
+  lassign $slowest slew pin clock
+  set limit [tcl::mathfunc::min {*}[dict values [dict get $limits $clock]]]
+  puts [format "clock_slew mode %s %s: slowest clock pin %.1f ps (limit %.1f ps) at %s, %s" \
+    $mode $corner [expr {1000 * $slew}] [expr {1000 * $limit}] $pin [dict get $spefs $corner]]
 }
 if {$violations} {
   puts "clock_slew mode $mode: $violations pin transitions over the limit"

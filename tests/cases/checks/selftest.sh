@@ -41,16 +41,40 @@ expect scan_cut fail "broken" \
 
 # clock slew
 openroad -no_init -threads 4 -exit tests/cases/checks/clock_tree_example.tcl > "$out/clock_example.log" 2>&1
-expect clock_slew_none pass "NO LIMIT" \
-  env CHECK_ODB=build/checks/clock_example/clock_example.odb \
-  CHECK_MODES="none build/checks/clock_example/clock_example.sdc" \
-  openroad -no_init -exit scripts/checks/clock_slew.tcl
-expect clock_slew_loose pass "mode loose: PASS" \
-  env CHECK_ODB=build/checks/clock_example/clock_example.odb CHECK_MODES="loose tests/cases/checks/clock_slew_loose.sdc" \
-  openroad -no_init -exit scripts/checks/clock_slew.tcl
-expect clock_slew_tight fail "over the limit" \
-  env CHECK_ODB=build/checks/clock_example/clock_example.odb CHECK_MODES="tight tests/cases/checks/clock_slew_tight.sdc" \
-  openroad -no_init -exit scripts/checks/clock_slew.tcl
+example=build/checks/clock_example
+
+# The example's parasitics are estimated from placement and written as SPEF.
+# Clock nets are estimated only once the clocks are propagated, so the first
+# file holds the data nets alone.
+cat > "$out/clock_spef.tcl" <<EOF
+read_db $example/clock_example.odb
+read_liberty \$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_sdc $example/clock_example.sdc
+source \$::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement -spef_file $out/clock_data_nets.spef
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement -spef_file $out/clock_example.spef
+EOF
+openroad -no_init -exit "$out/clock_spef.tcl" > "$out/clock_spef.log" 2>&1
+sed 's/^\*C_UNIT 1 PF$/*C_UNIT 4 PF/' "$out/clock_example.spef" > "$out/clock_example_4x.spef"
+
+# clock_slew SLOW_SPEF FAST_SPEF MODE SDC
+clock_slew() {
+  env CHECK_ODB=$example/clock_example.odb CHECK_SPEF_SLOW="$1" CHECK_SPEF_FAST="$2" CHECK_MODES="$3 $4" \
+    openroad -no_init -exit scripts/checks/clock_slew.tcl
+}
+spef="$out/clock_example.spef"
+bound=tests/cases/checks/clock_slew_bound.sdc
+expect clock_slew_none pass "NO LIMIT" clock_slew "$spef" "$spef" none $example/clock_example.sdc
+expect clock_slew_loose pass "mode loose: PASS" clock_slew "$spef" "$spef" loose tests/cases/checks/clock_slew_loose.sdc
+expect clock_slew_tight fail "over the limit" clock_slew "$spef" "$spef" tight tests/cases/checks/clock_slew_tight.sdc
+expect clock_slew_bound pass "mode bound: PASS" clock_slew "$spef" "$spef" bound $bound
+expect clock_slew_slow_4x fail ", clk, slow" clock_slew "$out/clock_example_4x.spef" "$spef" bound $bound
+expect clock_slew_fast_missing fail "missing $out/clock_example_fast.spef" \
+  clock_slew "$spef" "$out/clock_example_fast.spef" bound $bound
+expect clock_slew_fast_unset fail "CHECK_SPEF_FAST is not set" clock_slew "$spef" "" bound $bound
+expect clock_slew_fast_data_nets fail "clock drivers at fast" \
+  clock_slew "$spef" "$out/clock_data_nets.spef" bound $bound
 
 # TopMetal2 spacing
 python="${PYTHON_EXE:-python3}"
