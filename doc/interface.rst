@@ -55,6 +55,12 @@ sample. afe_valid may fall for any number of cycles between samples, also
 between the two samples of a chip, and the pairing carries on across the gap.
 The pairing restarts at an even sample when the write side leaves reset.
 
+With AFE_CFG.IQ_SWAP set, the I and Q parts of both samples of a chip are
+exchanged, so afe_q is taken as the in-phase and afe_i as the quadrature
+sample. The exchange is made as the chip is read out of the FIFO in clk_core,
+ahead of the preamble detector and the capture ring. With IQ_SWAP clear the
+samples are taken as they arrive.
+
 The write side ignores samples while clk_afe's own reset, or the core's reset
 as seen in clk_afe, is asserted, and until it has seen the core side out of
 reset. The first sample accepted after the later of the two releases comes 3
@@ -182,6 +188,7 @@ Address  Name         Access  Reset    Fields
                                        sequencer, [9:8] queued descriptors
 0x0B     FILL         RO      0        [9:0] chips stored in the ring
 0x0C     FRAMES       RO      0        frames completed, wrapping
+0x0D     AFE_CFG      RW      0x0000   [0] IQ_SWAP
 0x10     SNAP         WO               any write copies the chip and cycle
                                        counters to CHIPS and CYCLES
 0x11     CHIPS_LO     RO      0        copied chip count [15:0]
@@ -231,6 +238,19 @@ CTRL.TRACE during a frame              first TRAIN chip was tagged. A later writ
                                        applies to the next frame.
 Write to DETECT or CTRL.RX_EN          Applies from the next live chip. Clearing
                                        RX_EN lets a confirmed frame finish.
+Write to AFE_CFG with CTRL.RX_EN set   Applies from the next chip read out of
+during a frame                         the FIFO, and every chip read out after
+                                       the write's reg_ack has the new
+                                       orientation. Chips read out before the
+                                       write keep the old one, so the frame in
+                                       progress is received from mixed chips
+                                       and its bytes are not guaranteed. A
+                                       frame whose first detector hit falls on
+                                       a chip read out after the write is
+                                       received entirely in the new
+                                       orientation. The host should change
+                                       IQ_SWAP with CTRL.RX_EN clear.
+Write to CTRL during a frame           IQ_SWAP is unchanged.
 Write to LAG                           Applies at once to the read rule and to
                                        re-centring.
 TAP_I or TAP_Q read while training     Returns the holding copy of the chip being
@@ -244,6 +264,11 @@ CAP_ADDR write while chips arrive      The ring word is read within 8 core
                                        address in the meantime may or may not be
                                        seen. Equalizer reads and chip writes are
                                        never delayed by it.
+CAP_ADDR write after a change of       The ring stores the chips of the FIFO's
+IQ_SWAP                                read register, after the exchange.
+                                       Chips read out of the FIFO before the
+                                       change are returned in the old
+                                       orientation, later chips in the new one.
 Ring read and write on one bank in     The write waits one cycle in the capture
 one cycle                              unit. The equalizer read goes first, and
                                        the order of the two has no visible effect

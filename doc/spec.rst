@@ -72,6 +72,16 @@ The payload is therefore 4T chips long. At the AFE each chip is two samples
 Receive sequence
 ----------------
 
+AFE FIFO
+~~~~~~~~
+
+The core reads one chip at a time out of the AFE FIFO into the FIFO's read
+register (chip_data, in clk_core), which feeds the preamble detector and the
+capture ring. With AFE_CFG.IQ_SWAP set, the I and Q parts of both samples of
+the chip are exchanged between the FIFO's read multiplexer and that register,
+so every unit behind it sees the exchanged chip. A write of the bit acts from
+the next chip read out of the FIFO.
+
 Chip numbering
 ~~~~~~~~~~~~~~
 
@@ -487,7 +497,8 @@ Scan is full: every flip-flop is a scan flop after insertion. There are eight
 chains in clk_core (scan_core_in and scan_core_out), one in clk_afe
 (scan_afe_in, scan_afe_out) and one in clk_reg (scan_reg_in, scan_reg_out).
 No chain ends on a synchronizer's first stage. Every register bank with an
-enable has its own clock gate, whose test enable is scan_en. Two modes are
+enable has its own clock gate, whose test enable is scan_en, except AFE_CFG,
+whose one flip-flop takes its enable through a multiplexer. Two modes are
 timed: func (scan_en = 0, test_mode = 0) and shift (test_mode = 1, every
 clock at 40 ns, scan_en free).
 
