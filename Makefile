@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function eco-source eco-model-test synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test eco-synth synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -111,6 +111,10 @@ eco-source:
 
 eco-model-test: eco-source
 	python3 -m pytest -q $(IQ_SWAP)/src/model
+
+# synthesis of the patched copy, the reference for the change's equivalence
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(CURDIR)/$(IQ_SWAP)/design.json WORK=$(CURDIR)/$(IQ_SWAP)/flow
 
 # the whole sign-off of the repaired layout, then the checks that the signoff
 # command does not make. SIGNOFF_CORES leaves room for a second run beside it

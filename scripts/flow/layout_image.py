@@ -58,6 +58,7 @@ units = [
     ("u_reg_port", "#ff00cc"),
     ("u_reg_file", "#00796b"),
     ("other", "#bdbdbd"),
+    ("spare_*", "#00d000"),
 ]
 
 # the stdcell LEF names a FOREIGN cell in every macro, and KLayout leaves
@@ -86,6 +87,7 @@ die_layer = picture.layer(101, 0)
 canvas.shapes(die_layer).insert(die)
 
 # cells and macros
+spares = []
 for instance in top.each_inst():
     name = instance.property(1)
     master = instance.cell.name
@@ -99,8 +101,14 @@ for instance in top.each_inst():
         canvas.shapes(macro_layer).insert(box)
         canvas.shapes(macro_layer).insert(label)
         continue
+    # a spare cell is drawn 8 um larger all round, so its group shows
+    if name.startswith("spare_"):
+        spares.append(box.enlarged(8000, 8000))
+        continue
     unit = name.split("/")[0] if "/" in name else "other"
     canvas.shapes(layers.get(unit, layers["other"])).insert(box)
+for box in spares:
+    canvas.shapes(layers["spare_*"]).insert(box)
 
 # legend
 columns = 5

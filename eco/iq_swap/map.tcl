@@ -1,0 +1,205 @@
+# AFE_CFG.IQ_SWAP on the spare cells of the base layout. Every cell is taken
+# by query, nearest first to the logic that it joins, and only connections
+# change. A net that gains or loses a pin loses its wiring and is listed in
+# ::eco_nets for routing.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set eco_nets {}
+set eco_used {}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# database names escape the brackets of bus bits
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 990 "no instance $name"
+  }
+  return $inst
+}
+
+# nearest spare of a master whose output is still open
+proc take {master point} {
+  lassign $point x y
+  set best NULL
+  set distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]
+        || [dict exists $::eco_used [$inst getName]]} {
+      continue
+    }
+    set output [expr {$master eq "sg13g2_sdfrbpq_1" ? "Q" : "X"}]
+    if {$master eq "sg13g2_inv_1" || $master eq "sg13g2_nand2_1" || $master eq "sg13g2_nor2_1"} {
+      set output Y
+    }
+    if {$master ne "sg13g2_sdfrbpq_1" && [[$inst findITerm $output] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [centre $inst] cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 991 "no free spare $master"
+  }
+  dict set ::eco_used [$best getName] 1
+  return $best
+}
+
+proc touched {net} {
+  if {$net ne "NULL" && [lsearch -exact $::eco_nets $net] < 0} {
+    lappend ::eco_nets $net
+  }
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touched [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touched $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  touched $net
+  return $net
+}
+
+# gate with its inputs on the given nets and its output on a new net
+proc gate {master point name inputs} {
+  set inst [take $master $point]
+  foreach {pin net} $inputs {
+    attach $inst $pin $net
+  }
+  set output [dict get {sg13g2_inv_1 Y sg13g2_nand2_1 Y sg13g2_nor2_1 Y sg13g2_and2_1 X sg13g2_or2_1 X
+    sg13g2_mux2_1 X sg13g2_buf_4 X} $master]
+  set net [new_net $name]
+  attach $inst $output $net
+  return $net
+}
+
+proc q_net {name} {
+  return [[[find_inst $name] findITerm Q] getNet]
+}
+
+# register file side, beside read data bit 0
+set read_flop [find_inst {u_reg_file/u_rdata/q[0]$_DFF_PN0_}]
+set home [centre $read_flop]
+set address {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend address [q_net "u_reg_port/u_request/q\[[expr {16 + $bit}]\]\$_DFF_PN0_"]
+}
+set write [q_net {u_reg_port/u_request/q[24]$_DFF_PN0_}]
+set wdata0 [q_net {u_reg_port/u_request/q[0]$_DFF_PN0_}]
+set access [q_net {u_reg_port/core_access$_DFF_PN0_}]
+
+# address 0x0D; a multiplexer with A0 tied low is an AND of S and A1
+set high_a [gate sg13g2_nor2_1 $home eco_addr_76 [list A [lindex $address 7] B [lindex $address 6]]]
+set high_b [gate sg13g2_nor2_1 $home eco_addr_54 [list A [lindex $address 5] B [lindex $address 4]]]
+set high [gate sg13g2_and2_1 $home eco_addr_high [list A $high_a B $high_b]]
+set bit1_low [gate sg13g2_inv_1 $home eco_addr_1_low [list A [lindex $address 1]]]
+set low_a [gate sg13g2_mux2_1 $home eco_addr_10 [list S [lindex $address 0] A1 $bit1_low]]
+set low_b [gate sg13g2_mux2_1 $home eco_addr_32 [list S [lindex $address 3] A1 [lindex $address 2]]]
+set partial [gate sg13g2_mux2_1 $home eco_addr_partial [list S $high A1 $low_a]]
+set select [gate sg13g2_mux2_1 $home eco_afe_cfg_select [list S $low_b A1 $partial]]
+
+# register: D holds Q unless a write to AFE_CFG
+set register [take sg13g2_sdfrbpq_1 $home]
+set iq_swap [[$register findITerm Q] getNet]
+touched $iq_swap
+if {[[$register findITerm RESET_B] getNet] ne [[$read_flop findITerm RESET_B] getNet]} {
+  attach $register RESET_B [[$read_flop findITerm RESET_B] getNet]
+}
+set write_access [gate sg13g2_mux2_1 $home eco_write_access [list S $access A1 $write]]
+set enable [gate sg13g2_mux2_1 $home eco_afe_cfg_write [list S $write_access A1 $select]]
+set next [gate sg13g2_mux2_1 $home eco_afe_cfg_next [list S $enable A0 $iq_swap A1 $wdata0]]
+attach $register D $next
+
+# read-back into bit 0 of the read data, held at 0 by a write
+set read_bit [gate sg13g2_mux2_1 $home eco_afe_cfg_read [list S $select A1 $iq_swap]]
+set read_only [gate sg13g2_nor2_1 $home eco_afe_cfg_write_low [list A $write B [gate sg13g2_inv_1 $home eco_afe_cfg_read_low [list A $read_bit]]]]
+set old_read [[$read_flop findITerm D] getNet]
+set read_data [gate sg13g2_or2_1 $home eco_read_data_0 [list A $old_read B $read_only]]
+attach $read_flop D $read_data
+
+# Exchange multiplexers in front of chip_data. Bits k and k^8 exchange the I
+# and Q bytes of one sample, and each pair takes the two spares nearest to
+# its two registers.
+set swaps {}
+foreach bit {0 1 2 3 4 5 6 7 16 17 18 19 20 21 22 23} {
+  set pair [expr {$bit ^ 8}]
+  set flop_a [find_inst "u_afe_fifo/chip_data\[$bit\]\$_DFF_PN0_"]
+  set flop_b [find_inst "u_afe_fifo/chip_data\[$pair\]\$_DFF_PN0_"]
+  lassign [centre $flop_a] xa ya
+  lassign [centre $flop_b] xb yb
+  set point [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+  set word_a [[$flop_a findITerm D] getNet]
+  set word_b [[$flop_b findITerm D] getNet]
+  foreach flop [list $flop_a $flop_b] own [list $word_a $word_b] other [list $word_b $word_a] k [list $bit $pair] {
+    set mux [take sg13g2_mux2_1 $point]
+    attach $mux A0 $own
+    attach $mux A1 $other
+    set net [new_net "eco_chip_data_$k"]
+    attach $mux X $net
+    attach $flop D $net
+    lappend swaps $mux
+  }
+}
+
+# The select crosses the strip from the register file to the FIFO through
+# spare buffers about every 600 um, then fans out to the multiplexers in
+# groups of eight through one buffer each.
+set fans {}
+set sorted [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $swaps]
+for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+  lappend fans [lrange $sorted $first [expr {$first + 7}]]
+}
+set xs 0
+set ys 0
+foreach mux $swaps {
+  lassign [centre $mux] x y
+  incr xs $x
+  incr ys $y
+}
+set target [list [expr {$xs / [llength $swaps]}] [expr {$ys / [llength $swaps]}]]
+lassign [centre $register] x0 y0
+lassign $target x1 y1
+set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+set stages [expr {max(1, int(ceil($span / (600.0 * $microns))))}]
+set drive $iq_swap
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  set point [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+  set drive [gate sg13g2_buf_4 $point "eco_iq_swap_$stage" [list A $drive]]
+}
+set index 0
+foreach fan $fans {
+  set xs 0
+  set ys 0
+  foreach mux $fan {
+    lassign [centre $mux] x y
+    incr xs $x
+    incr ys $y
+  }
+  set point [list [expr {$xs / [llength $fan]}] [expr {$ys / [llength $fan]}]]
+  set net [gate sg13g2_buf_4 $point "eco_iq_swap_fan_[incr index]" [list A $drive]]
+  foreach mux $fan {
+    attach $mux S $net
+  }
+}
+
+# old wiring of every touched net goes
+foreach net $eco_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 992 "[dict size $eco_used] spares taken, [llength $eco_nets] nets to route, select through $stages buffers and [llength $fans] fan-out buffers"
