@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function eco-source eco-model-test eco-synth synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -91,8 +91,9 @@ test: model-test function ci-flow checks-selftest
 model-test:
 	python3 -m pytest -q model
 
-function:
+function: eco-source
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/eqrx_iq_swap.toml -j 8 --only lock,design,bench --out build/signoff/function_iq_swap
 
 # AFE_CFG.IQ_SWAP: the frozen sources with the change's patches applied, in a
 # copy that is made afresh each time, and a design file that points into it.
@@ -116,18 +117,44 @@ eco-model-test: eco-source
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(CURDIR)/$(IQ_SWAP)/design.json WORK=$(CURDIR)/$(IQ_SWAP)/flow
 
-# the whole sign-off of the repaired layout, then the checks that the signoff
-# command does not make. SIGNOFF_CORES leaves room for a second run beside it
-# (the release run); SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
-SIGNOFF_CORES ?= 8
+# AFE_CFG.IQ_SWAP as a metal-only change on the signed-off layout: the
+# change is mapped onto spare cells (eco/iq_swap/map.tcl), its nets are
+# routed with every other net held as it is (flow/eco_route.tcl), and the
+# flow's report and GDS steps write the variant iq_swap.
+IQ_SWAP_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/iq_swap
+IQ_SWAP_LOGS = $(WORK)/logs/ihp-sg13g2/eqrx/iq_swap
+IQ_SWAP_NETS = $(IQ_SWAP_RESULTS)/6_0_changed_nets.txt
+iq_swap_orfs = $(orfs) FLOW_VARIANT=iq_swap NUM_CORES=$(ECO_THREADS)
+
+iq-swap: eco
+	$(MAKE) --no-print-directory $(IQ_SWAP_RESULTS)/6_final.gds
+
+$(IQ_SWAP_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/iq_swap/map.tcl flow/eco_apply.tcl flow/eco_route.tcl
+	rm -rf $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
+	mkdir -p $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
+	ODB=$(ECO_RESULTS)/6_final.odb CHANGE=eco/iq_swap/map.tcl OUT=$(IQ_SWAP_RESULTS)/6_0_mapped.odb NETS=$(IQ_SWAP_NETS) \
+	  openroad -no_init -no_splash -exit flow/eco_apply.tcl > $(IQ_SWAP_LOGS)/6_0_map.log 2>&1 || { tail -5 $(IQ_SWAP_LOGS)/6_0_map.log; exit 1; }
+	ODB=$(IQ_SWAP_RESULTS)/6_0_mapped.odb ECO_NETS=$(IQ_SWAP_NETS) ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(iq_swap_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(iq_swap_orfs) do-6_report do-gds
+
+# The sign-off of the base layout and of the change's layout, side by side
+# (SIGNOFF_CORES each), then the checks that the signoff command does not
+# make, on both. SIGNOFF_ARGS=--record writes both configurations' rows of
+# runs/signoff.csv.
+SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
-signoff: eco
-	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks; exit $$(( status | $$? ))
+signoff: iq-swap eco-synth
+	mkdir -p build/signoff
+	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/eqrx.log 2>&1 & base=$$!; \
+	signoff run signoff/eqrx_iq_swap.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); change=$$?; \
+	wait $$base; base=$$?; cat build/signoff/eqrx.log; \
+	$(MAKE) -k checks checks-iq-swap; exit $$(( base | change | $$? ))
 
 CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
 
 CHECKS = check-xprop check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final
-.PHONY: $(CHECKS)
+.PHONY: $(CHECKS) checks-iq-swap check-eco-wiring
 
 # every check runs, and any failure fails the target
 checks: $(CHECKS)
@@ -154,6 +181,18 @@ check-tm2:
 # the floorplan's bounds, regions included, on the final layout
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/flow/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb
+
+# The same checks on the layout of the change, its extraction being sign-off's,
+# and its wiring held to the base's outside the change's nets.
+IQ_SWAP_SPEF = build/signoff/eqrx_iq_swap/parasitics
+checks-iq-swap: check-eco-wiring
+	$(MAKE) --no-print-directory -k check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final \
+	  ECO_RESULTS=$(IQ_SWAP_RESULTS) CHECK_SPEF_SLOW=$(IQ_SWAP_SPEF)/slow_1p08V_125C.spef \
+	  CHECK_SPEF_FAST=$(IQ_SWAP_SPEF)/fast_1p32V_m40C.spef
+
+check-eco-wiring:
+	openroad -python -no_init -no_splash -exit scripts/checks/eco_wiring.py --base $(ECO_RESULTS)/6_final.odb \
+	  --eco $(IQ_SWAP_RESULTS)/6_final.odb --nets $(IQ_SWAP_NETS)
 
 checks-selftest:
 	tests/cases/checks/selftest.sh

@@ -1,0 +1,320 @@
+ord::set_thread_count $::env(NUM_CORES)
+puts "eco route threads [ord::thread_count]"
+
+# Every shape of a regular wire: segments and vias along its paths, and the
+# patches (RECT), which the path iterator leaves out. A patch is stored as
+# four offsets from the last point, after the opcode. The decoder's opcodes
+# are 0 to 3 for a new path, 4 and 5 for a point, 6 and 7 for a via, 8 for a
+# patch, 11 for a rule and 12 at the end.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        lappend shapes [list via $via [$point x] [$point y]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list rect [odb::dbWirePathShape_layer_get $path_shape] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+      }
+      8 {
+        set index [$decoder getJunctionId]
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        lappend shapes [list rect $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# shapes by name, to compare wires of two databases
+proc shape_names {shapes} {
+  lsort [lmap shape $shapes {lreplace $shape 1 1 [[lindex $shape 1] getName]}]
+}
+
+# Replays a wire into a net of another database, opcode by opcode. Layers and
+# vias are found by name, junctions through the ids that the encoder returns.
+# Tcl gets no extension from the decoder, so it is read from the wire: it
+# follows the point, or is the operand of a colinear point (opcode 6).
+proc copy_wire {source target} {
+  set block [$target getBlock]
+  set tech [[$block getDataBase] getTech]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $target]
+  set ids [dict create]
+  $decoder begin $source
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 {
+        set layer [$tech findLayer [[$decoder getLayer] getName]]
+        set type [$decoder getWireType]
+        if {[$decoder peek] == 11} {
+          $decoder next
+          $encoder newPath $layer $type [find_rule $block $tech [$decoder getRule]]
+        } else {
+          $encoder newPath $layer $type
+        }
+      }
+      1 {
+        set junction [dict get $ids [$decoder getJunctionValue]]
+        set type [$decoder getWireType]
+        if {[$decoder peek] == 11} {
+          $decoder next
+          $encoder newPath $junction $type [find_rule $block $tech [$decoder getRule]]
+        } else {
+          $encoder newPath $junction $type
+        }
+      }
+      2 {
+        $encoder newPathShort [dict get $ids [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      }
+      3 {
+        $encoder newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      }
+      4 {
+        dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      }
+      5 {
+        set index [$decoder getJunctionId]
+        if {([$source getOpcode $index] & 0x1f) != 6} {
+          incr index
+        }
+        dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint] [$source getData $index]]
+      }
+      6 {
+        dict set ids [$decoder getJunctionId] [$encoder addVia [find_via $block [$decoder getVia]]]
+      }
+      7 {
+        dict set ids [$decoder getJunctionId] [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+      }
+      8 {
+        set index [$decoder getJunctionId]
+        $encoder addRect {*}[lmap offset {0 1 2 3} {$source getData [expr {$index + $offset}]}]
+      }
+      9 - 10 {
+        error "eco route: [[$source getNet] getName] has a terminal in its wire"
+      }
+    }
+  }
+  $encoder end
+}
+
+proc find_rule {block tech rule} {
+  set name [[$rule getNonDefaultRule] getName]
+  set ndr [$block findNonDefaultRule $name]
+  if {$ndr eq "NULL"} {
+    set ndr [$tech findNonDefaultRule $name]
+  }
+  return [$ndr getLayerRule [$tech findLayer [[$rule getLayer] getName]]]
+}
+
+# A via that the router generated is created again from its parameters.
+proc find_via {block via} {
+  set target [$block findVia [$via getName]]
+  if {$target ne "NULL"} {
+    return $target
+  }
+  if {![$via hasParams]} {
+    error "eco route: via [$via getName] has no parameters to copy"
+  }
+  set tech [[$block getDataBase] getTech]
+  set params [$via getViaParams]
+  set target [odb::dbVia_create $block [$via getName]]
+  set copy [odb::dbViaParams]
+  $copy setBottomLayer [$tech findLayer [[$params getBottomLayer] getName]]
+  $copy setCutLayer [$tech findLayer [[$params getCutLayer] getName]]
+  $copy setTopLayer [$tech findLayer [[$params getTopLayer] getName]]
+  foreach field {XCutSize YCutSize XCutSpacing YCutSpacing XBottomEnclosure YBottomEnclosure
+                 XTopEnclosure YTopEnclosure NumCutRows NumCutCols XOrigin YOrigin XTopOffset YTopOffset
+                 XBottomOffset YBottomOffset} {
+    $copy set$field [$params get$field]
+  }
+  $target setViaParams $copy
+  return $target
+}
+
+proc fail {message} {
+  odb::write_db $::patched_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  write_db $::env(OBJECTS_DIR)/6_0_eco_route_scratch.odb
+  error "eco route: $message"
+}
+
+# patched design
+file delete -force $::env(RESULTS_DIR)/6_1_fill-failed.odb $::env(OBJECTS_DIR)/6_0_eco_route_scratch.odb
+set patched_db [odb::dbDatabase_create]
+odb::read_db $patched_db $::env(ODB)
+set patched [[$patched_db getChip] getBlock]
+set patched_tech [$patched_db getTech]
+set cells [llength [$patched getInsts]]
+
+# changed nets
+set channel [open $::env(ECO_NETS)]
+set names [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
+close $channel
+if {![llength $names]} {
+  error "eco route: $::env(ECO_NETS) names no net"
+}
+set changed [dict create]
+set leftover 0
+foreach name $names {
+  set net [$patched findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: changed net $name is not in $::env(ODB)"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    error "eco route: changed net $name is a supply net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr leftover
+  }
+  dict set changed $name $net
+}
+puts "eco route changed nets [dict size $changed], old wires still present and removed $leftover"
+
+# Scratch design from the DEF of the patched one. The router reroutes every
+# regular net that it is given, and moves neighbours and clock trunks even
+# when they are FIXED or dont_touch, so every other net is held as special
+# wiring there. The scratch design is read from a DEF, because held nets in a
+# database read from the .odb have crashed the router.
+set scratch_def $::env(OBJECTS_DIR)/6_0_eco_route.def
+odb::write_def $patched $scratch_def
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $scratch_def
+set block [ord::get_db_block]
+
+# Hold every other net. A held box is typed COREWIRE, because the router
+# extends a special box of type NONE by half its width at both ends.
+set start [clock milliseconds]
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 end] COREWIRE
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts [format "eco route held nets %d, shapes %d, %.1f s" $held $held_shapes \
+  [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+# global route of the changed nets alone
+set start [clock milliseconds]
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
+
+# Antenna repair may only hop layers: a diode is a cell, and a metal-only
+# change adds none.
+repair_antennas -jumper_only
+if {[llength [$block getInsts]] != $cells} {
+  fail "antenna repair added cells"
+}
+puts [format "eco route global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+# detailed route
+set start [clock milliseconds]
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 {*}$route_args
+set violations [drt::detailed_route_num_drvs]
+puts [format "eco route detailed route %.1f s, violations %d" \
+  [expr {([clock milliseconds] - $start) / 1000.0}] $violations]
+
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log]
+set routed 0
+set unrouted {}
+dict for {name net} $changed {
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr routed
+  } elseif {$terms > 1} {
+    lappend unrouted $name
+  }
+}
+puts "eco route nets routed $routed, unrouted [llength $unrouted], antenna violations $antennas"
+
+# splice the new wires and guides into the patched design
+dict for {name net} $changed {
+  set source [[$block findNet $name] getWire]
+  if {$source eq "NULL"} {
+    continue
+  }
+  copy_wire $source $net
+  if {[shape_names [wire_shapes $source]] ne [shape_names [wire_shapes [$net getWire]]]} {
+    fail "the wire of $name changed in the splice"
+  }
+  $net clearGuides
+  foreach guide [[$block findNet $name] getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$patched_tech findLayer [$via_layer getName]]
+    }
+    set copy [odb::dbGuide_create $net [$patched_tech findLayer [[$guide getLayer] getName]] $via_layer \
+      [$guide getBox] [$guide isCongested]]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+  }
+}
+
+# A violation against a held net can only be mended by rerouting that net
+# too, so the held nets in the router's report are named for the list.
+if {$violations || $antennas || [llength $unrouted]} {
+  set neighbours {}
+  if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+    set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      if {![dict exists $changed $name]} {
+        lappend neighbours $name
+      }
+    }
+    close $channel
+  }
+  fail "$violations routing violations, $antennas antenna violations, unrouted: $unrouted,\
+    held nets in violations: [lsort -unique $neighbours]"
+}
+if {[llength [$patched getInsts]] != $cells} {
+  fail "the cell count changed"
+}
+
+odb::write_db $patched_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
