@@ -227,16 +227,23 @@ node of the tree takes as many stages as its whole subtree has room for, less
 what its parents took, and a register is never padded alone. A stage goes in
 only where it fits under the goal in full, because the pads read about 4%
 slower on the extraction than on this estimate. Two rounds on fresh arrivals
-bring the spread of clk_core from 1.04 ns as built to 0.17 ns. The
-arrivals that the script balances are those of the placement estimate, each
-corrected by the offset from that estimate to sign-off's extraction that was
-measured, sink by sink and averaged over each leaf cell, on the layout of the
-earlier cut of release 1.1 (``flow/clock_offsets.tsv``). Without them the
-estimate put the west branch 0.073 ns later than the extraction did, and that
-cut spread 0.308 ns on the extraction; release 1.1 spreads 0.183 ns (1.916
-to 2.100 ns). The offsets hold for this placement and tree, and a change
-ahead of the clock tree stage needs them measured again (runs, "Designed
-clock tree", "Balancing on measured offsets"). The script
+bring the spread of clk_core from 1.04 ns as built to 0.16 ns. The
+arrivals that the script balances are those of the placement estimate, with
+every tree net estimated again by class (``flow/clock_wire.tcl``): the
+role of its driver, whether it drives an SRAM, its routing rule and, inside
+a branch, the region of its driver. ``flow/clock_wire.tsv`` gives each class
+its routed over Steiner length, its wire resistance and capacitance per
+routed micron and the via resistance at each pin, fitted on sign-off's
+slow extraction of release 1.1 by ``scripts/flow/clock_wire_fit.py``. The
+trunk carries 25% less capacitance than the plain estimate gives it, and a
+pin of a routed clock net reaches its wire through 1.7 to 3.5 cuts on
+average, where the estimate puts one. Without the corrections the estimate put the west
+branch 0.063 to 0.073 ns later than the extraction did, and the earlier cut
+of release 1.1 spread 0.308 ns. A table that is missing, unparsed, lacks a
+class of the current tree or names clock sinks stops the stage (FLW-0976
+to FLW-0979). Unlike offsets per sink, the classes exist on any placement
+of the same floorplan and tree scripts (runs, "Designed clock tree",
+"Balancing on wire corrections by class"). The script
 looks up timing pins from the timing graph's side and maps them to database
 pins, since a name with escaped brackets is not always found by name (runs,
 "Designed clock tree").

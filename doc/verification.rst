@@ -237,12 +237,23 @@ slowest clock pin is at 130.6 ps at slow and 81.2 ps at fast, on the ECO
 stage's extraction and on sign-off's alike. The nominal extraction, which the
 check read at both corners before, gives 119.4 ps at slow.
 
-The same script runs the clock balancing's offset generator
-(``scripts/flow/clock_offsets.py``) on two sinks under one leaf cell, where
-it must write their mean offset, and on an extraction that names another
-sink or holds a word for an arrival, where it must stop. It also sources
-``flow/clock_balance.tcl`` beside a table with a word for an offset
-(FLW-0977) and beside no table (FLW-0976), and each must stop the session.
+The same script runs the generator of the clock balancing's wire
+corrections (``scripts/flow/clock_wire_fit.py``) on one net, whose class row
+it must write, and on an extraction that names another net or holds a word
+for a capacitance, where it must stop. It then balances a small tree named
+and ruled as the flow builds it (``tests/cases/checks/clock_wire_example.tcl``)
+with copies of ``flow/clock_balance.tcl`` and ``flow/clock_wire.tcl``. Beside
+a complete table the balancing must run to its end (FLW-0987), and each of
+these tables must stop the session:
+
+==========================================================  ========
+Table                                                       Message
+==========================================================  ========
+none                                                        FLW-0976
+a word for a value                                          FLW-0977
+rows that name clock sinks (per-sink offsets)               FLW-0978
+no row for the class of a tree net (the tap of the trunk)   FLW-0979
+==========================================================  ========
 
 Sign-off checks
 ---------------

@@ -78,41 +78,24 @@ proc walk {net parent} {
   }
 }
 
-# The placement estimate does not see what routing does to each branch. On
-# the layout of release 1.1 (f2346be), balanced on the estimate alone, the
-# west branch's registers arrived 0.07 ns earlier on the extraction than
-# estimated, the equalizer's about as estimated, and clk_core's spread grew
-# from 0.164 ns on the estimate to 0.308 ns on the extraction. Each sink's
-# estimate is corrected by the offset that scripts/flow/clock_offsets.py
-# measured on that layout: extraction less estimate, averaged over the
-# sinks of its leaf cell. A sink that the table does not name keeps its
-# estimate and is counted.
-set ::clock_offset_file [file join [file dirname [info script]] clock_offsets.tsv]
-if {![file exists $::clock_offset_file]} {
-  utl::error FLW 976 "missing $::clock_offset_file"
+# The placement estimate misses what routing does to clock nets. On the
+# layout of release 1.1 the trunk, whose rule doubles its spacing, read 25%
+# less capacitance on the extraction than on the estimate, branch and leaf
+# nets from 4% less to 15% more by region, and the vias from a pin up to
+# the routed layers came to 33 to 70 ohm against the estimate's one cut of
+# 20 ohm. Every tree net is therefore estimated again with the values of
+# its class (flow/clock_wire.tcl) from flow/clock_wire.tsv, after every
+# estimate of the whole block.
+source [file join [file dirname [info script]] clock_wire.tcl]
+clock_wire_read [file join [file dirname [info script]] clock_wire.tsv]
+
+proc clock_estimate {} {
+  estimate_parasitics -placement
+  set ::clock_wire_nets [clock_wire_estimate]
 }
-set ::clock_offset {}
-set channel [open $::clock_offset_file]
-while {[gets $channel line] >= 0} {
-  if {[string index $line 0] eq "#"} {
-    continue
-  }
-  if {[llength [split $line \t]] != 2 || ![string is double -strict [lindex [split $line \t] 1]]} {
-    utl::error FLW 977 "unparsed line in $::clock_offset_file: $line"
-  }
-  dict set ::clock_offset {*}[split $line \t]
-}
-close $channel
-set ::clock_offset_missing {}
 
 proc arrival {iterm} {
-  set value [get_property [timing_pin $iterm] arrival_max_rise]
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  if {[dict exists $::clock_offset $name]} {
-    return [expr {$value + [dict get $::clock_offset $name]}]
-  }
-  dict set ::clock_offset_missing $name 1
-  return $value
+  return [get_property [timing_pin $iterm] arrival_max_rise]
 }
 
 # latest arrival that a sink may have
@@ -212,7 +195,7 @@ proc report_arrivals {stage} {
         lappend registers [arrival $sink]
       }
     }
-    set line [format "%s %s: %d registers, corrected arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock [llength $registers] \
+    set line [format "%s %s: %d registers, arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock [llength $registers] \
       [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
       [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
     if {[llength $srams]} {
@@ -223,7 +206,7 @@ proc report_arrivals {stage} {
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_estimate
 map_pins
 
 # drive by measured transition
@@ -244,7 +227,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$resized} {
     break
   }
-  estimate_parasitics -placement
+  clock_estimate
 }
 report_arrivals sized
 
@@ -273,9 +256,9 @@ for {set round 0} {$round < 2} {incr round} {
       pad $node 0.0
     }
   }
-  estimate_parasitics -placement
+  clock_estimate
   map_pins
   report_arrivals "balanced [expr {$round + 1}]"
 }
 utl::info FLW 973 "$::clock_pads clock pad buffers"
-utl::info FLW 978 "arrivals corrected by [dict size $::clock_offset] offsets of $::clock_offset_file, [dict size $::clock_offset_missing] sinks without one"
+utl::info FLW 987 "[lindex $::clock_wire_nets 0] clock nets estimated by [lindex $::clock_wire_nets 1] classes of $::clock_wire_file"
