@@ -6,8 +6,8 @@
 # the grid is the same in every region and in the channel. Inputs are tied
 # low through tie cells and outputs are left open. Spare flip-flops are
 # clocked from the clk_core port, so the tree builder hangs them on ungated
-# leaves beside the registers, take the reset of the nearest ungated clk_core
-# register, and join the core scan chains.
+# leaves beside the registers, take the reset and scan enable of the nearest
+# ungated clk_core register, and join the core scan chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set microns [$block getDbUnitsPerMicron]
@@ -137,35 +137,38 @@ proc region_of {boxes survivor_west x y} {
   return [expr {$x >= $survivor_west ? "channel" : "other"}]
 }
 
-# ungated clk_core registers, as donors of the local reset
+# Ungated clk_core registers lend their reset and scan enable nets. Both
+# are buffer trees by now, so a spare joins the branch of its neighbour
+# rather than the root, which would carry every spare's wire.
 set core_clock [[$block findBTerm clk_core] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set donors {}
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
   set reset [$inst findITerm RESET_B]
-  if {[[$iterm getMTerm] getName] ne "CLK" || $reset eq "NULL" || [$reset getNet] eq "NULL"} {
+  set enable [$inst findITerm SCE]
+  if {[[$iterm getMTerm] getName] ne "CLK" || $reset eq "NULL" || [$reset getNet] eq "NULL"
+      || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
     continue
   }
   set driver [[$reset getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lappend donors [list {*}[$inst getLocation] [$reset getNet]]
+  lappend donors [list {*}[$inst getLocation] [$reset getNet] [$enable getNet]]
 }
 if {![llength $donors]} {
   utl::error FLW 981 "no ungated clk_core register with a reset"
 }
 
-proc nearest_reset {donors x y} {
+proc nearest_donor {donors x y} {
   set best ""
   set distance 1e18
   foreach donor $donors {
-    lassign $donor dx dy net
+    lassign $donor dx dy
     set d [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$d < $distance} {
       set distance $d
-      set best $net
+      set best $donor
     }
   }
   return $best
@@ -233,10 +236,10 @@ for {set gy [expr {[$core yMin] + $pitch / 2}]} {$gy < [$core yMax]} {incr gy $p
         incr tied
       }
       if {$flop} {
-        lassign [$inst getLocation] x y
+        lassign [nearest_donor $donors {*}[$inst getLocation]] dx dy reset enable
         [$inst findITerm CLK] connect $core_clock
-        [$inst findITerm RESET_B] connect [nearest_reset $donors $x $y]
-        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm RESET_B] connect $reset
+        [$inst findITerm SCE] connect $enable
         lappend spare_flops $inst
       }
     }
