@@ -6,14 +6,6 @@ source constraints/func/clocks.sdc
 # Functional mode holds the reset bypass off.
 set_case_analysis 0 [get_ports test_mode]
 
-# The kit's transition limit of 2.51 ns lets repair leave size-1 drivers on
-# long data nets: on release 1.1, 1,429 of them were over 0.5 ns at slow,
-# and the worst setup path ended in an sg13g2_nand3_1 at 1.57 ns, which
-# raised its flop's setup time to 0.66 ns. The flow holds data nets to
-# 1.0 ns, which took 567 buffers on that layout where 0.75 ns took 1,233.
-# Sign-off keeps the kit's limit.
-set_max_transition 1.0 [current_design]
-
 source /opt/signoff/sdc.tcl
 
 # scan ports, at a quarter of each period
