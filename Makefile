@@ -192,7 +192,7 @@ checks-iq-swap: check-eco-wiring
 
 check-eco-wiring:
 	openroad -python -no_init -no_splash -exit scripts/checks/eco_wiring.py --base $(ECO_RESULTS)/6_final.odb \
-	  --eco $(IQ_SWAP_RESULTS)/6_final.odb --nets $(IQ_SWAP_NETS)
+	  --eco $(IQ_SWAP_RESULTS)/6_final.odb --nets $(IQ_SWAP_NETS) $(IQ_SWAP_RESULTS)/6_0_neighbour_nets.txt
 
 checks-selftest:
 	tests/cases/checks/selftest.sh

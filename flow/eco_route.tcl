@@ -164,6 +164,13 @@ proc fail {message} {
   error "eco route: $message"
 }
 
+# The second pass gets the first one's list of neighbours in ECO_NEIGHBOURS
+# (see below).
+set pass [expr {[info exists ::env(ECO_NEIGHBOURS)] ? 2 : 1}]
+if {$pass == 1} {
+  file delete -force $::env(RESULTS_DIR)/6_0_neighbour_nets.txt {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_*]
+}
+
 # patched design
 file delete -force $::env(RESULTS_DIR)/6_1_fill-failed.odb $::env(OBJECTS_DIR)/6_0_eco_route_scratch.odb
 set patched_db [odb::dbDatabase_create]
@@ -197,6 +204,26 @@ foreach name $names {
 }
 puts "eco route changed nets [dict size $changed], old wires still present and removed $leftover"
 
+# neighbours of the second pass, routed again like the changed nets
+set neighbours [dict create]
+if {$pass == 2} {
+  set channel [open $::env(ECO_NEIGHBOURS)]
+  foreach name [regexp -all -inline {\S+} [read $channel]] {
+    set net [$patched findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+        || [$net getNonDefaultRule] ne "NULL"} {
+      error "eco route: neighbour $name is not a held data net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set neighbours $name $net
+  }
+  close $channel
+}
+set routed_nets [dict merge $changed $neighbours]
+puts "eco route pass $pass, neighbours [dict size $neighbours]"
+
 # Scratch design from the DEF of the patched one. The router reroutes every
 # regular net that it is given, and moves neighbours and clock trunks even
 # when they are FIXED or dont_touch, so every other net is held as special
@@ -212,13 +239,24 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $scratch_def
 set block [ord::get_db_block]
 
+# Global route before the hold. The global router counts the wires of
+# regular nets as blockage and routes only the nets without one, but it does
+# not see the special wiring of signal nets. Run after the hold, it saw 2.4
+# times the Metal2 capacity that is left and guided the changed nets through
+# the held wiring, so the first detailed iteration ended on 859 violations,
+# against 172 with the held wiring counted.
+set start [clock milliseconds]
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
+puts [format "eco route global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
 # Hold every other net. A held box is typed COREWIRE, because the router
 # extends a special box of type NONE by half its width at both ends.
 set start [clock milliseconds]
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
     continue
   }
   set wire [$net getWire]
@@ -236,34 +274,31 @@ foreach net [$block getNets] {
 puts [format "eco route held nets %d, shapes %d, %.1f s" $held $held_shapes \
   [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# global route of the changed nets alone
-set start [clock milliseconds]
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
-
 # Antenna repair may only hop layers: a diode is a cell, and a metal-only
-# change adds none.
-repair_antennas -jumper_only
+# change adds none. It runs after the hold, so that it sees the routed nets
+# alone, and with a margin for the detailed route, which can lay a few
+# percent more metal on a layer than the guides.
+repair_antennas -jumper_only -ratio_margin 10
 if {[llength [$block getInsts]] != $cells} {
   fail "antenna repair added cells"
 }
-puts [format "eco route global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# detailed route
+# Detailed routing stops after ECO_ROUTE_ITERATIONS iterations (10 unless
+# set). On AFE_CFG.IQ_SWAP the violations that the routed nets could mend
+# were gone after 8, and the later ones of 64 took up to two minutes each
+# on held wiring that no iteration moves.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 10}]
 set start [clock milliseconds]
-set route_args {}
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt -or_seed $::env(OR_SEED) \
+  -droute_end_iter $iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts [format "eco route detailed route %.1f s, violations %d" \
-  [expr {([clock milliseconds] - $start) / 1000.0}] $violations]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas_$pass.log]
+puts [format "eco route pass %d detailed route %.1f s, violations %d, antenna violations %d" $pass \
+  [expr {([clock milliseconds] - $start) / 1000.0}] $violations $antennas]
 
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log]
 set routed 0
 set unrouted {}
-dict for {name net} $changed {
+dict for {name net} $routed_nets {
   set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {[[$block findNet $name] getWire] ne "NULL"} {
     incr routed
@@ -271,10 +306,76 @@ dict for {name net} $changed {
     lappend unrouted $name
   }
 }
-puts "eco route nets routed $routed, unrouted [llength $unrouted], antenna violations $antennas"
+puts "eco route nets routed $routed, unrouted [llength $unrouted]"
+
+# held nets that share a violation with a routed net, each with its first one
+proc held_in_violations {} {
+  set found [dict create]
+  set report $::env(REPORTS_DIR)/eco_route_drc_$::pass.rpt
+  if {![file exists $report]} {
+    return $found
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\)[^\n]* on Layer (\S+)}
+  foreach {-> type sources x y layer} [regexp -all -inline $pattern $text] {
+    set routed {}
+    set held {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $::routed_nets $name]} {
+        lappend routed $name
+      } else {
+        lappend held $name
+      }
+    }
+    foreach name $held {
+      if {[llength $routed] && ![dict exists $found $name]} {
+        dict set found $name "[string trim $type] with [join $routed] on $layer at ($x, $y)"
+      }
+    }
+  }
+  return $found
+}
+
+# A held wire over the only track that reaches a spare's pin, or held wires
+# crowding the way out of it, cannot be mended by the changed nets alone.
+# After a first pass that ends on violations with held data nets, those
+# nets, up to ECO_NEIGHBOUR_LIMIT of them (16 unless set), are listed in
+# 6_0_neighbour_nets.txt and routed again with the changed nets in a second
+# pass. A clock, supply or non-default-rule net in a violation stays held,
+# and the route fails. The second pass runs in a session of its own,
+# because the router keeps its copy of the design between runs and goes on
+# taking a released net for a held one.
+set found [held_in_violations]
+set releasable [expr {$pass == 1 && $violations && !$antennas && ![llength $unrouted] && [dict size $found]}]
+set limit [expr {[info exists ::env(ECO_NEIGHBOUR_LIMIT)] ? $::env(ECO_NEIGHBOUR_LIMIT) : 16}]
+if {[dict size $found] > $limit} {
+  puts "eco route [dict size $found] held nets in violations, over the limit of $limit"
+  set releasable 0
+}
+dict for {name reason} $found {
+  set net [$block findNet $name]
+  set kind [expr {[$net getNonDefaultRule] ne "NULL" ? "non-default-rule" : [string tolower [$net getSigType]]}]
+  if {$kind ne "signal"} {
+    puts "eco route $kind net $name stays held: $reason"
+    set releasable 0
+  }
+}
+if {$releasable} {
+  set channel [open $::env(RESULTS_DIR)/6_0_neighbour_nets.txt w]
+  dict for {name reason} $found {
+    puts "eco route neighbour $name: $reason"
+    puts $channel $name
+  }
+  close $channel
+  set ::env(ECO_NEIGHBOURS) $::env(RESULTS_DIR)/6_0_neighbour_nets.txt
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
+  exit
+}
 
 # splice the new wires and guides into the patched design
-dict for {name net} $changed {
+dict for {name net} $routed_nets {
   set source [[$block findNet $name] getWire]
   if {$source eq "NULL"} {
     continue
@@ -296,25 +397,16 @@ dict for {name net} $changed {
   }
 }
 
-# A violation against a held net can only be mended by rerouting that net
-# too, so the held nets in the router's report are named for the list.
 if {$violations || $antennas || [llength $unrouted]} {
-  set neighbours {}
-  if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-    set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      if {![dict exists $changed $name]} {
-        lappend neighbours $name
-      }
-    }
-    close $channel
-  }
-  fail "$violations routing violations, $antennas antenna violations, unrouted: $unrouted,\
-    held nets in violations: [lsort -unique $neighbours]"
+  fail "pass $pass: $violations routing violations, $antennas antenna violations, unrouted: $unrouted,\
+    held nets in violations: [lsort [dict keys $found]]"
 }
 if {[llength [$patched getInsts]] != $cells} {
   fail "the cell count changed"
 }
 
+if {$pass == 1} {
+  close [open $::env(RESULTS_DIR)/6_0_neighbour_nets.txt w]
+}
 odb::write_db $patched_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

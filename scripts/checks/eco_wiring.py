@@ -1,5 +1,5 @@
 # runs in OpenROAD's Python:
-# openroad -python -no_splash -exit scripts/checks/eco_wiring.py --base BASE.odb --eco ECO.odb --nets NETS
+# openroad -python -no_splash -exit scripts/checks/eco_wiring.py --base BASE.odb --eco ECO.odb --nets NETS [NEIGHBOURS]
 
 import argparse
 import sys
@@ -11,7 +11,8 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="routed database before the change")
 parser.add_argument("--eco", required=True, help="routed database after the change")
-parser.add_argument("--nets", required=True, help="nets that the change may reroute, one name a line")
+parser.add_argument("--nets", required=True, nargs="+",
+                    help="files of the nets that the change may reroute, one name a line; the first may not be empty")
 parser.add_argument("--frozen-layers", nargs="+", default=["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"],
                     help="layers whose shapes never change")
 parser.add_argument("--show", type=int, default=20, help="failures printed for each kind")
@@ -166,10 +167,16 @@ def connectivity(block, net):
     return len(groups), len(floating)
 
 
-with open(args.nets) as stream:
-    listed = {line.strip() for line in stream if line.strip()}
-if not listed:
-    sys.exit(f"eco wiring: {args.nets} names no net")
+listed = set()
+for index, path in enumerate(args.nets):
+    if not Path(path).is_file():
+        sys.exit(f"eco wiring: missing {path}")
+    with open(path) as stream:
+        names = {line.strip() for line in stream if line.strip()}
+    if not names and index == 0:
+        sys.exit(f"eco wiring: {path} names no net")
+    print(f"eco wiring: {len(names)} nets listed in {path}")
+    listed |= names
 
 base = load(args.base)
 eco = load(args.eco)
