@@ -12,8 +12,8 @@ gds = "build/flow/results/ihp-sg13g2/eqrx/iq_swap/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/eqrx/eco/6_final.odb"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "the change reconnects spare cells of the base on the routing layers; cells, fill, the clock tree, TopMetal1, TopMetal2 and the pins keep their shapes"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change reconnects spare cells of the base on Metal1 to Metal5 and their vias, which may change; cells, fill, the clock tree, the pins and every shape on the top layers stay as they are"
 
 [[goal]]
 figure = "cells_added"
