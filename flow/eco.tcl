@@ -125,10 +125,11 @@ proc net_pins {block} {
     set signature {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend signature [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]
+      lappend signature [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
-    dict set pins [$net getName] $signature
+    # A trial that the resizer takes back reconnects its pin last.
+    dict set pins [$net getName] [lsort $signature]
   }
   return $pins
 }
@@ -176,25 +177,213 @@ remove_fillers
 # heavier at the 90th percentile. A repair judged on the median was undone by
 # routing (+0.151 ns estimated, -0.224 ns extracted in the closure build), so
 # the nets that a round changes are estimated at ECO_WIRE_SCALE times the
-# fitted values per micron.
+# fitted values per micron. The fast corner, where hold is judged, keeps the
+# fitted values, because heavier wires there make hold look better than the
+# next extraction reads. The fitted file sets the fast corner after the
+# others, so its lines are applied unscaled last.
 set channel [open $::env(LAYER_PARASITICS_FILE)]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*(set_wire_rc.*) -resistance (\S+) -capacitance (\S+)} $line -> command resistance capacitance]} {
-    {*}$command -resistance [expr {$resistance * $::env(ECO_WIRE_SCALE)}] \
-      -capacitance [expr {$capacitance * $::env(ECO_WIRE_SCALE)}]
+    set scale [expr {[regexp -- {-corner fast} $command] ? 1.0 : $::env(ECO_WIRE_SCALE)}]
+    {*}$command -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
   }
 }
 close $channel
 
+# Hold counts as met only at its margin, since the extraction is what
+# sign-off reads.
 proc met {} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    if {[sta::worst_slack_scene $scene max] < 0
+        || [sta::worst_slack_scene $scene min] < 1e-9 * $::env(ECO_HOLD_MARGIN)} {
       return 0
     }
   }
   expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && [sta::max_fanout_violation_count] == 0}
+    && [sta::max_fanout_violation_count] == 0 && ![llength [slow_drivers $::slow_target]]}
+}
+
+# The resizer estimates every net that it touches, and it also leaves the
+# estimate on the nets of every trial that it takes back. Hold repair takes
+# back a buffer that slows its driver by more than a fifth, and the driver's
+# net, read from the extraction before the trial and estimated after it,
+# often looks that much heavier. On release 1.1 the survivor bank 3 address
+# net u_survivor/addr[3] (26 fF extracted at fast, 48 fF estimated) was
+# left estimated so, and hold repair then read +0.097 ns at A_ADDR[3] where
+# every extraction read +0.037 ns. Nets whose pins are as extracted read
+# the round's extraction again, and so do those whose only change is a
+# resized cell, since their wires are routed again along the same pins.
+# The extraction escapes the dots of a name as well as its brackets
+# (g_tap\[7\]\.u_tap) and the database only the brackets, so names are
+# compared without escapes.
+proc read_unchanged_parasitics {round before} {
+  set now [net_pins [ord::get_db_block]]
+  set changed [dict create]
+  dict for {name signature} $before {
+    if {![dict exists $now $name]
+        || [lmap pin [dict get $now $name] {lreplace $pin 2 2}] ne [lmap pin $signature {lreplace $pin 2 2}]} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    set extracted $::env(RESULTS_DIR)/6_0_eco_${round}_$corner.spef
+    set kept $::env(RESULTS_DIR)/6_0_eco_${round}_${corner}_kept.spef
+    set input [open $extracted]
+    set output [open $kept w]
+    set names [dict create]
+    set keep 1
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> index]} {
+        set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+        set keep [expr {![dict exists $changed [string map {\\ {}} $name]]}]
+      } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+        dict set names $index $name
+      }
+      if {$keep} {
+        puts $output $line
+      }
+      if {[string match {\*END*} $line]} {
+        set keep 1
+      }
+    }
+    close $input
+    close $output
+    read_corner_spef $corner $kept
+    file delete $kept
+  }
+
+  # Reading parasitics drops every net that the file leaves out. The nets
+  # are walked from the timing side, since get_nets misses some names with
+  # escaped brackets.
+  foreach net [get_nets *] {
+    set name [[sta::sta_to_db_net $net] getName]
+    if {[dict exists $now $name]
+        && (![dict exists $before $name] || [dict exists $changed [string map {\\ {}} $name]])} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  return [dict size $changed]
+}
+
+# Hold repair still leaves the endpoints whose buffer it took back. Each one
+# with at least 1 ns of setup slack over the margin, room for the largest
+# cell at slow, gets the smallest delay cell beside its pin that brings it
+# to the margin.
+proc insert_hold_cells {round} {
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set margin $::env(ECO_HOLD_MARGIN)
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port] && [get_property $pin slack_max] > $::env(SETUP_SLACK_MARGIN) + 1.0
+        && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  set count 0
+  foreach pin $pins {
+    set name eco_hold_${round}_$count
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name $name -net_name ${name}_net \
+      -location [lmap meters [sta::pin_location $pin] {expr {1e6 * $meters}}]]
+    foreach master [lrange $cells 1 end] {
+      if {[get_property $pin slack_min] >= $margin} {
+        break
+      }
+      replace_cell $cell $master
+    }
+    puts [format "eco round %d hold cell %s (%s) at %s, hold slack %.3f ns" $round [get_full_name $cell] \
+      [get_property $cell ref_name] [get_full_name $pin] [get_property $pin slack_min]]
+    incr count
+  }
+  return $count
+}
+
+# Data transitions. The kit's limit of 2.51 ns lets repair leave size-1
+# drivers on long data nets (on release 1.1, 1,429 over 0.5 ns at slow, and
+# an sg13g2_nand3_1 at 1.57 ns into the worst setup endpoint, whose setup
+# time grew to 0.66 ns). The placement stage keeps the kit's limit, since
+# a bound there cost the decoder region its room, so the stage holds data
+# nets to 1.0 ns on the extraction. Several of those drivers come in one
+# size only (sg13g2_nand3_1, sg13g2_o21ai_1), and the resizer meets a
+# transition bound on a routed net with a string of small buffers along
+# the wire: on release 1.1, five sg13g2_buf_2 on a 600 um net of the
+# equalizer's error broadcast cost 1.1 ns, and the path failed setup by
+# 0.24 ns once extracted. A driver over the bound less SLEW_MARGIN gets one
+# buffer beside it instead, the smallest that meets that target.
+set data_transition 1.0
+set slow_target [expr {$data_transition * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+
+proc slow_drivers {target} {
+  set nets {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] || [$db_net isDoNotTouch]
+        || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [sta::is_clock $driver] || [sta::pin_sim_logic_value $driver] in {0 1}
+        || [get_property $driver slew_max] <= $target
+        || [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    lappend nets $db_net
+  }
+  return $nets
+}
+
+proc buffer_slow_drivers {round target} {
+  set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set count 0
+  foreach net [slow_drivers $target] {
+    set box [[$net getFirstOutput] getBBox]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -buffer_name eco_slew_${round}_$count \
+      -net_name eco_slew_${round}_${count}_net -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    foreach cell [lrange $cells 1 end] {
+      if {[get_property $output slew_max] <= $target} {
+        break
+      }
+      replace_cell $buffer $cell
+    }
+    incr count
+  }
+  return $count
+}
+
+# A net whose extraction leaves a pin unconnected is open. In rounds that
+# rerouted its neighbours, the router left the clk_core trunk net
+# clock_trunk_1465_out without one 214 um Metal3 segment and reported no
+# violation, so such nets are routed again in the next round, and the stage
+# stops if one is still open after the rounds.
+proc open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {[regexp -all {Found \d+} $text] != 2} {
+    utl::error FLW 988 "cannot read report_parasitic_annotation"
+  }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set driver [get_pins -quiet $name]
+      if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+      }
+      if {![llength $driver]} {
+        utl::error FLW 989 "no pin or port $name from report_parasitic_annotation"
+      }
+      # an open output of a spare cell has no net
+      set net [get_nets -quiet -of_objects $driver]
+      if {![llength $net] || $net eq "NULL"} {
+        continue
+      }
+      lappend nets [[sta::sta_to_db_net $net] getName]
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # The floorplan buffers no input under case analysis, so test_mode reaches
@@ -257,8 +446,14 @@ for {set round 1} {1} {incr round} {
   est::set_parasitics_src placement
   report_state "round $round extracted"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_electrical_$round.rpt
-  if {[met] || $round > $rounds} {
+  set opens [open_nets]
+  puts "eco round $round open nets [llength $opens] $opens"
+  puts "eco round $round drivers over [format %.2f $slow_target] ns [llength [slow_drivers $slow_target]]"
+  if {![llength $opens] && ([met] || $round > $rounds)} {
     break
+  }
+  if {$round > $rounds + 1} {
+    utl::error FLW 990 "nets still open after the last round: $opens"
   }
   puts "eco round $round chained buffers bypassed before repair [bypass_buffer_chains]"
 
@@ -270,6 +465,7 @@ for {set round 1} {1} {incr round} {
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   puts "eco round $round input nets buffered [buffer_input_nets $block]"
+  puts "eco round $round slow drivers buffered [buffer_slow_drivers $round $slow_target]"
   repair_design_helper
 
   # The resizer leaves memory data outputs over their 60 fF limit, so each
@@ -296,8 +492,11 @@ for {set round 1} {1} {incr round} {
 
   # Hold is repaired on the extracted parasitics, so its margin is smaller
   # than the flow's, which also covers the placement estimates.
+  puts "eco round $round nets changed before hold repair [read_unchanged_parasitics $round $pins_before]"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -match_cell_footprint -verbose
+  puts "eco round $round nets changed after hold repair [read_unchanged_parasitics $round $pins_before]"
+  puts "eco round $round hold cells inserted [insert_hold_cells $round]"
   report_state "round $round repaired"
 
   # legalize only new and resized cells
@@ -316,10 +515,10 @@ for {set round 1} {1} {incr round} {
   }
   check_placement -verbose
 
-  # reroute the nets whose pins changed or moved
+  # reroute the nets whose pins changed or moved, and the open ones
   set rerouted 0
   dict for {name signature} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature || $name in $opens} {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
