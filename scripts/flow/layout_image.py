@@ -1,6 +1,10 @@
 """Render a placed or routed DEF of eqrx to a PNG with KLayout.
 
-usage: $PYTHON_EXE scripts/flow/layout_image.py DEF PNG [--routing | --units]
+usage: $PYTHON_EXE scripts/flow/layout_image.py DEF PNG [--routing | --units [--change NETS...]]
+
+With --change, the wiring of the nets that the files name (one a line) is
+drawn over the units, and the spare cells on those nets are drawn apart from
+the unused ones.
 """
 import os
 import sys
@@ -14,6 +18,13 @@ from view_style import add_layer, plain_view  # noqa: E402
 def_file, png_file = sys.argv[1], sys.argv[2]
 show_routing = "--routing" in sys.argv
 show_units = "--units" in sys.argv
+change_files = sys.argv[sys.argv.index("--change") + 1:] if "--change" in sys.argv else []
+change_nets = set()
+for path in change_files:
+    with open(path) as stream:
+        change_nets |= {line.strip().replace("\\", "") for line in stream if line.strip()}
+if change_files and not change_nets:
+    sys.exit(f"layout_image: {change_files} name no net")
 
 sram = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2/lef"
@@ -60,6 +71,8 @@ units = [
     ("other", "#bdbdbd"),
     ("spare_*", "#00d000"),
 ]
+if change_nets:
+    units += [("spare_* in use", "#00ffff"), ("changed nets", "#000000")]
 
 # the stdcell LEF names a FOREIGN cell in every macro, and KLayout leaves
 # such cells empty unless it is told to build them from the LEF
@@ -71,6 +84,9 @@ lefdef.produce_lef_pins = False
 lefdef.produce_obstructions = False
 lefdef.produce_labels = False
 lefdef.produce_lef_labels = False
+if change_nets:
+    lefdef.produce_routing = True
+    lefdef.net_property_name = 2
 
 placed = db.Layout()
 placed.read(def_file, options)
@@ -85,6 +101,17 @@ layers = {name: picture.layer(index + 1, 0) for index, (name, color) in enumerat
 macro_layer = picture.layer(100, 0)
 die_layer = picture.layer(101, 0)
 canvas.shapes(die_layer).insert(die)
+
+# spare cells with a pin on a changed net, from the DEF's net section
+used = set()
+if change_nets:
+    with open(def_file) as stream:
+        text = stream.read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) > 1 and words[0] == "-" and words[1].replace("\\", "") in change_nets:
+            used |= {name for name in words if name.startswith("spare_")}
 
 # cells and macros
 spares = []
@@ -103,12 +130,25 @@ for instance in top.each_inst():
         continue
     # a spare cell is drawn 8 um larger all round, so its group shows
     if name.startswith("spare_"):
-        spares.append(box.enlarged(8000, 8000))
+        spares.append((box.enlarged(8000, 8000), name in used))
         continue
     unit = name.split("/")[0] if "/" in name else "other"
     canvas.shapes(layers.get(unit, layers["other"])).insert(box)
-for box in spares:
-    canvas.shapes(layers["spare_*"]).insert(box)
+for box, in_use in sorted(spares, key=lambda spare: spare[1]):
+    canvas.shapes(layers["spare_* in use" if in_use else "spare_*"]).insert(box)
+
+# wiring of the changed nets
+if change_nets:
+    for index in placed.layer_indexes():
+        for shape in top.shapes(index).each():
+            net = shape.property(2)
+            if net is None or net.replace("\\", "") not in change_nets:
+                continue
+            # a routed path is drawn segment by segment, not as its bounding box
+            points = list(shape.path.each_point()) if shape.is_path() else []
+            pieces = [db.Box(a, b) for a, b in zip(points, points[1:])] or [shape.bbox()]
+            for piece in pieces:
+                canvas.shapes(layers["changed nets"]).insert(piece.enlarged(2000, 2000))
 
 # legend
 columns = 5
