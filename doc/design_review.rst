@@ -6,7 +6,10 @@ requirements and the plan, and again against a second set of cases. Each row
 gives the failing case as it stood in the plan, its severity, the fix now in the
 specification, and the testbench run (``test=NAME``) or flow run that covers
 it. Rows R1 to R5 came from the second set of cases, rows S1 to S5 from
-writing the specification, and row S6 from the first routed layout.
+writing the specification, and row S6 from the first routed layout. Rows E1
+to E5 came from the review of the plan for spare cells and the metal-only
+change AFE_CFG.IQ_SWAP, and rows C1 to C4 from the review of the layout of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +186,105 @@ writing the specification, and row S6 from the first routed layout.
      - Each unit takes the core reset from a register of its own, so every
        release tree is local and all units leave reset on the same edge.
      - ``test=resets``, and the recovery paths in the sign-off slack check
+   * - E1
+     - Exchange multiplexers after chip_data would sit on the preamble
+       detector's sums, a path with +0.293 ns at sign-off. A multiplexer
+       costs 0.30 to 0.48 ns at slow, and a select that crosses 3 mm to a
+       fanout of 32 arrives about 2.2 ns after the clock, so the path would
+       miss by 1.5 to 2 ns.
+     - serious
+     - The multiplexers stand in front of chip_data's D pins, after the FIFO's
+       read multiplexer, under the FIFO-word crossing bound. The select has a
+       whole clk_core cycle, and a write acts from the next chip read out of
+       the FIFO.
+     - Sign-off timing of the change's layout at slow (the crossing bound and
+       the select path in the run record), and ``test=regs`` of the change's
+       bench (the bit written between frames and in mid-frame)
+   * - E2
+     - At 1% spare area with one cell of each kind a group, the west region
+       holds about 12 MUX2, so the change would take 20 from the equalizer
+       region, and size-1 drivers would see about 0.33 pF of detour wire,
+       over the 0.3 pF limit, with no base layer to repair it.
+     - serious
+     - Every group holds six MUX2 and the hold delay cell. A trial mapping of
+       the change onto the base's placed spares estimates every changed net's
+       length, capacitance and transition before the base is frozen.
+     - ``scripts/eco/trial_map.tcl`` (its table in the run record), and
+       sign-off's slew and capacitance checks on the change's layout
+   * - E3
+     - A plain detailed route on a routed database moves neighbouring wires
+       and clock trunks, while the frozen check judges only cells, places and
+       the tree's sinks. With hold at +0.037 ns and no delay cell to add, a
+       moved trunk could open a hold miss that only sign-off sees.
+     - serious
+     - The changed nets are routed in a session that holds every other net as
+       special wiring and are copied into the base. An own check compares
+       every net's wiring with the base. The groups carry spare delay cells,
+       and hold in the base is repaired back to 0.05 ns.
+     - ``scripts/checks/eco_wiring.py`` (it failed on a change routed by a
+       plain detailed route, which moved five other nets and a clock trunk),
+       and sign-off hold at fast on the change's layout
+   * - E4
+     - Spare flip-flops with RESET_B tied high keep their power-up value
+       through rst_core_n, so a flip-flop taken for IQ_SWAP would decode the
+       first frame exchanged in gate simulation from a random start, and
+       equivalence would fail on resets.
+     - minor
+     - Spare flip-flops take the reset of their nearest ungated clk_core
+       register in the base, and the change moves the one it takes onto the
+       register file's reset.
+     - Equivalence of the change's netlist, and its bench on that netlist from
+       random starts (gatesim)
+   * - E5
+     - IQ_SWAP in CTRL bit 2 would be cleared by a driver that writes CTRL =
+       0x0003 to arm the trace in mid-frame, as the interface allows, and the
+       rest of the frame would decode wrong with mac_error low.
+     - minor
+     - IQ_SWAP is the only bit of a register of its own, AFE_CFG at 0x0D.
+     - ``test=regs`` of the change's bench (CTRL written during an exchanged
+       frame, every byte correct, AFE_CFG still 1)
+   * - C1
+     - The clock balance of release 1.1 rested on 7,857 per-sink offsets
+       measured on one layout (f2346be), and nothing checked that the table
+       belonged to the placement being built, which the spares move.
+     - serious
+     - The estimate is corrected by values for each class of clock net
+       (kind, width rule and region), fitted on release 1.1 and checked on
+       f2346be. A per-sink table, a missing or unparsed table and a net of a
+       class the table lacks stop the clock tree stage.
+     - Checks selftest (the old table stops it, FLW-0978), and the clk_core
+       spread at slow on sign-off's extraction of release 1.2
+   * - C2
+     - The own clock-slew check read the ECO stage's nominal extraction at
+       both corners (119.4 ps at slow where sign-off's slow extraction reads
+       130.6 ps).
+     - minor
+     - The check reads each corner's own extraction in each mode and fails
+       above 150 ps, on a missing file and on a clock driver without
+       parasitics.
+     - Checks selftest (a slow file scaled to 231.7 ps fails), and ``make
+       check-clock-slew`` on the final layout
+   * - C3
+     - Size-1 gates drove long data nets within the kit's 2.51 ns limit: on
+       the worst setup path of release 1.1 an sg13g2_nand3_1 drove 0.12 pF
+       at 1.57 ns, and the endpoint's setup time grew to 0.66 ns.
+     - minor
+     - The ECO stage holds data nets to 1.0 ns on the extraction: every data
+       driver over 0.8 ns (the bound less the slew margin) gets one buffer
+       beside it, the smallest that meets 0.8 ns, since the worst drivers
+       (sg13g2_nand3_1, sg13g2_o21ai_1) come in one size only. A bound on the
+       placement estimate added 776 buffers and filled the decoder region past
+       60%, so it was not kept.
+     - The worst data-net transitions at slow before and after, in the run
+       record of release 1.2
+   * - C4
+     - Hold at fast was +0.037 ns at u_survivor/u_bank3 A_ADDR[3], under the
+       ECO stage's 0.05 ns margin, because its repair read the survivor
+       address net on a placement estimate left behind by a trial that it
+       took back (48 fF against 26 fF extracted).
+     - serious
+     - After each repair the ECO stage reads the round's extraction again for
+       every net whose pins are as extracted, keeps the fast corner's wires
+       unscaled, puts a delay cell beside any endpoint still under the margin,
+       and counts hold as met only at its margin.
+     - Sign-off hold at fast on the base of release 1.2

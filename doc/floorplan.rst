@@ -127,6 +127,60 @@ then added 2,157 delay cells, most of them on scan shift paths. That added
 add 1.8 points, and every region ends under 60% on the final layout (final,
 1.1; ``make check-floorplan-final``, runs, "Designed clock tree").
 
+Spare cells
+-----------
+
+Spare cells let a later change be made on the metal layers alone.
+``flow/spares.tcl`` places them once global placement and its repair are
+done, ahead of legalization. A group stands at every point of a square grid
+of 200 um pitch, offset by half a pitch from the core's lower left corner,
+wherever three whole rows of 40 um are free under the point. Rows end at the
+SRAM keep-outs, so no group stands in one. The rule is the same over every
+region and the channel.
+
+==========================  =====  =========================================
+Cell                        Count  Use
+==========================  =====  =========================================
+``sg13g2_sdfrbpq_1``        2      register bits, in the core scan chains
+``sg13g2_mux2_1``           6      data-path selects, one per bit
+``sg13g2_nand2_1``          2      decoding
+``sg13g2_nor2_1``           2      decoding
+``sg13g2_and2_1``           1      decoding
+``sg13g2_or2_1``            1      decoding
+``sg13g2_inv_1``            2      inversion
+``sg13g2_buf_4``            1      repeating a long net
+``sg13g2_dlygate4sd3_1``    1      hold repair, as the flow's repair uses
+``sg13g2_tielo``            5      inputs tied low, eight at most on each
+==========================  =====  =========================================
+
+A group covers 361 um2. The spare flip-flops are clocked from the clk_core
+port, so the tree builder puts them on ungated leaves beside the registers of
+their region and balances them with those registers. Each takes the reset and
+scan enable nets of its nearest ungated clk_core register, and it is stitched
+ahead of the nearest register of a core chain, eleven in each chain, so a
+flip-flop taken into use stays scanned. Outputs are left open, and nothing in
+the flow sizes or removes a cell without a load. Instances are named
+``spare_CC_R_CELL_N`` after the grid column and row.
+
+==========  ======  =====
+Place       Groups  Cells
+==========  ======  =====
+west        8       184
+equalizer   20      460
+carrier     4       92
+channel     4       92
+decoder     6       138
+port        2       46
+all         44      1,012
+==========  ======  =====
+
+The spares take 15,887 um2, 1.49% of the standard-cell area at placement.
+The six multiplexers of a group were chosen from the change AFE_CFG.IQ_SWAP
+(integration notes, section Metal-only changes), which needs 32 of them at
+the FIFO's read register in the west end. With one multiplexer a group, that
+change would draw on groups across the equalizer region and load size-1
+drivers with more than the kit's 0.3 pF.
+
 Pins
 ----
 

@@ -354,6 +354,42 @@ MAC link.
 
 reg_irq is a level in clk_reg, high while any enabled STATUS bit is set.
 
+Metal-only changes
+------------------
+
+The base layout of release 1.2 carries 44 groups of spare cells on a 200 um
+grid, 1,012 cells in all (floorplan notes, section Spare cells). Their inputs
+are tied low, their outputs are open, and the spare flip-flops are clocked,
+reset and scanned like the registers around them. Release 1.2 itself uses 57
+of them for the register AFE_CFG at 0x0D, whose bit IQ_SWAP exchanges the I
+and Q samples of every chip as it is read out of the FIFO (Oban-EQRX
+interface description, section Registers). With IQ_SWAP at 0, its reset
+value, the block behaves as release 1.1.
+
+A later change is made the same way, on the signed-off database of the base,
+without a new base layer:
+
+1. The RTL, model and bench changes are written as patches in
+   ``eco/NAME/``, which ``make eco-source`` applies to a copy of the frozen
+   sources, and ``make eco-synth`` synthesizes that copy as the reference for
+   equivalence.
+2. A mapping script like ``eco/iq_swap/map.tcl`` takes spares by query,
+   nearest first to the logic that they join, and changes only connections.
+   ``scripts/eco/trial_map.tcl`` estimates every changed net on the placement
+   before anything is routed.
+3. ``flow/eco_apply.tcl`` applies the mapping and lists the touched nets, and
+   ``flow/eco_route.tcl`` routes only those nets with every other net held
+   as special wiring, then copies their wiring into the database. The flow's
+   report and GDS steps then write the new variant.
+4. The change has its own sign-off configuration (``signoff/eqrx_iq_swap.toml``
+   for this one), with the same limits and a frozen table against the base's
+   final database, and ``scripts/checks/eco_wiring.py`` holds every net
+   outside the change to the base's wiring, clock nets included.
+
+Setup and hold of a change can be mended only with spare buffers and delay
+cells. The base is therefore closed with at least 0.05 ns of hold slack at
+fast.
+
 Sign-off status
 ---------------
 

@@ -244,3 +244,27 @@ Run table
      - 0
      - 1,096,660 (sign-off figure)
      - Release 1.1
+   * - spares, test build (scan enable of the spares on the root net)
+     - 2fef9f4
+     - route; clock tree stage's repair 0.632 ns short on SCE pins; the
+       change routed on its final layout with 10 neighbours, wiring check
+       and frozen passed
+     - -0.632 (clock tree stage)
+     - -552.8 (clock tree stage)
+     - +0.080 (clock tree stage)
+     - 0
+     - 0 (router)
+     - n/a
+     - Release 1.2, "Spare cells", "The change on the test build"
+   * - base of release 1.2, side build
+     - 1b516d0
+     - ECO layout; sign-off without coverage, mutants, gatesim, rtl, drc
+       and lvs: 23 passed, none failed; lvs and coverage passed; own checks
+       passed; the change failed to route on it
+     - +0.349
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,120,457 (sign-off figure)
+     - Release 1.2

@@ -1,0 +1,206 @@
+Release 1.2: spare cells and AFE_CFG.IQ_SWAP
+============================================
+
+Release 1.2 puts spare cells into the base layout, carries four corrections
+found in the review of release 1.1, and adds the register AFE_CFG (0x0D,
+bit IQ_SWAP) as a metal-only change on that base. The base's RTL, bench,
+outline, constraints' budgets and limits are those of release 1.1. The
+change's RTL, model and bench are patches in ``eco/iq_swap/``.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` places a group of 23 cells at every point of a 200 um
+grid where three rows of 40 um are free (floorplan notes, section Spare
+cells): 44 groups, 1,012 cells and 15,887 um2, 1.49% of the standard-cell
+area at placement. The first test build (d17, 2fef9f4) tied the spare
+flip-flops' scan enable to the scan_en port's root net. The clock tree
+stage's setup repair then ended 0.632 ns short on SCE pins (2,713 endpoints,
+624 cells resized), where release 1.1 met with +0.101 ns::
+
+    final |  0 | 624 | 77 | 0 | 0 | +0.4% | -0.632 | -5.6 | -552.8 | 2713 | u_afe_fifo/g_entry\[2\].pair\[31\]$_DFF_PN0_/SCE
+
+Each spare flip-flop now takes the scan enable and reset nets of its nearest
+ungated clk_core register (c326fa8), and the base build (d18) met at the
+clock tree stage with +0.102 ns and 114 cells resized.
+
+Trial mapping
+~~~~~~~~~~~~~
+
+``scripts/eco/trial_map.tcl`` mapped the change onto the placed spares of the
+base build's routed layout before the ECO stage, and estimated each changed
+net on the placement parasitics at slow. It took 57 spares: the register, 13
+gates of decoding and read-back, 32 exchange multiplexers, 5 buffers along
+the strip and 4 fan-out buffers of the select. Every net stays within the
+kit's limits (0.3 pF on size-1 outputs, 1.2 pF on sg13g2_buf_4, 2.51 ns),
+so the rule was kept:
+
+=====================================  ====  ==========  =========  ==============
+Nets                                   Nets  Longest     Heaviest   Slowest
+                                             (um)        (pF)       (ns)
+=====================================  ====  ==========  =========  ==============
+FIFO words into the multiplexers       32    734         0.128      1.180
+multiplexers into chip_data            32    431         0.081      0.521
+select, register to the last buffer    5     817         0.162      0.268
+select fan-out (8 multiplexers each)   4     631         0.151      0.252
+register side, new nets                15    231         0.049      0.536
+register side, existing nets           14    516         0.108      0.686
+spare flip-flop's output (and chain)   1     844         0.165      1.040
+tie nets that lost a pin               28    66          0.024      (constant)
+=====================================  ====  ==========  =========  ==============
+
+Base build
+~~~~~~~~~~
+
+The base (flow of 1b516d0 with ``ECO_THREADS=8``) was built in a side build
+(d18) that took the floorplan and global placement from the test build,
+whose databases the flow rebuilt with the same checksums (2_4_floorplan_pdn
+f8e064d…); every stage from the resize step on ran afresh. Detailed
+routing ended with 0 violations. The clock tree stage balanced clk_core to
+0.170 ns on the corrected estimate (1.915 to 2.085 ns, 499 pads, 2,369
+clock nets estimated by the 28 classes of ``flow/clock_wire.tsv``). The ECO
+stage ran its three rounds and a last extraction::
+
+    eco round 1 extracted slow setup wns 0.116 tns 0.000 hold wns 0.174 tns 0.000
+    eco round 1 extracted fast setup wns 3.105 tns 0.000 hold wns 0.025 tns 0.000
+    eco round 1 slow drivers buffered 534
+    eco round 2 extracted fast setup wns 3.216 tns 0.000 hold wns 0.036 tns 0.000
+    eco round 2 open nets 2 clock_trunk_1500_out clock_trunk_1501_out
+    eco round 3 extracted fast setup wns 3.111 tns 0.000 hold wns 0.040 tns 0.000
+    eco round 4 extracted slow setup wns 0.349 tns 0.000 hold wns 0.239 tns 0.000
+    eco round 4 extracted fast setup wns 3.112 tns 0.000 hold wns 0.051 tns 0.000
+
+In round 2 the extraction found two clk_core trunk nets open after the
+router had rerouted their neighbours, with no violation reported, and the
+stage routed them again in round 3. The final layout has 70,996 cells (no
+fill), 193 delay cells, all 1,012 spares, and its regions are at most 59.1%
+full (decoder; ``make check-floorplan-final``).
+
+.. image:: layout_release_1_2_base.png
+   :width: 800
+
+Corrections of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each correction was measured on release 1.1 first (``runs/release_1_1.rst``
+figures, sign-off's extraction) and then on the base of release 1.2.
+
+=================================================  ===========================  ===========================
+Item                                               Release 1.1                  Base of release 1.2
+=================================================  ===========================  ===========================
+clock balance table                                7,857 per-sink offsets of    28 classes of clock net
+                                                   one layout
+clk_core spread on the balancing's estimate (ns)   0.170                        0.170
+slowest clock pin at slow, own check (ps)          119.4 (nominal file)         127.5 (slow file)
+slowest data-net transition at slow (ns)           1.979 (o21ai_1)              1.007 (buf_1, ECO stage's
+                                                                                slow file)
+data drivers over 1.5 / 1.0 / 0.8 / 0.5 ns         27 / 276 / 527 / 1,510       0 / 1 / 4 / 1,062
+hold at fast on the ECO stage's extraction (ns)    +0.037                       +0.051
+setup at slow on the ECO stage's extraction (ns)   +0.128                       +0.349
+=================================================  ===========================  ===========================
+
+The data transitions come from ``scripts/flow/data_transitions.tcl``, on
+sign-off's slow extraction for release 1.1 and on the ECO stage's slow file
+for the base. The per-sink offsets stop the clock tree stage now (checks
+selftest, FLW-0978).
+
+Sign-off of the base
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran in two parts on the base layout, because the drc group takes
+about 90 minutes: every group but coverage, mutants, gatesim, rtl, drc and
+lvs (``--only ... -j 4``), and those six in a second run (``-j 3``). The
+first part ended ``SIGNOFF PARTIAL eqrx (not signed off): 23 passed; not
+applicable: frozen, rebuilt, levels, faults``, with no failure. Of the
+second, coverage (98.9% of lines as before) and lvs passed when this record
+was written, and mutants, gatesim, rtl and drc were still running; they are
+not counted here.
+
+Worst paths on sign-off's extraction, functional mode::
+
+    slow setup  u_survivor/read_sel[0] -> u_traceback/state[0]     library setup 0.355, slack +0.3493
+    fast hold   u_survivor/u_write23/q[37] -> u_survivor/u_bank2   library hold 0.3775, slack +0.0510
+
+Targets of the base against release 1.1, on sign-off's extraction and
+per-instance power (``scripts/flow/clock_table.py``, sign-off's figures):
+
+=================================================  ================  ===================  ==============
+Target                                             Release 1.1       Base of release 1.2  Limit
+=================================================  ================  ===================  ==============
+power on the workload, typical (mW)                51.5              53.0                 at most 57.0
+clock_power_mw of sign-off (mW)                    12.4              13.3                 at most 14.0
+clock tree cell area (um2)                         41,793            42,811               at most 60,000
+clk_core spread at the registers, slow (ns)        0.183             0.204                at most 0.30
+clk_core latest register, slow (ns)                2.100             2.123                at most 2.2
+hold delay cells (of them on scan inputs)          118 (12)          149 (48), and 44     at most 800
+                                                                     spare delay cells    (200)
+largest region fill, final layout                  57.8%             59.1% (decoder)      at most 60%
+slowest clock pin, slow, own check (ps)            130.6             127.5                at most 150
+setup at slow, hold at fast (ns)                   +0.128, +0.037    +0.349, +0.051       no negative,
+                                                                                          hold 0.05
+cell area (um2)                                    1,096,660         1,120,457            none set
+static IR drop                                     0.13%             0.11%                3%
+=================================================  ================  ===================  ==============
+
+The clock table counts 193 delay cells, 44 of which are the spare groups'
+unused ``sg13g2_dlygate4sd3_1``. Clock power rose by 0.9 mW with the 88
+spare flip-flops on the tree and the 534 buffers of the ECO stage's
+transition repair. The own checks (``make -k checks``) passed on the base:
+the four-state reset check on the RTL and the final netlist, the scan shift
+through all ten chains, clock slew (127.5 ps at slow, 72.6 ps at fast, in
+both modes), TopMetal2 spacing and the floorplan check.
+
+The change on the test build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the test build (d17), whose base was the flow's final layout without the
+ECO stage, the change was mapped, routed and written as the variant
+iq_swap. The first route held every other net and ended after 64 iterations
+with 21 violations, all against held nets: the global router had not
+counted the held wiring, and 20 of the shorts were at the output pin of a
+spare multiplexer whose only Metal2 access a data net of the base covered.
+With global routing before the hold and a second session that reroutes the
+blocking data nets (10 of them, listed as neighbours), the route ended with
+0 violations and 0 antenna violations in 7 minutes. On that layout:
+
+* ``scripts/checks/eco_wiring.py``: 70,109 nets compared, 147 changed, all
+  listed (137 of the change, 10 neighbours), no cell changed: PASS. With the
+  change's list alone it failed (``unlisted net rerouted 10``), and on the
+  test change of the check's development, routed by a plain detailed route,
+  it failed on five unlisted nets, one of them a clock trunk.
+* Sign-off of ``eqrx_iq_swap``: frozen passed 8 of 8 (cells_added,
+  cells_removed, cells_moved, cells_resized 0; nets_rerouted 147), equiv
+  with the synthesis of the patched RTL 6 of 6, structure 6 of 6 and
+  crossings 13 of 13.
+
+The change on the base
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the base of release 1.2 the same route failed, because clock nets of the
+base cover the only Metal2 access of three spare outputs, and clock nets are
+never rerouted::
+
+    eco route pass 1 detailed route 226.3 s, violations 30, antenna violations 1
+    eco route clock net clock_leaf_634_out stays held: Short with eco_chip_data_11 on Metal2 at (310.4600, 516.9200)
+    eco route clock net clock_leaf_623_out stays held: Short with eco_chip_data_14 on Metal2 at (314.3000, 510.6200)
+    eco route clock net clock_branch_1418_out stays held: Short with eco_write_access on Metal2 at (3114.1400, 513.0950)
+
+The spares' outputs were open when the base was routed, so the router was
+free to cover them. The mapping must pass over spares whose pins another
+net's wiring blocks, and the base could reserve an access to each spare
+output. Until the change routes on the base, its sign-off, own checks and
+views are not made, and release 1.2 is open.
+
+What failed or was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The change does not yet route on the base (above).
+* The clean ``make signoff --record`` and the release runs were not run.
+* The base's mutants, gatesim, rtl and drc groups had not finished when
+  this record was written.
+* The base took its floorplan and global placement from the test build,
+  whose databases the flow rebuilt with the same checksums, and not from a
+  clean checkout.
+* The per-class clock corrections were checked on a second layout of the
+  same placement only; the base is the first different placement balanced
+  on them (0.204 ns at slow on sign-off's extraction).
