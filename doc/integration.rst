@@ -375,6 +375,8 @@ without a new base layer:
    equivalence.
 2. A mapping script like ``eco/iq_swap/map.tcl`` takes spares by query,
    nearest first to the logic that they join, and changes only connections.
+   It passes over a spare whose pins another net's Metal2 covers, since the
+   spares' outputs were open when the base was routed.
    ``scripts/eco/trial_map.tcl`` estimates every changed net on the placement
    before anything is routed.
 3. ``flow/eco_apply.tcl`` applies the mapping and lists the touched nets, and

@@ -186,10 +186,33 @@ never rerouted::
     eco route clock net clock_branch_1418_out stays held: Short with eco_write_access on Metal2 at (3114.1400, 513.0950)
 
 The spares' outputs were open when the base was routed, so the router was
-free to cover them. The mapping must pass over spares whose pins another
-net's wiring blocks, and the base could reserve an access to each spare
-output. Until the change routes on the base, its sign-off, own checks and
-views are not made, and release 1.2 is open.
+free to cover them. The mapping now passes over a spare when another net's
+Metal2 covers every track that reaches a pin it would connect (60 of the 264
+spare multiplexer outputs on this base). It passed over 19 spares, still took
+57, and the route came down to one short and one antenna violation, with no
+clock net in either::
+
+    [INFO FLW-0992] 57 spares taken, 19 passed over with a pin out of reach, 143 nets to route, select through 5 buffers and 4 fan-out buffers
+    eco route pass 1 detailed route 139.0 s, violations 1, antenna violations 1
+    eco route: pass 1: 1 routing violations, 1 antenna violations, unrouted: , held nets in violations: u_mac_out/net6355
+
+The short is against a data net, which the second pass would reroute, but
+the second pass does not start while an antenna violation remains. The
+antenna violation is on the FIFO word net u_afe_fifo/_0008_ at a spare
+multiplexer's A1 pin: the router put a 206 um Metal4 run on the gate that
+reaches its driver only through a short jog on Metal5 (cumulative ratio
+233.43 against 200), and jumper repair on the global route, which plans one
+straight Metal4 run, does not see it. Trials outside the repository showed
+that a second pass allowed despite the antenna violation clears the short,
+and that capping the signals at Metal4 moves the antenna violation to
+another net. A metal-only antenna repair after the detailed route (a layer
+jumper on the violating net, or a spare buffer on the long FIFO word nets)
+is the next step. Until the change routes on the base, its sign-off, own
+checks and views are not made, and release 1.2 is open.
+
+CI (``HOME= bash .ci/run`` in a fresh clone of ab60d0b) passed, with lock,
+design and bench of both configurations, the flow through global placement
+and the checks selftest (21 of 21).
 
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

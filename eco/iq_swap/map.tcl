@@ -21,35 +21,209 @@ proc find_inst {name} {
   return $inst
 }
 
-# nearest spare of a master whose output is still open
-proc take {master point} {
-  lassign $point x y
-  set best NULL
-  set distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]
-        || [dict exists $::eco_used [$inst getName]]} {
+# Metal2 of the routed nets near the spares, by bucket. The spares' outputs
+# were open when the base was routed, so other nets' Metal2 may run over the
+# only track that reaches a pin.
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set metal2_grid [$block findTrackGrid $metal2]
+if {$metal2_grid eq "NULL"} {
+  utl::error FLW 995 "no Metal2 track grid"
+}
+set metal2_tracks [$metal2_grid getGridX]
+set clearance [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
+set bucket [expr {10 * $microns}]
+
+set spares {}
+set spare_buckets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lappend spares $inst
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $clearance) / $bucket}]} {$bx <= ([$box xMax] + $clearance) / $bucket} {incr bx} {
+    for {set by [expr {([$box yMin] - $clearance) / $bucket}]} {$by <= ([$box yMax] + $clearance) / $bucket} {incr by} {
+      dict set spare_buckets "$bx $by" 1
+    }
+  }
+}
+
+# Segments and vias come from the path iterator, and patches from the
+# decoder (opcode 8, four offsets from the last point).
+proc metal2_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $::metal2} {
+            lappend boxes [list [expr {[$point x] + [$box xMin]}] [expr {[$point y] + [$box yMin]}] \
+              [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]
+          }
+        }
+      } elseif {[odb::dbWirePathShape_layer_get $path_shape] eq $::metal2} {
+        set box [$shape getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+      }
+      8 {
+        if {$layer eq $::metal2} {
+          set index [$decoder getJunctionId]
+          lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+          lappend boxes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+set start [clock milliseconds]
+set metal2_shapes [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach box [metal2_boxes $wire] {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+      for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+        if {[dict exists $spare_buckets "$bx $by"]} {
+          dict lappend metal2_shapes "$bx $by" [list $net {*}$box]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 996 [format "Metal2 near the spares read in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+# A held data net can be routed again beside the change, but a clock, supply
+# or non-default-rule net never is.
+proc movable {net} {
+  expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"}
+}
+
+# Whether a via can land on the track at x between y1 and y2. Wiring of the
+# pin's own net and of the nets that the change routes again does not count,
+# nor that of movable nets when tolerated.
+proc track_free {x y1 y2 own tolerate} {
+  set c $::clearance
+  set covers {}
+  for {set bx [expr {($x - $c) / $::bucket}]} {$bx <= ($x + $c) / $::bucket} {incr bx} {
+    for {set by [expr {$y1 / $::bucket}]} {$by <= $y2 / $::bucket} {incr by} {
+      if {![dict exists $::metal2_shapes "$bx $by"]} {
+        continue
+      }
+      foreach shape [dict get $::metal2_shapes "$bx $by"] {
+        lassign $shape net xmin ymin xmax ymax
+        if {$xmin >= $x + $c || $xmax <= $x - $c || $net eq $own || [lsearch -exact $::eco_nets $net] >= 0
+            || ($tolerate && [movable $net])} {
+          continue
+        }
+        lappend covers [list [expr {$ymin - $c}] [expr {$ymax + $c}]]
+      }
+    }
+  }
+  set reach $y1
+  foreach cover [lsort -integer -index 0 $covers] {
+    lassign $cover low high
+    if {$low > $reach} {
+      break
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  return [expr {$reach <= $y2}]
+}
+
+# a pin is reached when one Metal2 track over its Metal1 shapes is free
+proc reachable {inst pin tolerate} {
+  set iterm [$inst findITerm $pin]
+  set own [$iterm getNet]
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {$layer ne $::metal1} {
       continue
     }
-    set output [expr {$master eq "sg13g2_sdfrbpq_1" ? "Q" : "X"}]
-    if {$master eq "sg13g2_inv_1" || $master eq "sg13g2_nand2_1" || $master eq "sg13g2_nor2_1"} {
-      set output Y
+    set index [lsearch -sorted -integer -bisect $::metal2_tracks [$rect xMin]]
+    if {$index < 0 || [lindex $::metal2_tracks $index] < [$rect xMin]} {
+      incr index
+    }
+    for {} {$index < [llength $::metal2_tracks] && [lindex $::metal2_tracks $index] <= [$rect xMax]} {incr index} {
+      if {[track_free [lindex $::metal2_tracks $index] [$rect yMin] [$rect yMax] $own $tolerate]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Nearest spare of a master whose output is still open and whose output and
+# given inputs can be reached. When every such spare has a pin under data
+# wiring, the nearest one whose pins only movable nets cover is taken, and
+# those nets are routed again with the change.
+set eco_passed [dict create]
+proc take {master point inputs} {
+  lassign $point x y
+  set output [expr {$master eq "sg13g2_sdfrbpq_1" ? "Q" : "X"}]
+  if {$master eq "sg13g2_inv_1" || $master eq "sg13g2_nand2_1" || $master eq "sg13g2_nor2_1"} {
+    set output Y
+  }
+  set candidates {}
+  foreach inst $::spares {
+    if {[[$inst getMaster] getName] ne $master || [dict exists $::eco_used [$inst getName]]} {
+      continue
     }
     if {$master ne "sg13g2_sdfrbpq_1" && [[$inst findITerm $output] getNet] ne "NULL"} {
       continue
     }
     lassign [centre $inst] cx cy
-    set d [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $inst
+    lappend candidates [list $inst [expr {abs($cx - $x) + abs($cy - $y)}]]
+  }
+  foreach tolerate {0 1} {
+    foreach candidate [lsort -integer -index 1 $candidates] {
+      set inst [lindex $candidate 0]
+      set blocked 0
+      foreach pin [list $output {*}$inputs] {
+        if {![reachable $inst $pin $tolerate]} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        if {$tolerate} {
+          utl::warn FLW 997 "[$inst getName] taken with a pin under data wiring"
+        }
+        dict unset ::eco_passed [$inst getName]
+        dict set ::eco_used [$inst getName] 1
+        return $inst
+      }
+      dict set ::eco_passed [$inst getName] 1
     }
   }
-  if {$best eq "NULL"} {
-    utl::error FLW 991 "no free spare $master"
-  }
-  dict set ::eco_used [$best getName] 1
-  return $best
+  utl::error FLW 991 "no free spare $master with reachable pins"
 }
 
 proc touched {net} {
@@ -74,7 +248,7 @@ proc new_net {name} {
 
 # gate with its inputs on the given nets and its output on a new net
 proc gate {master point name inputs} {
-  set inst [take $master $point]
+  set inst [take $master $point [dict keys $inputs]]
   foreach {pin net} $inputs {
     attach $inst $pin $net
   }
@@ -111,7 +285,7 @@ set partial [gate sg13g2_mux2_1 $home eco_addr_partial [list S $high A1 $low_a]]
 set select [gate sg13g2_mux2_1 $home eco_afe_cfg_select [list S $low_b A1 $partial]]
 
 # register: D holds Q unless a write to AFE_CFG
-set register [take sg13g2_sdfrbpq_1 $home]
+set register [take sg13g2_sdfrbpq_1 $home {D RESET_B}]
 set iq_swap [[$register findITerm Q] getNet]
 touched $iq_swap
 if {[[$register findITerm RESET_B] getNet] ne [[$read_flop findITerm RESET_B] getNet]} {
@@ -143,7 +317,7 @@ foreach bit {0 1 2 3 4 5 6 7 16 17 18 19 20 21 22 23} {
   set word_a [[$flop_a findITerm D] getNet]
   set word_b [[$flop_b findITerm D] getNet]
   foreach flop [list $flop_a $flop_b] own [list $word_a $word_b] other [list $word_b $word_a] k [list $bit $pair] {
-    set mux [take sg13g2_mux2_1 $point]
+    set mux [take sg13g2_mux2_1 $point {A0 A1 S}]
     attach $mux A0 $own
     attach $mux A1 $other
     set net [new_net "eco_chip_data_$k"]
@@ -202,4 +376,4 @@ foreach net $eco_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 992 "[dict size $eco_used] spares taken, [llength $eco_nets] nets to route, select through $stages buffers and [llength $fans] fan-out buffers"
+utl::info FLW 992 "[dict size $eco_used] spares taken, [dict size $eco_passed] passed over with a pin out of reach, [llength $eco_nets] nets to route, select through $stages buffers and [llength $fans] fan-out buffers"
