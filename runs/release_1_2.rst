@@ -49,13 +49,19 @@ spare flip-flop's output (and chain)   1     844         0.165      1.040
 tie nets that lost a pin               28    66          0.024      (constant)
 =====================================  ====  ==========  =========  ==============
 
+With the rule that passes over spares whose pins other nets cover (below,
+The change on the base), the same trial took 57 spares again, 19 others
+passed over, and the worst figures rose to 0.182 pF (on a select fan-out
+buffer) and 1.425 ns (on a 1,019 um FIFO word net driven by an
+sg13g2_nand2_1), still within the kit's limits.
+
 Base build
 ~~~~~~~~~~
 
 The base (flow of 1b516d0 with ``ECO_THREADS=8``) was built in a side build
 (d18) that took the floorplan and global placement from the test build,
 whose databases the flow rebuilt with the same checksums (2_4_floorplan_pdn
-f8e064d…); every stage from the resize step on ran afresh. Detailed
+f8e064d); every stage from the resize step on ran afresh. Detailed
 routing ended with 0 violations. The clock tree stage balanced clk_core to
 0.170 ns on the corrected estimate (1.915 to 2.085 ns, 499 pads, 2,369
 clock nets estimated by the 28 classes of ``flow/clock_wire.tsv``). The ECO
