@@ -258,9 +258,9 @@ Run table
      - Release 1.2, "Spare cells", "The change on the test build"
    * - base of release 1.2, side build
      - 1b516d0
-     - ECO layout; sign-off in two parts: every group but drc passed
-       (23 and 5), drc not finished; own checks passed; the change did not
-       route on it
+     - ECO layout; sign-off in two partial runs, every group passed (23
+       and 6, drc included), record not checked; own checks passed; the
+       change did not route on it
      - +0.349
      - 0.00
      - +0.051

@@ -117,10 +117,13 @@ Sign-off ran in two parts on the base layout, because the drc group takes
 about 90 minutes: every group but coverage, mutants, gatesim, rtl, drc and
 lvs (``--only ... -j 4``), and those six in a second run (``-j 3``). The
 first part ended ``SIGNOFF PARTIAL eqrx (not signed off): 23 passed; not
-applicable: frozen, rebuilt, levels, faults``, with no failure. Of the
-second, coverage (98.9% of lines as before), lvs, rtl (7 of 7; 63 of 25,151
-points rest on random cycles, as in earlier runs), gatesim (24 of 24) and
-mutants passed, and drc was still running when this record was written.
+applicable: frozen, rebuilt, levels, faults``, with no failure. The
+second gave ``SIGNOFF PARTIAL eqrx (not signed off): 6 passed``: coverage
+(98.9% of lines as before), lvs, rtl (7 of 7; 63 of 25,151 points rest on
+random cycles, as in earlier runs), gatesim (24 of 24), mutants and drc with
+the kit's extra rules (3 of 3, 7,049 s). So every group of sign-off passed on
+the base, in two runs; the record check and a single whole run were not
+made.
 
 Worst paths on sign-off's extraction, functional mode::
 
@@ -225,7 +228,7 @@ What failed or was not run
 
 * The change does not yet route on the base (above).
 * The clean ``make signoff --record`` and the release runs were not run.
-* The base's drc group had not finished when this record was written.
+* The base's sign-off ran as two partial runs, without the record check.
 * The base took its floorplan and global placement from the test build,
   whose databases the flow rebuilt with the same checksums, and not from a
   clean checkout.
