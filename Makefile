@@ -120,7 +120,9 @@ eco-synth: eco-source
 # AFE_CFG.IQ_SWAP as a metal-only change on the signed-off layout: the
 # change is mapped onto spare cells (eco/iq_swap/map.tcl), its nets are
 # routed with every other net held as it is (flow/eco_route.tcl), and the
-# flow's report and GDS steps write the variant iq_swap.
+# flow's report and GDS steps write the variant iq_swap. Spares at whose pins
+# a route breaks the antenna rule are kept out of a new mapping
+# (flow/eco_map_route.sh).
 IQ_SWAP_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/iq_swap
 IQ_SWAP_LOGS = $(WORK)/logs/ihp-sg13g2/eqrx/iq_swap
 IQ_SWAP_NETS = $(IQ_SWAP_RESULTS)/6_0_changed_nets.txt
@@ -129,13 +131,12 @@ iq_swap_orfs = $(orfs) FLOW_VARIANT=iq_swap NUM_CORES=$(ECO_THREADS)
 iq-swap: eco
 	$(MAKE) --no-print-directory $(IQ_SWAP_RESULTS)/6_final.gds
 
-$(IQ_SWAP_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/iq_swap/map.tcl flow/eco_apply.tcl flow/eco_route.tcl
+$(IQ_SWAP_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/iq_swap/map.tcl flow/eco_apply.tcl flow/eco_route.tcl \
+    flow/eco_map_route.sh
 	rm -rf $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
 	mkdir -p $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
-	ODB=$(ECO_RESULTS)/6_final.odb CHANGE=eco/iq_swap/map.tcl OUT=$(IQ_SWAP_RESULTS)/6_0_mapped.odb NETS=$(IQ_SWAP_NETS) \
-	  openroad -no_init -no_splash -exit flow/eco_apply.tcl > $(IQ_SWAP_LOGS)/6_0_map.log 2>&1 || { tail -5 $(IQ_SWAP_LOGS)/6_0_map.log; exit 1; }
-	ODB=$(IQ_SWAP_RESULTS)/6_0_mapped.odb ECO_NETS=$(IQ_SWAP_NETS) ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  $(iq_swap_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	flow/eco_map_route.sh $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS) eco/iq_swap/map.tcl $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_1_fill.sdc $(iq_swap_orfs)
 	$(iq_swap_orfs) do-6_report do-gds
 
 # The sign-off of the base layout and of the change's layout, side by side

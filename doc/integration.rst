@@ -381,8 +381,12 @@ without a new base layer:
    before anything is routed.
 3. ``flow/eco_apply.tcl`` applies the mapping and lists the touched nets, and
    ``flow/eco_route.tcl`` routes only those nets with every other net held
-   as special wiring, then copies their wiring into the database. The flow's
-   report and GDS steps then write the new variant.
+   as special wiring, then copies their wiring into the database. A change
+   cannot add an antenna diode, and the router's jumpers go two layers up,
+   so a long Metal4 wire on a spare's input gets none: when a route ends
+   with antenna violations and nothing else, ``flow/eco_map_route.sh`` keeps
+   those spares out and maps and routes the change again (three rounds at
+   most). The flow's report and GDS steps then write the new variant.
 4. The change has its own sign-off configuration (``signoff/eqrx_iq_swap.toml``
    for this one), with the same limits and a frozen table against the base's
    final database, and ``scripts/checks/eco_wiring.py`` holds every net

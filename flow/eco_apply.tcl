@@ -8,7 +8,32 @@ foreach name {ODB CHANGE OUT NETS} {
     exit 1
   }
 }
+# AVOID, when set, names a file of spares that the change must not take, one
+# "instance pin" a line: the pins where an earlier route of the change broke
+# the antenna rule (flow/eco_map_route.sh). ::eco_avoid holds their instances.
+set eco_avoid [dict create]
+if {[info exists ::env(AVOID)] && $::env(AVOID) ne ""} {
+  set channel [open $::env(AVOID)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string match spare_* [lindex $line 0]]} {
+      puts "error: $::env(AVOID): not a spare's pin: $line"
+      exit 1
+    }
+    dict set eco_avoid [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
 read_db $::env(ODB)
+set avoided [dict size $eco_avoid]
+foreach name [dict keys $eco_avoid] {
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    utl::error FLW 998 "spare $name of $::env(AVOID) is not in $::env(ODB)"
+  }
+}
+utl::info FLW 999 "$avoided spares kept out of the mapping"
 set cells_before [llength [[ord::get_db_block] getInsts]]
 source $::env(CHANGE)
 if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {

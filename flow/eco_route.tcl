@@ -158,6 +158,10 @@ proc find_via {block via} {
   return $target
 }
 
+proc env_or {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
 proc fail {message} {
   odb::write_db $::patched_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
   write_db $::env(OBJECTS_DIR)/6_0_eco_route_scratch.odb
@@ -167,6 +171,7 @@ proc fail {message} {
 # The second pass gets the first one's list of neighbours in ECO_NEIGHBOURS
 # (see below).
 set pass [expr {[info exists ::env(ECO_NEIGHBOURS)] ? 2 : 1}]
+file delete -force $::env(RESULTS_DIR)/6_0_antenna_pins.txt
 if {$pass == 1} {
   file delete -force $::env(RESULTS_DIR)/6_0_neighbour_nets.txt {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_*]
 }
@@ -278,7 +283,12 @@ puts [format "eco route held nets %d, shapes %d, %.1f s" $held $held_shapes \
 # change adds none. It runs after the hold, so that it sees the routed nets
 # alone, and with a margin for the detailed route, which can lay a few
 # percent more metal on a layer than the guides.
-repair_antennas -jumper_only -ratio_margin 10
+# The margin is ECO_ANTENNA_MARGIN percent (10 unless set). Jumpers go two
+# layers up, so a long Metal4 wire gets none. On the base of release 1.2,
+# margins of 10, 30 and 50 gave the same two jumpers.
+set margin [env_or ECO_ANTENNA_MARGIN 10]
+puts "eco route antenna margin $margin%"
+repair_antennas -jumper_only -ratio_margin $margin
 if {[llength [$block getInsts]] != $cells} {
   fail "antenna repair added cells"
 }
@@ -343,12 +353,13 @@ proc held_in_violations {} {
 # After a first pass that ends on violations with held data nets, those
 # nets, up to ECO_NEIGHBOUR_LIMIT of them (16 unless set), are listed in
 # 6_0_neighbour_nets.txt and routed again with the changed nets in a second
+# pass. A first pass that leaves an antenna violation also gets a second
 # pass. A clock, supply or non-default-rule net in a violation stays held,
 # and the route fails. The second pass runs in a session of its own,
 # because the router keeps its copy of the design between runs and goes on
 # taking a released net for a held one.
 set found [held_in_violations]
-set releasable [expr {$pass == 1 && $violations && !$antennas && ![llength $unrouted] && [dict size $found]}]
+set releasable [expr {$pass == 1 && ($antennas || ($violations && [dict size $found])) && ![llength $unrouted]}]
 set limit [expr {[info exists ::env(ECO_NEIGHBOUR_LIMIT)] ? $::env(ECO_NEIGHBOUR_LIMIT) : 16}]
 if {[dict size $found] > $limit} {
   puts "eco route [dict size $found] held nets in violations, over the limit of $limit"
@@ -395,6 +406,41 @@ dict for {name net} $routed_nets {
     $copy setIsJumper [$guide isJumper]
     $copy setIsConnectedToTerm [$guide isConnectedToTerm]
   }
+}
+
+# Pins that break the antenna rule after the last pass, one "instance pin" a
+# line in 6_0_antenna_pins.txt, so that the mapping can take other spares
+# (flow/eco_map_route.sh). The file is written only when antenna violations
+# are all that is left.
+proc antenna_pins {} {
+  set report $::env(REPORTS_DIR)/eco_route_antennas_$::pass.log
+  set channel [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst name]} {
+      set pin [list $inst $name]
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "eco route: a violation in $report before any pin"
+      }
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+if {$antennas && !$violations && ![llength $unrouted]} {
+  set pins [antenna_pins]
+  if {![llength $pins]} {
+    error "eco route: $antennas antenna violations but no violated pin in the report"
+  }
+  set channel [open $::env(RESULTS_DIR)/6_0_antenna_pins.txt w]
+  foreach pin $pins {
+    puts "eco route antenna violation at [join $pin /]"
+    puts $channel $pin
+  }
+  close $channel
 }
 
 if {$violations || $antennas || [llength $unrouted]} {

@@ -206,18 +206,89 @@ clock net in either::
     eco route: pass 1: 1 routing violations, 1 antenna violations, unrouted: , held nets in violations: u_mac_out/net6355
 
 The short is against a data net, which the second pass would reroute, but
-the second pass does not start while an antenna violation remains. The
+the second pass did not start while an antenna violation remained. The
 antenna violation is on the FIFO word net u_afe_fifo/_0008_ at a spare
 multiplexer's A1 pin: the router put a 206 um Metal4 run on the gate that
 reaches its driver only through a short jog on Metal5 (cumulative ratio
 233.43 against 200), and jumper repair on the global route, which plans one
-straight Metal4 run, does not see it. Trials outside the repository showed
-that a second pass allowed despite the antenna violation clears the short,
-and that capping the signals at Metal4 moves the antenna violation to
-another net. A metal-only antenna repair after the detailed route (a layer
-jumper on the violating net, or a spare buffer on the long FIFO word nets)
-is the next step. Until the change routes on the base, its sign-off, own
-checks and views are not made, and release 1.2 is open.
+straight Metal4 run, does not see it.
+
+Antenna violations after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout around the violation (held wiring read from the base's final
+database) explains the jog: between the driver's Metal4 run at x = 261.6 um
+and the route's at x = 265.0 um lie a clock branch wire (clock_branch_1577_out) at 262.1 um and a
+data net at 263.5 um, both on Metal4, so the two runs can only be joined a
+layer below or above, and the router took Metal5. The global route's
+jumpers go two layers up (Metal3 segments got Metal5 jumpers here), and the
+layer two above Metal4 is frozen, so no margin mends a long Metal4 wire:
+with margins of 10, 30 and 50% the repair inserted the same two jumpers on
+other nets, and the detailed route ended on the same violation. Repair after
+the detailed route found the violation and, with diodes barred, changed
+nothing.
+
+A metal-only change has no diode to add, so the mapping takes another spare
+instead (``flow/eco_map_route.sh``): the route now runs
+its second pass when an antenna violation remains, and when it still ends
+with antenna violations and nothing else it lists the pins in
+``6_0_antenna_pins.txt``; the script keeps those spares out
+(``flow/eco_apply.tcl``, AVOID) and maps and routes again, three rounds at
+most. On the base (d18, 6 threads)::
+
+    eco map and route, round 1, spares kept out: 0
+    eco route pass 1 detailed route 131.2 s, violations 1, antenna violations 1
+    eco route pass 2 detailed route 116.5 s, violations 0, antenna violations 1
+    eco route antenna violation at spare_01_2_mux2_1_3/A1
+    eco map and route, round 2, spares kept out: 1
+    [INFO FLW-0992] 57 spares taken, 19 passed over with a pin out of reach, 141 nets to route, select through 5 buffers and 4 fan-out buffers
+    eco route pass 1 detailed route 134.4 s, violations 1, antenna violations 0
+    eco route pass 2 detailed route 105.0 s, violations 0, antenna violations 0
+    eco map and route: routed in round 2
+
+The wiring check passed (70,732 nets compared, 142 changed: 141 of the
+change and the one neighbour u_mac_out/net6355, no cell changed).
+
+A fanout of nine
+~~~~~~~~~~~~~~~~
+
+The first sign-off of that layout (every group but the six slowest) failed
+electrical on one pin: ``u_reg_file/fanout2052/X 9 (at most 8)``, in every
+mode and corner. The mapping had moved the AFE_CFG flip-flop's reset onto the
+read flop's reset net, which already drove eight inputs, although the
+spare's own reset net comes from the same reset source through buffers. The
+mapping now keeps the spare's reset when a chain of buffers joins it to the
+read flop's, and stops (FLW-0950) when any net that it touches would drive
+more than the library's fanout limit of 8. With the old reset rule forced,
+the stop fires::
+
+    [ERROR FLW-0950] u_reg_file/net2041 would drive 9 inputs, over the fanout limit of 8
+
+Sign-off of the change on the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both fixes the change took 57 spares in two rounds as above, routed
+141 nets and one neighbour, and passed its wiring check. Sign-off of
+``eqrx_iq_swap`` on it, every group but coverage, mutants, gatesim, rtl, drc
+and lvs (``--only ... -j 7``), gave ``SIGNOFF PARTIAL eqrx_iq_swap (not
+signed off): 24 passed; not applicable: rebuilt, levels, faults``, with no
+failure: frozen 8 of 8 (no cell added, removed, moved or resized;
+nets_rerouted 142), equiv 6 of 6 against the synthesis of the patched RTL,
+electrical 19 of 19, antenna, routing, crossings and slack. Its worst setup
+path at slow is a changed one, from the FIFO's read pointer through the
+read multiplexer and an exchange multiplexer::
+
+    slow setup  u_afe_fifo/read_ptr[1] -> u_afe_fifo/chip_data[20]/D   slack +0.1862
+    fast hold   as the base                                            slack +0.0510
+
+Power on the workload is 53.04 mW, as the base's figure to the tenth.
+
+.. image:: layout_release_1_2_iq_swap.png
+   :width: 800
+
+The picture marks the spares in use and the change's wiring: the exchange
+multiplexers around the FIFO in the west and the select, which crosses the
+strip from the register file in the east through five spare buffers.
 
 CI (``HOME= bash .ci/run`` in a fresh clone of ab60d0b) passed, with lock,
 design and bench of both configurations, the flow through global placement
@@ -226,7 +297,8 @@ and the checks selftest (21 of 21).
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The change does not yet route on the base (above).
+* The slow groups of the change's sign-off (coverage, mutants, gatesim,
+  rtl, drc, lvs) were not run on the side build.
 * The clean ``make signoff --record`` and the release runs were not run.
 * The base's sign-off ran as two partial runs, without the record check.
 * The base took its floorplan and global placement from the test build,

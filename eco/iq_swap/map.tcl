@@ -193,7 +193,8 @@ proc take {master point inputs} {
   }
   set candidates {}
   foreach inst $::spares {
-    if {[[$inst getMaster] getName] ne $master || [dict exists $::eco_used [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne $master || [dict exists $::eco_used [$inst getName]]
+        || ([info exists ::eco_avoid] && [dict exists $::eco_avoid [$inst getName]])} {
       continue
     }
     if {$master ne "sg13g2_sdfrbpq_1" && [[$inst findITerm $output] getNet] ne "NULL"} {
@@ -288,8 +289,30 @@ set select [gate sg13g2_mux2_1 $home eco_afe_cfg_select [list S $low_b A1 $parti
 set register [take sg13g2_sdfrbpq_1 $home {D RESET_B}]
 set iq_swap [[$register findITerm Q] getNet]
 touched $iq_swap
-if {[[$register findITerm RESET_B] getNet] ne [[$read_flop findITerm RESET_B] getNet]} {
-  attach $register RESET_B [[$read_flop findITerm RESET_B] getNet]
+# The spare flip-flop keeps its own reset net when a chain of buffers joins
+# it to the read flop's reset; otherwise it takes the read flop's net.
+proc reset_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port [$net getName]]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list cell [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set own_reset [[$register findITerm RESET_B] getNet]
+set read_reset [[$read_flop findITerm RESET_B] getNet]
+if {[reset_source $own_reset] ne [reset_source $read_reset]} {
+  attach $register RESET_B $read_reset
 }
 set write_access [gate sg13g2_mux2_1 $home eco_write_access [list S $access A1 $write]]
 set enable [gate sg13g2_mux2_1 $home eco_afe_cfg_write [list S $write_access A1 $select]]
@@ -366,6 +389,20 @@ foreach fan $fans {
   set net [gate sg13g2_buf_4 $point "eco_iq_swap_fan_[incr index]" [list A $drive]]
   foreach mux $fan {
     attach $mux S $net
+  }
+}
+
+# No net may drive more than the library's fanout limit of 8
+# (default_max_fanout), counted over the cells' input pins.
+foreach net $eco_nets {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    utl::error FLW 950 "[$net getName] would drive $loads inputs, over the fanout limit of 8"
   }
 }
 

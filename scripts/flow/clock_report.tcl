@@ -169,6 +169,16 @@ if {[info exists ::env(NETWORK)] && $::env(NETWORK)} {
     }
   }
 
+  # whether no output of an instance is on a net
+  proc outputs_open {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   proc plain {name} {
     return [string map {\\ {}} $name]
   }
@@ -296,6 +306,9 @@ if {[info exists ::env(NETWORK)] && $::env(NETWORK)} {
       set kind physical
     } elseif {[get_lib_cells -quiet $cell] eq ""} {
       error "$name: $cell is of type [$master getType] and has no timing model"
+    } elseif {[string match spare_* $name] && [outputs_open $inst]} {
+      # an unused spare, not a hold cell even where it is a delay cell
+      set kind spare
     } elseif {[string match sg13g2_dlygate* $cell] || [regexp {^hold[0-9]+$} [lindex [split $name /] end]]} {
       set kind hold
       lappend holds $inst

@@ -20,6 +20,7 @@ GROUPS = {
     "hold": "Hold delay cells",
     "sram": "SRAMs",
     "physical": "Fill, decap and antenna",
+    "spare": "Spare cells with open outputs",
 }
 ROLES = ("clock_trunk", "clock_branch", "clock_leaf", "clock_pad")
 FIELDS = {

@@ -140,5 +140,19 @@ expect wire_table_sinks fail "FLW-0978" openroad -no_init -exit "$wire/run.tcl"
 rm "$wire/clock_wire.tsv"
 expect wire_table_missing fail "FLW-0976" openroad -no_init -exit "$wire/run.tcl"
 
+# The mapping of a metal-only change refuses a list of spares to keep out
+# that names a cell other than a spare, or a spare that the layout lacks.
+# The example tree's database stands in for the layout: both stops come
+# before the change is read.
+printf 'u_afe_fifo/_1710_ A\n' > "$out/avoid_other.txt"
+printf 'spare_00_0_mux2_1_0 A1\n' > "$out/avoid_missing.txt"
+touch "$out/avoid_change.tcl"
+expect eco_avoid_not_spare fail "not a spare's pin: u_afe_fifo/_1710_ A" \
+  env ODB=$example/clock_example.odb CHANGE="$out/avoid_change.tcl" OUT="$out/avoid.odb" \
+  NETS="$out/avoid_nets.txt" AVOID="$out/avoid_other.txt" openroad -no_init -no_splash -exit flow/eco_apply.tcl
+expect eco_avoid_missing fail "FLW-0998" \
+  env ODB=$example/clock_example.odb CHANGE="$out/avoid_change.tcl" OUT="$out/avoid.odb" \
+  NETS="$out/avoid_nets.txt" AVOID="$out/avoid_missing.txt" openroad -no_init -no_splash -exit flow/eco_apply.tcl
+
 echo "checks selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
