@@ -231,8 +231,10 @@ release 1.1.
        equivalence would fail on resets.
      - minor
      - Spare flip-flops take the reset of their nearest ungated clk_core
-       register in the base, and the change moves the one it takes onto the
-       register file's reset.
+       register in the base. The change keeps the reset of the one it takes
+       when buffers join it to the register file's reset, and moves it onto
+       that net otherwise; it stops on any net over the fanout limit of 8
+       (moving it had loaded the register file's reset net with nine).
      - Equivalence of the change's netlist, and its bench on that netlist from
        random starts (gatesim)
    * - E5
