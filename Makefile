@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff handoff-iq-swap handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -56,23 +56,35 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/extract.tcl
 # session of its own, because with both corners loaded the fast model takes
 # the slow clock-to-output delays.
 HANDOFF = build/handoff
-HANDOFF_INPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final_slow.spef 6_final_fast.spef)
+HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_SPEF_SLOW = $(HANDOFF_RESULTS)/6_final_slow.spef
+HANDOFF_SPEF_FAST = $(HANDOFF_RESULTS)/6_final_fast.spef
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v) $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST)
 HANDOFF_VIEWS = eqrx.gds eqrx.v eqrx_slow_maxrc.spef eqrx_fast_minrc.spef eqrx.lef eqrx_slow.lib eqrx_fast.lib \
 	sdc/func/eqrx.sdc sdc/shift/eqrx.sdc
-views = FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 3 -exit scripts/flow/views.tcl
+views = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 3 -exit scripts/flow/views.tcl
 
 handoff: eco
+	$(MAKE) --no-print-directory handoff-views
+
+# The views of the change's layout take sign-off's extraction of it, since
+# its route writes no extraction of each corner.
+handoff-iq-swap: iq-swap
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_iq_swap HANDOFF_RESULTS=$(IQ_SWAP_RESULTS) \
+	  HANDOFF_SPEF_SLOW=$(IQ_SWAP_SPEF)/slow_1p08V_125C.spef HANDOFF_SPEF_FAST=$(IQ_SWAP_SPEF)/fast_1p32V_m40C.spef
+
+handoff-views:
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eqrx.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/eqrx.v
-	cp $(ECO_RESULTS)/6_final_slow.spef $(HANDOFF)/eqrx_slow_maxrc.spef
-	cp $(ECO_RESULTS)/6_final_fast.spef $(HANDOFF)/eqrx_fast_minrc.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/eqrx.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/eqrx.v
+	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF)/eqrx_slow_maxrc.spef
+	cp $(HANDOFF_SPEF_FAST) $(HANDOFF)/eqrx_fast_minrc.spef
 	cp -r constraints/func constraints/shift $(HANDOFF)/sdc/
 	VIEW=lef OUT=$(HANDOFF)/eqrx.lef $(views)
-	VIEW=slow SPEF=$(ECO_RESULTS)/6_final_slow.spef OUT=$(HANDOFF)/eqrx_slow.lib $(views)
-	VIEW=fast SPEF=$(ECO_RESULTS)/6_final_fast.spef OUT=$(HANDOFF)/eqrx_fast.lib $(views)
+	VIEW=slow SPEF=$(HANDOFF_SPEF_SLOW) OUT=$(HANDOFF)/eqrx_slow.lib $(views)
+	VIEW=fast SPEF=$(HANDOFF_SPEF_FAST) OUT=$(HANDOFF)/eqrx_fast.lib $(views)
 	for file in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$file || { echo "handoff: $$file not written"; exit 1; }; done
 
 # through global placement, for CI
