@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff handoff-iq-swap handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff handoff-base handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -64,14 +64,14 @@ HANDOFF_VIEWS = eqrx.gds eqrx.v eqrx_slow_maxrc.spef eqrx_fast_minrc.spef eqrx.l
 	sdc/func/eqrx.sdc sdc/shift/eqrx.sdc
 views = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 3 -exit scripts/flow/views.tcl
 
-handoff: eco
-	$(MAKE) --no-print-directory handoff-views
-
-# The views of the change's layout take sign-off's extraction of it, since
-# its route writes no extraction of each corner.
-handoff-iq-swap: iq-swap
-	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_iq_swap HANDOFF_RESULTS=$(IQ_SWAP_RESULTS) \
+# Release 1.2 is the change's layout. Its views take sign-off's extraction
+# of it, since its route writes no extraction of each corner.
+handoff: iq-swap
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(IQ_SWAP_RESULTS) \
 	  HANDOFF_SPEF_SLOW=$(IQ_SWAP_SPEF)/slow_1p08V_125C.spef HANDOFF_SPEF_FAST=$(IQ_SWAP_SPEF)/fast_1p32V_m40C.spef
+
+handoff-base: eco
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_base
 
 handoff-views:
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
