@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import glob
+import itertools
 import json
 import os
 import re
@@ -109,6 +110,30 @@ TREE_ROWS = [
 ]
 
 
+SPARES = os.path.join(ROOT, "flow", "spares.tcl")
+SPARE_TIE = "sg13g2_tielo"
+
+# sky130hd cell of the same function and drive as each spare cell
+SPARE_CELLS = {
+    "sg13g2_sdfrbpq_1": ("scan flip-flop with reset", "sky130_fd_sc_hd__sdfrtp_1"),
+    "sg13g2_mux2_1": ("multiplexer", "sky130_fd_sc_hd__mux2_1"),
+    "sg13g2_nand2_1": ("NAND", "sky130_fd_sc_hd__nand2_1"),
+    "sg13g2_nor2_1": ("NOR", "sky130_fd_sc_hd__nor2_1"),
+    "sg13g2_and2_1": ("AND", "sky130_fd_sc_hd__and2_1"),
+    "sg13g2_or2_1": ("OR", "sky130_fd_sc_hd__or2_1"),
+    "sg13g2_inv_1": ("inverter", "sky130_fd_sc_hd__inv_1"),
+    "sg13g2_buf_4": ("buffer", "sky130_fd_sc_hd__buf_4"),
+    "sg13g2_dlygate4sd3_1": ("delay", "sky130_fd_sc_hd__dlygate4sd3_1"),
+    SPARE_TIE: ("tie low", "sky130_fd_sc_hd__conb_1"),
+}
+
+# The group count depends on the floorplan, so it is taken from the placement
+# of the base of release 1.2 (FLW 983 of flow/spares.tcl) with the cells and
+# area reported there. The generator stops once the mix no longer gives those
+# figures.
+SPARE_RUN = {"release": "1.2", "record": "Release 1.2", "groups": 44, "cells": 1012, "area": 15887}
+
+
 # clock tree scripts
 
 def tcl_code(path):
@@ -116,11 +141,20 @@ def tcl_code(path):
         return "\n".join(line for line in handle.read().splitlines() if not line.lstrip().startswith("#"))
 
 
-def tcl_setting(text, path, name):
-    match = re.search(r"^set ::%s (\{[^}]*\}|\S+)" % re.escape(name), text, flags=re.M)
+def tcl_setting(text, path, name, scope="::"):
+    match = re.search(r"^set %s (\{[^}]*\}|\S+)" % re.escape(scope + name), text, flags=re.M)
     if not match:
-        raise KeyError("%s sets no ::%s" % (os.path.relpath(path, ROOT), name))
+        raise KeyError("%s sets no %s" % (os.path.relpath(path, ROOT), scope + name))
     return match.group(1).strip("{}").split()
+
+
+def same_cells(placed, listed, unlisted, unplaced):
+    missing = sorted(placed - set(listed))
+    if missing:
+        raise KeyError("%s: %s" % (unlisted, ", ".join(missing)))
+    unused = sorted(set(listed) - placed)
+    if unused:
+        raise KeyError("%s: %s" % (unplaced, ", ".join(unused)))
 
 
 def tree_plan():
@@ -136,12 +170,7 @@ def tree_plan():
     }
     placed = set(re.findall(r"\bsg13g2_\w+", tree + balance))
     rows = {row["ihp"]["name"]: row for row in TREE_ROWS}
-    missing = sorted(placed - set(rows))
-    if missing:
-        raise KeyError("clock tree cells without a row: %s" % ", ".join(missing))
-    unused = sorted(set(rows) - placed)
-    if unused:
-        raise KeyError("rows for cells that the clock tree scripts never place: %s" % ", ".join(unused))
+    same_cells(placed, rows, "clock tree cells without a row", "rows for cells that the clock tree scripts never place")
     unbounded = sorted(set(rows) - set(plan["bounds"]))
     if unbounded:
         raise KeyError("no load bound in ::clock_buffers for %s" % ", ".join(unbounded))
@@ -149,6 +178,79 @@ def tree_plan():
         if role not in rows[plan[role]]["role"].split(", "):
             raise KeyError("the %s cell %s is not given that role" % (role, plan[role]))
     return plan
+
+
+# spare cell script
+
+def spare_plan():
+    code = tcl_code(SPARES)
+    mix = tcl_setting(code, SPARES, "spare_mix", scope="")
+    plan = {
+        "mix": [(name, int(count)) for name, count in zip(mix[0::2], mix[1::2])],
+        "pitch": float(tcl_setting(code, SPARES, "spare_pitch", scope="")[0]),
+        "tie_fanout": int(tcl_setting(code, SPARES, "spare_tie_fanout", scope="")[0]),
+    }
+    placed = set(re.findall(r"\bsg13g2_\w+", code))
+    listed = {name for name, count in plan["mix"]} | {SPARE_TIE}
+    same_cells(placed, SPARE_CELLS, "spare cells without a sky130hd counterpart",
+               "counterparts for cells that flow/spares.tcl never places")
+    if placed != listed:
+        raise KeyError("flow/spares.tcl places %s outside spare_mix" % ", ".join(sorted(placed - listed)))
+    return plan
+
+
+# liberty functions
+
+LOGIC = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!&*|+()])")
+STORAGE_FUNCTIONS = ("next_state", "clocked_on", "clear", "preset", "data_in", "enable")
+
+
+def logic(expression, variables):
+    code = []
+    position = 0
+    previous = ""
+    expression = expression.strip()
+    while position < len(expression):
+        match = LOGIC.match(expression, position)
+        if not match:
+            raise KeyError("unsupported Liberty function %r" % expression)
+        token = match.group(1)
+        position = match.end()
+        # a space between two operands is an AND in Liberty
+        if previous not in ("", "!", "&", "*", "|", "+", "(") and token not in ("&", "*", "|", "+", ")"):
+            code.append("and")
+        if token in ("0", "1"):
+            code.append(str(token == "1"))
+        elif token == "!":
+            code.append("not")
+        elif token in ("&", "*"):
+            code.append("and")
+        elif token in ("|", "+"):
+            code.append("or")
+        elif token in ("(", ")"):
+            code.append(token)
+        elif token in variables:
+            code.append("values[%r]" % token)
+        else:
+            raise KeyError("Liberty function %r names an unknown pin %s" % (expression, token))
+        previous = token
+    compiled = compile(" ".join(code), expression, "eval")
+    return tuple(bool(eval(compiled, {}, {"values": dict(zip(variables, bits))}))
+                 for bits in itertools.product((False, True), repeat=len(variables)))
+
+
+def behaviour(library):
+    inputs = sorted(group.name for group in library.cell.groups
+                    if group.kind == "pin" and group.attrs.get("direction") == "input")
+    storage = [group for group in library.cell.groups if group.kind in ("ff", "latch")]
+    # state variables are compared by position, since the kits name them apart
+    variables = inputs + [variable for group in storage for variable in group.args]
+    outputs = {logic(group.attrs["function"], variables) for group in library.cell.groups
+               if group.kind == "pin" and group.attrs.get("direction") == "output" and "function" in group.attrs}
+    functions = [(group.kind, sorted((key, logic(group.attrs[key], variables))
+                                     for key in STORAGE_FUNCTIONS if key in group.attrs))
+                 for group in storage]
+    return {"inputs": inputs, "outputs": outputs, "storage": functions}
 
 
 # liberty reading
@@ -447,6 +549,29 @@ def describe_buffer(pdk, entry, load):
     return {"name": entry["name"], "width": width, "height": height, "load": load, "views": views}
 
 
+def describe_spare(pdk, name):
+    function, counterpart = SPARE_CELLS[name]
+    entries = {
+        "sky130": cell(SKY130_CELLS, "sky130_fd_sc_hd", "sky130_fd_sc_hd__", counterpart, SKY130_CORNERS),
+        "ihp": cell(IHP_CELLS, "sg13g2_stdcell", "sg13g2_stdcell_", name, IHP_CORNERS),
+    }
+    kits = {}
+    for kit, entry in entries.items():
+        width, height = lef_size(os.path.join(pdk, entry["lef"]), entry["name"])
+        libraries = [Library(path, entry["name"]) for path in liberty_paths(pdk, entry)]
+        kits[kit] = {
+            "name": entry["name"], "width": width, "height": height,
+            "views": [{"role": role_of(corner_of(library.path, entry["prefix"]))} for library in libraries],
+            "behaviour": behaviour(libraries[0]),
+        }
+    sky130, ihp = kits["sky130"]["behaviour"], kits["ihp"]["behaviour"]
+    # a tie cell may stand for one of the levels of a cell that gives both
+    outputs = ihp["outputs"] <= sky130["outputs"] if not ihp["inputs"] else ihp["outputs"] == sky130["outputs"]
+    if sky130["inputs"] != ihp["inputs"] or not outputs or sky130["storage"] != ihp["storage"]:
+        raise KeyError("%s does not have the Liberty function of %s" % (counterpart, name))
+    return function, kits["sky130"], kits["ihp"]
+
+
 def core_period(path):
     with open(path) as handle:
         design = json.load(handle)
@@ -473,6 +598,20 @@ def area(value):
     return "{:,.1f}".format(value) if value < 1000 else "{:,.0f}".format(value)
 
 
+def pair_columns(sky130, ihp, count=1):
+    sky130_area = count * sky130["width"] * sky130["height"]
+    ihp_area = count * ihp["width"] * ihp["height"]
+    return [
+        "``%s``" % sky130["name"],
+        "%.2f x %.2f" % (sky130["width"], sky130["height"]),
+        area(sky130_area),
+        "``%s``" % ihp["name"],
+        "%.2f x %.2f" % (ihp["width"], ihp["height"]),
+        area(ihp_area),
+        "%.2f" % (ihp_area / sky130_area),
+    ]
+
+
 def page(pdk):
     reference_period = core_period(REFERENCE_DESIGN)
     ihp_period = core_period(IHP_DESIGN)
@@ -484,6 +623,12 @@ def page(pdk):
     for row in TREE_ROWS:
         load = plan["bounds"][row["ihp"]["name"]]
         trees.append((row, describe_buffer(pdk, row["sky130"], load), describe_buffer(pdk, row["ihp"], load)))
+    spare = spare_plan()
+    spares = [(count,) + describe_spare(pdk, name) for name, count in spare["mix"]]
+    # a spare flip-flop ties only D, as its clock, reset, scan enable and scan input are connected
+    tied = sum(count * (1 if ihp["behaviour"]["storage"] else len(ihp["behaviour"]["inputs"]))
+               for count, function, sky130, ihp in spares)
+    spares.append((-(-tied // spare["tie_fanout"]),) + describe_spare(pdk, SPARE_TIE))
 
     lines = [
         ".. Generated by scripts/macro_map.py from the LEF and Liberty views of the",
@@ -599,18 +744,7 @@ def page(pdk):
         "layout.")
     rows = []
     for row, sky130, ihp in trees:
-        sky130_area = sky130["width"] * sky130["height"]
-        ihp_area = ihp["width"] * ihp["height"]
-        rows.append([
-            row["role"],
-            "``%s``" % sky130["name"],
-            "%.2f x %.2f" % (sky130["width"], sky130["height"]),
-            area(sky130_area),
-            "``%s``" % ihp["name"],
-            "%.2f x %.2f" % (ihp["width"], ihp["height"]),
-            area(ihp_area),
-            "%.2f" % (ihp_area / sky130_area),
-        ])
+        rows.append([row["role"]] + pair_columns(sky130, ihp))
     lines += table(["Role", "sky130hd", "Size", "Area (um2)", "IHP SG13G2", "Size", "Area (um2)",
                     "IHP / sky130"], rows)
     lines.append("")
@@ -645,6 +779,49 @@ def page(pdk):
         "section. It counts the ``clock_`` cells by cell and role, and fails if "
         "any of them is not one of the IHP buffers above.")
 
+    lines += ["Spare cells", "-----------", ""]
+    lines += paragraph(
+        "The base layout of the IHP build contains spare cells for metal-only "
+        "changes. ``flow/spares.tcl`` places a group of them at every point of a "
+        "%.0f um grid where the rows are free of SRAMs and their keep-outs. The "
+        "gate inputs and the flip-flops' D inputs are tied low through the tie "
+        "cells of the group, at most %d on each, and outputs are left open. The "
+        "spare flip-flops hang on the clk_core tree, take the reset and scan "
+        "enable of the nearest ungated clk_core register, and are stitched into "
+        "the core scan chains." % (spare["pitch"], spare["tie_fanout"]))
+    lines += paragraph(
+        "The sky130hd reference has no layout and no spares. Its column gives the "
+        "cell of the same function and drive that a sky130hd build of the same "
+        "mix would place. The kit has no tie-low cell, so ``%s`` stands for the "
+        "tie cell with its low output. ``scripts/macro_map.py`` stops if the "
+        "Liberty function of a sky130hd cell differs from that of its IHP cell. "
+        "Sizes are per cell, and areas are for the cells of one group."
+        % SPARE_CELLS[SPARE_TIE][1])
+    rows = []
+    totals = {"count": 0, "sky130": 0.0, "ihp": 0.0}
+    for count, function, sky130, ihp in spares:
+        totals["count"] += count
+        totals["sky130"] += count * sky130["width"] * sky130["height"]
+        totals["ihp"] += count * ihp["width"] * ihp["height"]
+        rows.append([function, count] + pair_columns(sky130, ihp, count))
+    rows.append(["group", totals["count"], "", "", area(totals["sky130"]), "", "", area(totals["ihp"]),
+                 "%.2f" % (totals["ihp"] / totals["sky130"])])
+    lines += table(["Function", "Per group", "sky130hd", "Size", "Area (um2)", "IHP SG13G2", "Size",
+                    "Area (um2)", "IHP / sky130"], rows)
+    lines.append("")
+    groups = SPARE_RUN["groups"]
+    if groups * totals["count"] != SPARE_RUN["cells"] or round(groups * totals["ihp"]) != SPARE_RUN["area"]:
+        raise KeyError("%d groups of the spare mix give %d cells and %.0f um2, but the base of release %s had "
+                       "%d cells and %d um2" % (groups, groups * totals["count"], groups * totals["ihp"],
+                                                SPARE_RUN["release"], SPARE_RUN["cells"], SPARE_RUN["area"]))
+    lines += paragraph(
+        "The base of release %s (runs, \"%s\") has %d groups, %s spare cells in all. "
+        "Their area in IHP SG13G2, summed from the LEF outlines above, is %s um2, "
+        "the figure that ``flow/spares.tcl`` reports for that placement. The same "
+        "groups would take %s um2 in sky130hd."
+        % (SPARE_RUN["release"], SPARE_RUN["record"], groups, "{:,}".format(groups * totals["count"]),
+           area(groups * totals["ihp"]), area(groups * totals["sky130"])))
+
     macro = described[0][1]
     typical_only = all(view["role"] == "typical" for view in macro["views"])
     corners = ", ".join(view["corner"] for view in macro["views"])
@@ -658,6 +835,7 @@ def page(pdk):
             "reference timing figure that rests on them." % (macro["name"], corners))
     cells = [entry for row, sky130, ihp in described + trees if isinstance(row["ihp"]["libs"], list)
              for entry in (sky130, ihp)]
+    cells += [entry for count, function, sky130, ihp in spares for entry in (sky130, ihp)]
     if all({view["role"] for view in entry["views"]} == set(ORDER) for entry in cells):
         lines += paragraph(
             "The standard cells on this page, the tree buffers included, have "
