@@ -12,9 +12,13 @@ Oban-EQRX interface description.
 Deliverables
 ------------
 
-No layout view is kept in the repository. ``make handoff`` writes them into
-``build/handoff`` from the layout that the ECO stage repairs (the flow variant
-eco), and fails if one of its inputs is missing or a view comes out empty.
+No layout view is kept in the repository. Release 1.2 is the base layout
+with the metal-only change AFE_CFG.IQ_SWAP (section Metal-only changes).
+``make handoff`` writes its views into ``build/handoff`` from the change's
+layout (the flow variant iq_swap), and ``make handoff-base`` writes the
+base's views into ``build/handoff_base`` from the layout that the ECO stage
+repairs (the flow variant eco). Each fails if one of its inputs is missing
+or a view comes out empty.
 
 ========================  ========================================  ==========
 File                      Contents                                  Made by
@@ -38,7 +42,11 @@ File                      Contents                                  Made by
 The ECO stage's files and the constraint files are copied as they stand.
 Both parasitic files come from the ECO stage's last extraction of the final
 wiring with the kit's rules. The slow file carries 1.12 times and the fast
-file 0.88 times the typical capacitance, as sign-off does.
+file 0.88 times the typical capacitance, as sign-off does. In the change's
+views the GDS and the netlist come from the change's route and the flow's
+report and GDS steps, and both parasitic files are sign-off's extraction of
+the change's layout, with the same scaling, because that route writes no
+extraction of each corner.
 
 OpenROAD writes the abstract (``write_abstract_lef``) and the models
 (``write_timing_model``) from the final database, in
@@ -115,9 +123,9 @@ Static IR drop
 
 The static drop inside the block, from the straps to every cell, must stay
 within 3% of the supply on each rail at the power of the sustained workload.
-This is the block's own share of the chip's budget. Sign-off of release 1.1
-reads a worst drop of 0.13% on VDD and 0.11% on VSS, with ideal supplies at
-the straps. Drops add across levels, so the chip's grid must deliver the
+This is the block's own share of the chip's budget. Sign-off of the change's
+layout of release 1.2 reads a worst drop of 0.11% on VDD and 0.11% on VSS,
+with ideal supplies at the straps. Drops add across levels, so the chip's grid must deliver the
 straps within the chip budget less 3%.
 
 Clocks
@@ -175,22 +183,22 @@ Timing model figures
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures in this section were read by ``scripts/flow/model_figures.py``
-from the models of release 1.1, which ``make handoff`` wrote from the final
-layout of its clean build. Clock latency is given for the rising edge, from
+from the models of release 1.2, which ``make handoff`` wrote from
+the change's layout. Clock latency is given for the rising edge, from
 the model's minimum to its maximum clock tree path between the clock pin and
 the block's registers.
 
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
 ========  ================  ================
-clk_core  1.386 to 1.948    0.620 to 0.876
-clk_afe   0.905 to 1.001    0.389 to 0.422
-clk_reg   0.757 to 0.842    0.318 to 0.355
+clk_core  1.372 to 1.971    0.610 to 0.875
+clk_afe   0.919 to 1.033    0.395 to 0.433
+clk_reg   0.758 to 0.843    0.318 to 0.352
 ========  ================  ================
 
 Each port figure is the larger of the rising and falling values. Setup and
 hold count from the clock edge at the block's pin. The models give each
-output the capacitance of its net inside the block as the pin's own (36.8 fF
+output the capacitance of its net inside the block as the pin's own (37.0 fF
 for mac_valid at slow), and a chip's timing adds that to the load it puts on
 the pin, so the clock-to-output delay is read at the pin's capacitance plus
 the 20 fF load of the constraints. The
@@ -202,14 +210,14 @@ functional output.
 ==========  ========  ===============  =========  =========
 Port        Clock     Arc              Slow (ns)  Fast (ns)
 ==========  ========  ===============  =========  =========
-afe_valid   clk_afe   setup            -0.201     -0.116
-afe_valid   clk_afe   hold             0.347      0.169
-mac_ready   clk_core  setup            1.094      0.270
-mac_ready   clk_core  hold             1.204      0.524
-mac_valid   clk_core  clock to output  2.855      1.178
-reg_req     clk_reg   setup            0.422      0.140
-reg_req     clk_reg   hold             0.096      0.045
-reg_ack     clk_reg   clock to output  1.506      0.617
+afe_valid   clk_afe   setup            -0.201     -0.120
+afe_valid   clk_afe   hold             0.349      0.174
+mac_ready   clk_core  setup            0.850      0.198
+mac_ready   clk_core  hold             1.261      0.547
+mac_valid   clk_core  clock to output  2.903      1.200
+reg_req     clk_reg   setup            0.409      0.136
+reg_req     clk_reg   hold             0.093      0.045
+reg_ack     clk_reg   clock to output  1.504      0.617
 ==========  ========  ===============  =========  =========
 
 The capacitance of a pin is that of its net inside the block, with the
@@ -218,13 +226,13 @@ corner's parasitics.
 ==========  =========  =========
 Pin         Slow (fF)  Fast (fF)
 ==========  =========  =========
-afe_valid   61.0       48.7
-mac_ready   32.3       26.1
-reg_req     6.4        5.8
+afe_valid   62.1       49.6
+mac_ready   29.5       24.0
+reg_req     8.0        7.1
 clk_core    17.3       19.5
 clk_afe     18.1       20.1
-clk_reg     17.0       19.2
-test_mode   18.6       20.5
+clk_reg     16.9       19.1
+test_mode   18.2       20.1
 ==========  =========  =========
 
 Each clock pin drives a single ``sg13g2_buf_16`` at the pin, the first stage
@@ -279,9 +287,11 @@ outputs low until then. After the clock tree the flow reorders each chain so
 that neighbours share a clock leaf where they can. The order on a chain is
 therefore given by the final netlist alone, and test patterns must be made
 from the netlist of the same release. The lengths were counted in the final
-netlist of release 1.1, 7,851 flip-flops in all. The core chains 0 to 7 hold
-901, 901, 901, 903, 901, 905, 905 and 902 flip-flops. A full load or unload
-therefore takes 905 shifts, 36.2 us at 40 ns. The chains do not invert.
+netlist of release 1.2, 7,939 flip-flops in all, 88 of them the spare
+groups' (section Metal-only changes), which are on the core chains whether
+a change takes them or not. The core chains 0 to 7 hold 912, 912, 912, 914,
+912, 916, 916 and 913 flip-flops. A full load or unload therefore takes 916
+shifts, 36.6 us at 40 ns. The chains do not invert.
 
 =========  =========  =======  ===============================
 Phase      test_mode  scan_en  Clock period
@@ -414,17 +424,17 @@ The following was not checked for the hand-off views.
 * The Liberty models were not compared with flat timing of the block's
   netlist and parasitics at a chip top. Against timing of the layout alone,
   with the same constraints and parasitics and a 20 fF load
-  (``scripts/flow/views.tcl`` with ``PORT_PATHS``), the models'
-  clock-to-output as a chip's timing reads them (``sta`` on the model with
-  a 20 fF load gave 2.855 ns for mac_valid, as the table) is 0.051 ns short
-  at slow for mac_valid (2.855 against 2.906 ns) and 0.021 ns at fast
-  (1.178 against 1.199 ns), where the model lumps the output net's 36.8 fF
-  and leaves out its resistance; for reg_ack it is 0.021 and 0.009 ns long
-  (1.506 against 1.485 ns, 0.617 against 0.608 ns). A chip top should keep
-  0.05 ns of margin on mac_valid.
+  (``scripts/flow/views.tcl`` with ``PORT_PATHS``, on the change's layout
+  of release 1.2), the models' clock-to-output as a chip's timing reads them
+  is 0.054 ns short at slow for mac_valid (2.903 against 2.957 ns) and
+  0.022 ns at fast (1.200 against 1.222 ns), where the model lumps the
+  output net's 37.0 fF and leaves out its resistance; for reg_ack it is
+  0.020 and 0.009 ns long (1.504 against 1.484 ns, 0.617 against
+  0.608 ns). A chip top should keep 0.06 ns of margin on mac_valid.
 * The models' clock latencies are lower than the register arrivals that
-  sign-off times with the constraints' 5% derate (clk_core 1.916 to
-  2.100 ns at slow), and they are not the block's insertion delay.
+  sign-off times with the constraints' 5% derate (clk_core 1.919 to
+  2.123 ns at slow on the base of release 1.2), and they are not the
+  block's insertion delay.
 * The models hold scalar setup and hold values for an ideal edge at each pin.
   The effect of a slow transition from the chip's driver on the block's first
   gates is not in them.
@@ -437,4 +447,6 @@ The following was not checked for the hand-off views.
   obstruction at the short edges, was not tried. The abstract's pins and
   straps were compared with the DEF of the release 1.1 layout (103 pins,
   every signal pin on Metal3), but its obstructions were not compared with
-  the GDS.
+  the GDS. Release 1.2 is built with the same outline and pin placement,
+  and sign-off's frozen check holds the change's pins and outline to the
+  base's, but its abstract was not compared with its DEF.

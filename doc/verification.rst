@@ -279,6 +279,41 @@ Known weaknesses
 * The unknown-value checks on the mac and reg outputs have no effect under
   Verilator, which simulates two states.
 
+The change AFE_CFG.IQ_SWAP
+--------------------------
+
+The bench of the change is a patch (``eco/iq_swap/tb.patch``) that
+``make eco-source`` applies to a copy of the bench, beside the patched RTL.
+Its AFE source can exchange the I and Q lines of the board, and the twelve
+runs check the register in these steps, the resets runs taking the last:
+
+* The exchanged input holds no frame while IQ_SWAP is clear, so the bit is
+  seen to act.
+* With IQ_SWAP set before the other registers, every frame of the exchanged
+  input decodes as the unexchanged run does, and CTRL written whole during a
+  frame leaves the bit set and every byte correct. The same frame traced
+  compares every equalizer output and the taps.
+* IQ_SWAP cleared in the payload of a frame still ends that frame with its
+  byte count, and no later frame of the exchanged input is found. Set in the
+  payload of the first frame, it leaves that frame unfound and the following
+  frames whole.
+* Ramp chips written while the bit is set show every capture ring word whole
+  in one orientation, changing once, within the window that the
+  specification gives (section Registers).
+* The bit reads back at both values, is cleared only by rst_core_n, and is
+  written and read in the first clk_reg cycle after each reset releases,
+  including rst_core_n in test mode with clk_core stopped.
+
+Sign-off of the change (``signoff/eqrx_iq_swap.toml``) runs this bench on the
+patched RTL, on its synthesis and on the change's final netlist, and proves
+the final netlist equivalent to the synthesis of the patched RTL with scan_en
+at 0. Its mutants draw is that of the base, since the draw comes from each
+expression's text, and none of its mutants falls in the new logic. The
+bench was also run against a set of 144 hand-made mutants of the new logic
+(the register, its enable and reset, the read-back, the 32 exchange
+multiplexers and their select) while it was written, and caught all of
+them, but that set is not in the repository and cannot be run again.
+
 Results to date
 ---------------
 

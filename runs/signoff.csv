@@ -1,15 +1,29 @@
 name,figure,value
 eqrx,bench_cycles_per_kchip,4000
-eqrx,cell_area_um2,1.09666e+06
+eqrx,cell_area_um2,1.12046e+06
 eqrx,core_area_um2,2.63216e+06
 eqrx,die_area_um2,2.66469e+06
-eqrx,excepted_endpoints,48162
+eqrx,excepted_endpoints,48700
 eqrx,exceptions,15
-eqrx,hold_slack_ns,0.037452
+eqrx,hold_slack_ns,0.050962
 eqrx,max_delays_ns,47.5
 eqrx,period_ns,7.5
-eqrx,power_mw,51.4729
-eqrx,setup_slack_ns,0.127626
+eqrx,power_mw,52.9606
+eqrx,setup_slack_ns,0.349258
 eqrx,synth_cells,61636
-eqrx,timed_endpoints,56442
-eqrx,wire_length_um,3.51881e+06
+eqrx,timed_endpoints,56887
+eqrx,wire_length_um,3.58529e+06
+eqrx_iq_swap,bench_cycles_per_kchip,4000
+eqrx_iq_swap,cell_area_um2,1.12046e+06
+eqrx_iq_swap,core_area_um2,2.63216e+06
+eqrx_iq_swap,die_area_um2,2.66469e+06
+eqrx_iq_swap,excepted_endpoints,48700
+eqrx_iq_swap,exceptions,15
+eqrx_iq_swap,hold_slack_ns,0.050963
+eqrx_iq_swap,max_delays_ns,47.5
+eqrx_iq_swap,period_ns,7.5
+eqrx_iq_swap,power_mw,53.0396
+eqrx_iq_swap,setup_slack_ns,0.186239
+eqrx_iq_swap,synth_cells,61920
+eqrx_iq_swap,timed_endpoints,56889
+eqrx_iq_swap,wire_length_um,3.61352e+06
