@@ -10,8 +10,10 @@ beside their pins. The figures up to placement come from the build of
 commit 71e2c38 (runs, "Closure build"), unless a section names another run.
 Release 1.0 (a73dd4d) rebuilt that layout from a clean checkout with
 identical databases, and the flow of release 1.1 changes nothing before the
-clock tree, so they stand for both releases. Figures of the clock tree and
-the final layout are those of release 1.1.
+clock tree, so they stand for both releases. Release 1.2 places the spare
+cells after global placement, and figures of the spares, the clock tree
+and the final layout are those of release 1.2 where a section says so and
+of release 1.1 elsewhere.
 
 Outline
 -------
@@ -316,10 +318,12 @@ pin.
 Status
 ------
 
-The layout of release 1.1 meets setup, hold, slew, capacitance and fanout in
-sign-off, with +0.128 ns of setup at slow and +0.037 ns of hold at fast,
-every clock pin within the 150 ps clock-path bound (119.4 ps at slow), every
-region under 60% to the final layout, and a clk_core spread at slow of
-0.183 ns (runs, "Release 1.1"). Release
-1.0 met the same checks, with four regions above 60% once its tree and hold
+The layout of release 1.2, the base with the change AFE_CFG.IQ_SWAP, meets
+setup, hold, slew, capacitance and fanout in sign-off, with +0.186 ns of
+setup at slow and +0.051 ns of hold at fast, every clock pin within the
+150 ps clock-path bound (127.5 ps at slow), every region at most 59.1% full
+with the spares counted, and a clk_core spread at slow of 0.204 ns (runs,
+"Release 1.2"). The base alone has +0.349 ns of setup. Release 1.1 met the
+same checks with +0.128 ns of setup, +0.037 ns of hold and a spread of
+0.183 ns (runs, "Release 1.1"), and release 1.0 met them, with four regions above 60% once its tree and hold
 cells were in (runs, "Release 1.0").

@@ -409,12 +409,12 @@ fast.
 Sign-off status
 ---------------
 
-Release 1.1 (7c7158e) is built from a clean checkout, and the views above
-were written from the final layout of that build. The release run of the
-sign-off command passes on that layout (runs, "Release 1.1"). On its extracted
-parasitics, sign-off finds +0.128 ns of setup slack at the slow corner and
-+0.037 ns of hold slack at the fast corner. The views of the earlier cut of
-release 1.1 (5f6e83d) are superseded.
+Release 1.2 (da35816) is built from a clean checkout, and the views above
+were written from the change's layout of that build. The release runs of the
+sign-off command pass on the base and on the change (runs, "Release 1.2").
+On the change's extracted parasitics, sign-off finds +0.186 ns of setup
+slack at the slow corner and +0.051 ns of hold slack at the fast corner. The
+views of release 1.1 (7c7158e) are superseded.
 
 What was not checked
 --------------------

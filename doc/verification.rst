@@ -393,4 +393,6 @@ equalizer's tap groups) to 20,000 random cycles, and so did the sign-off
 run of ``make signoff`` of release 1.1 (67 points), so those runs' checks
 are not a full proof. The sign-off runs of ``make signoff`` of release 1.0
 and of the earlier cut of release 1.1, and that of the closure build,
-proved every point.
+proved every point. In release 1.2 the runs of ``make signoff`` and the
+release runs alike left 63 of 25,151 points of the base and 69 of 25,154 of
+the change to random cycles.

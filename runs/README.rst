@@ -268,3 +268,38 @@ Run table
      - 0
      - 1,120,457 (sign-off figure)
      - Release 1.2
+   * - change on the base of release 1.2, side build
+     - 1b516d0 (base), 114e912 (change)
+     - change's layout in two rounds of mapping and route after an antenna
+       violation; sign-off without its six slowest groups, 24 passed, after
+       one failure of electrical on fanout 9
+     - +0.186
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,120,457 (sign-off figure)
+     - Release 1.2, "Antenna violations after the route", "A fanout of nine"
+   * - release 1.2, clean build
+     - 3bbdce1, then d9938fb
+     - ``make signoff --record``: SIGNOFF PASS for eqrx (29) and
+       eqrx_iq_swap (30), drc with extra rules included; own checks passed
+       on both layouts
+     - +0.186 (change), +0.349 (base)
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,120,457 (sign-off figure)
+     - Release 1.2, "Clean build and sign-off"
+   * - release 1.2, release runs
+     - da35816
+     - ``signoff run --release``: SIGNOFF PASS for eqrx (30) and
+       eqrx_iq_swap (31), records 16 of 16; views written
+     - +0.186 (change), +0.349 (base)
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,120,457 (sign-off figure)
+     - Release 1.2, "Release runs and views"

@@ -290,20 +290,109 @@ The picture marks the spares in use and the change's wiring: the exchange
 multiplexers around the FIFO in the west and the select, which crosses the
 strip from the register file in the east through five spare buffers.
 
-CI (``HOME= bash .ci/run`` in a fresh clone of ab60d0b) passed, with lock,
-design and bench of both configurations, the flow through global placement
-and the checks selftest (21 of 21).
+Clean build and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release was built in a fresh clone of 3bbdce1 with an empty build folder
+(r20). ``make eco ECO_THREADS=8`` reached the base GDS in 55 minutes and the
+ECO stage's GDS in 111. Every stage database from the floorplan to the
+ECO stage's final database has the checksum of the side build (d18), so the
+base figures above stand for this build. The clone was then brought to
+d9938fb, which changes no input of the base since 1b516d0 (only the
+change's mapping and route scripts and the make targets around them), and
+``make signoff SIGNOFF_ARGS=--record ECO_THREADS=8`` went on from the base in
+the same build folder. The change routed in two rounds as on the side
+build, with a database of the same checksum::
+
+    eco route antenna violation at spare_01_2_mux2_1_3/A1
+    [INFO FLW-0992] 57 spares taken, 19 passed over with a pin out of reach, 141 nets to route, select through 5 buffers and 4 fan-out buffers
+    eco map and route: routed in round 2
+    eco wiring: cells 348544 before, 348544 after; nets compared 70732, nets changed 142 (142 listed, 0 not), nets in the list 142, listed nets joined 142
+    SIGNOFF PASS eqrx_iq_swap: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS eqrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+drc with the kit's extra rules took 7,509 s for the base and 7,409 s for
+the change. Every own check passed on both layouts (``make -k checks
+checks-iq-swap``): the four-state reset check on the RTL and both final
+netlists, the scan shift through all ten chains (7,939 flip-flops), clock
+slew (127.5 ps at slow and 72.6 ps at fast on each layout's own extraction),
+TopMetal2 spacing, the floorplan check with every region at most 59.1%, and
+the change's wiring check. ``make signoff`` ended with status 0 after 2 h
+23 min, 4 h 14 min from the empty folder. ``runs/signoff.csv`` is its
+record of both configurations.
+
+The change against the base, on sign-off's figures and
+``scripts/eco/changed_paths.tcl`` with sign-off's slow extraction:
+
+==========================================  ===============  ===============
+Figure                                      Base             Change
+==========================================  ===============  ===============
+setup at slow (ns)                          +0.349           +0.186
+hold at fast (ns)                           +0.051           +0.051
+clk_core paths into chip_data, slow (ns)    +1.427           +0.186
+crossing bound into chip_data, slow (ns)    +5.719           +4.161
+select, AFE_CFG to chip_data, slow (ns)     none             +2.699
+AFE_CFG write, slow (ns)                    none             +4.367
+power on the workload, typical (mW)         52.96            53.04
+clock_power_mw (mW)                         13.31            13.31
+wire length (mm)                            3,585.3          3,613.5
+cells added, removed, moved, resized        none             0, 0, 0, 0
+nets rerouted                               none             142
+bench cycles per 1,000 chips                4,000            4,000
+==========================================  ===============  ===============
+
+The worst setup path of the change is a FIFO read through a changed word
+net. The FIFO's read multiplexer (an ``sg13g2_nand2_1``) now drives 99 fF to
+two exchange multiplexers, at 0.92 ns of transition, over the 0.8 ns to which
+the ECO stage holds the base's data nets but within the kit's limit. A
+metal-only change cannot resize it, and the path keeps +0.186 ns. The
+slowest of the word nets is u_afe_fifo/_0026_ (``sg13g2_nand2_1``, 815 um,
+1.231 ns, against 1.425 ns in the trial estimate), and ten data nets of the
+change's layout are over 0.8 ns (``scripts/flow/data_transitions.tcl`` on
+sign-off's slow extraction), against four in the base::
+
+    2   99.1951    0.9236    0.8046    7.7807 v u_afe_fifo/_1473_/Y (sg13g2_nand2_1)
+    1   70.8028    0.3852    0.7539    8.5346 v spare_02_2_mux2_1_5/X (sg13g2_mux2_1)
+                   0.3858    0.0148    8.5493 v u_afe_fifo/chip_data[20]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+Sign-off's mutants draw of the change is that of the base (27 of 30 and 18
+of 20 caught, the same survivors), since the draw comes from each
+expression's text, and none of its mutants lies in the new logic.
+
+The RTL check of both runs left compare points of the equalizer's group
+sums to 20,000 random cycles, as in earlier releases: 63 of 25,151 for the
+base and 69 of 25,154 for the change, so it is not a full proof.
+
+Release runs and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` wrote ``runs/signoff.csv``, committed as da35816. In a fresh
+clone of da35816 whose build folder was the clean build's, ``signoff run
+signoff/eqrx.toml --release -j 7`` and ``signoff run
+signoff/eqrx_iq_swap.toml --release -j 7`` ran side by side, each with its
+own output folder::
+
+    SIGNOFF PASS eqrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS eqrx_iq_swap: 31 passed; not applicable: rebuilt, levels, faults
+
+Both records matched (16 of 16 figures each) in 23 and 25 minutes. The RTL
+check again left 63 and 69 points to random cycles. ``make -o iq-swap
+handoff`` then wrote the nine views of the change's layout in 4 minutes.
+Their netlist, abstract and both timing models are byte for byte those that
+the integration notes were read from (written from the side build's change
+layout, which has the same checksum), and the SPEF and GDS differ only in
+their date records.
 
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The slow groups of the change's sign-off (coverage, mutants, gatesim,
-  rtl, drc, lvs) were not run on the side build.
-* The clean ``make signoff --record`` and the release runs were not run.
-* The base's sign-off ran as two partial runs, without the record check.
-* The base took its floorplan and global placement from the test build,
-  whose databases the flow rebuilt with the same checksums, and not from a
-  clean checkout.
+* The clean build went on from 3bbdce1 to d9938fb between the base and the
+  change, as above, rather than starting at one commit.
+* The hand-made mutants of the new logic, with which the change's bench was
+  written (144, all caught), are not in the repository, and sign-off's draw
+  has none in that logic.
+* The change's FIFO word nets reach 1.231 ns of transition, above the
+  0.8 ns that the base's data nets are held to.
 * The per-class clock corrections were checked on a second layout of the
   same placement only; the base is the first different placement balanced
   on them (0.204 ns at slow on sign-off's extraction).
