@@ -8,7 +8,7 @@ RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all test model-test function eco-source eco-model-test eco-synth iq-swap synth floorplan place cts route final eco handoff handoff-base handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
+.PHONY: all test model-test function eco-source eco-model-test eco-synth synth floorplan place cts route final eco handoff handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
@@ -46,7 +46,7 @@ eco: final
 
 # ORFS merges the base GDS again on every call of its finish target, so the
 # stage depends on the routed database, which is rewritten only when it changes.
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/extract.tcl flow/setrc.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/setrc.tcl
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
 
@@ -61,17 +61,13 @@ HANDOFF_SPEF_SLOW = $(HANDOFF_RESULTS)/6_final_slow.spef
 HANDOFF_SPEF_FAST = $(HANDOFF_RESULTS)/6_final_fast.spef
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v) $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST)
 HANDOFF_VIEWS = eqrx.gds eqrx.v eqrx_slow_maxrc.spef eqrx_fast_minrc.spef eqrx.lef eqrx_slow.lib eqrx_fast.lib \
-	sdc/func/eqrx.sdc sdc/shift/eqrx.sdc
+	sdc/constraints/func/eqrx.sdc sdc/constraints/func/eqrx_150.sdc sdc/constraints/shift/eqrx.sdc
 views = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 3 -exit scripts/flow/views.tcl
 
-# Release 1.2 is the change's layout. Its views take sign-off's extraction
-# of it, since its route writes no extraction of each corner.
-handoff: iq-swap
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(IQ_SWAP_RESULTS) \
-	  HANDOFF_SPEF_SLOW=$(IQ_SWAP_SPEF)/slow_1p08V_125C.spef HANDOFF_SPEF_FAST=$(IQ_SWAP_SPEF)/fast_1p32V_m40C.spef
-
-handoff-base: eco
-	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_base
+# The views of the layout, which serves both grades, with the functional
+# constraints of each.
+handoff: eco
+	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
@@ -81,7 +77,8 @@ handoff-views:
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/eqrx.v
 	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF)/eqrx_slow_maxrc.spef
 	cp $(HANDOFF_SPEF_FAST) $(HANDOFF)/eqrx_fast_minrc.spef
-	cp -r constraints/func constraints/shift $(HANDOFF)/sdc/
+	mkdir -p $(HANDOFF)/sdc/constraints
+	cp -r constraints/func constraints/shift constraints/grades.tcl $(HANDOFF)/sdc/constraints/
 	VIEW=lef OUT=$(HANDOFF)/eqrx.lef $(views)
 	VIEW=slow SPEF=$(HANDOFF_SPEF_SLOW) OUT=$(HANDOFF)/eqrx_slow.lib $(views)
 	VIEW=fast SPEF=$(HANDOFF_SPEF_FAST) OUT=$(HANDOFF)/eqrx_fast.lib $(views)
@@ -103,71 +100,82 @@ test: model-test function ci-flow checks-selftest
 model-test:
 	python3 -m pytest -q model
 
-function: eco-source
+function: check-designs
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	signoff run signoff/eqrx_iq_swap.toml -j 8 --only lock,design,bench --out build/signoff/function_iq_swap
+	signoff run signoff/eqrx_150.toml -j 8 --only lock,design,bench --out build/signoff/function_150
 
-# AFE_CFG.IQ_SWAP: the frozen sources with the change's patches applied, in a
-# copy that is made afresh each time, and a design file that points into it.
-# eco/iq_swap/tb.patch and eco/iq_swap/bench.json (a "plusargs" list of at
-# most 12 runs for the copy's bench) are taken when present.
-IQ_SWAP = build/eco/iq_swap
-IQ_SWAP_FOLDERS = rtl model tb tests
-IQ_SWAP_PATCHES = eco/iq_swap/rtl.patch eco/iq_swap/model.patch $(wildcard eco/iq_swap/tb.patch)
+# designs/eqrx_150.json is design.json at the periods of the 150 MHz grade
+designs:
+	python3 scripts/flow/grade_design.py
 
-eco-source:
-	rm -rf $(IQ_SWAP)/src $(IQ_SWAP)/design.json
-	mkdir -p $(IQ_SWAP)/src
-	cp -r $(IQ_SWAP_FOLDERS) design.json $(IQ_SWAP)/src/
-	for file in $(IQ_SWAP_PATCHES); do patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(IQ_SWAP)/src < $$file || exit 1; done
-	python3 scripts/eco/source.py --copy $(IQ_SWAP)/src --folders $(IQ_SWAP_FOLDERS) --bench eco/iq_swap/bench.json --out $(IQ_SWAP)/design.json
+check-designs:
+	python3 scripts/flow/grade_design.py --check
+
+# A metal-only change on the signed-off layout, named by CHANGE: its RTL,
+# model and bench are patches in eco/CHANGE/ that eco-source applies to a
+# copy made afresh each time, with a design file that points into it
+# (eco/CHANGE/bench.json, a "plusargs" list of at most 12 runs, is taken when
+# present). eco/CHANGE/map.tcl maps the change onto spare cells, its nets
+# are routed with every other net held as it is (flow/eco_route.tcl), and
+# the flow's report and GDS steps write the variant CHANGE. Spares at whose
+# pins a route breaks the antenna rule are kept out of a new mapping
+# (flow/eco_map_route.sh).
+CHANGE ?=
+CHANGE_COPY = build/eco/$(CHANGE)
+CHANGE_FOLDERS = rtl model tb tests
+CHANGE_PATCHES = $(wildcard eco/$(CHANGE)/*.patch)
+CHANGE_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/$(CHANGE)
+CHANGE_LOGS = $(WORK)/logs/ihp-sg13g2/eqrx/$(CHANGE)
+CHANGE_NETS = $(CHANGE_RESULTS)/6_0_changed_nets.txt
+change_orfs = $(orfs) FLOW_VARIANT=$(CHANGE) NUM_CORES=$(ECO_THREADS)
+
+.PHONY: designs check-designs change-name change check-eco-wiring
+
+change-name:
+	@test -n "$(CHANGE)" -a -f eco/$(CHANGE)/map.tcl || { echo "CHANGE must name a folder of eco/ with a map.tcl"; exit 1; }
+
+eco-source: change-name
+	rm -rf $(CHANGE_COPY)/src $(CHANGE_COPY)/design.json
+	mkdir -p $(CHANGE_COPY)/src
+	cp -r $(CHANGE_FOLDERS) design.json $(CHANGE_COPY)/src/
+	for file in $(CHANGE_PATCHES); do patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(CHANGE_COPY)/src < $$file || exit 1; done
+	python3 scripts/eco/source.py --copy $(CHANGE_COPY)/src --folders $(CHANGE_FOLDERS) --bench eco/$(CHANGE)/bench.json --out $(CHANGE_COPY)/design.json
 
 eco-model-test: eco-source
-	python3 -m pytest -q $(IQ_SWAP)/src/model
+	python3 -m pytest -q $(CHANGE_COPY)/src/model
 
 # synthesis of the patched copy, the reference for the change's equivalence
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(CURDIR)/$(IQ_SWAP)/design.json WORK=$(CURDIR)/$(IQ_SWAP)/flow
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(CURDIR)/$(CHANGE_COPY)/design.json WORK=$(CURDIR)/$(CHANGE_COPY)/flow
 
-# AFE_CFG.IQ_SWAP as a metal-only change on the signed-off layout: the
-# change is mapped onto spare cells (eco/iq_swap/map.tcl), its nets are
-# routed with every other net held as it is (flow/eco_route.tcl), and the
-# flow's report and GDS steps write the variant iq_swap. Spares at whose pins
-# a route breaks the antenna rule are kept out of a new mapping
-# (flow/eco_map_route.sh).
-IQ_SWAP_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/iq_swap
-IQ_SWAP_LOGS = $(WORK)/logs/ihp-sg13g2/eqrx/iq_swap
-IQ_SWAP_NETS = $(IQ_SWAP_RESULTS)/6_0_changed_nets.txt
-iq_swap_orfs = $(orfs) FLOW_VARIANT=iq_swap NUM_CORES=$(ECO_THREADS)
+change: change-name eco
+	rm -rf $(CHANGE_RESULTS) $(CHANGE_LOGS)
+	mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS)
+	flow/eco_map_route.sh $(CHANGE_RESULTS) $(CHANGE_LOGS) eco/$(CHANGE)/map.tcl $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_1_fill.sdc $(change_orfs)
+	$(change_orfs) do-6_report do-gds
 
-iq-swap: eco
-	$(MAKE) --no-print-directory $(IQ_SWAP_RESULTS)/6_final.gds
+# the change's wiring held to the base's outside the change's nets
+check-eco-wiring: change-name
+	openroad -python -no_init -no_splash -exit scripts/checks/eco_wiring.py --base $(ECO_RESULTS)/6_final.odb \
+	  --eco $(CHANGE_RESULTS)/6_final.odb --nets $(CHANGE_NETS) $(CHANGE_RESULTS)/6_0_neighbour_nets.txt
 
-$(IQ_SWAP_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/iq_swap/map.tcl flow/eco_apply.tcl flow/eco_route.tcl \
-    flow/eco_map_route.sh
-	rm -rf $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
-	mkdir -p $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS)
-	flow/eco_map_route.sh $(IQ_SWAP_RESULTS) $(IQ_SWAP_LOGS) eco/iq_swap/map.tcl $(ECO_RESULTS)/6_final.odb \
-	  $(ECO_RESULTS)/6_1_fill.sdc $(iq_swap_orfs)
-	$(iq_swap_orfs) do-6_report do-gds
-
-# The sign-off of the base layout and of the change's layout, side by side
-# (SIGNOFF_CORES each), then the checks that the signoff command does not
-# make, on both. SIGNOFF_ARGS=--record writes both configurations' rows of
-# runs/signoff.csv.
+# Both grades are signed off on the one layout, side by side (SIGNOFF_CORES
+# each), then the checks that the signoff command does not make.
+# SIGNOFF_ARGS=--record writes both configurations' rows of runs/signoff.csv.
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
-signoff: iq-swap eco-synth
+signoff: eco
 	mkdir -p build/signoff
-	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/eqrx.log 2>&1 & base=$$!; \
-	signoff run signoff/eqrx_iq_swap.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); change=$$?; \
-	wait $$base; base=$$?; cat build/signoff/eqrx.log; \
-	$(MAKE) -k checks checks-iq-swap; exit $$(( base | change | $$? ))
+	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/eqrx.log 2>&1 & grade133=$$!; \
+	signoff run signoff/eqrx_150.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); grade150=$$?; \
+	wait $$grade133; grade133=$$?; cat build/signoff/eqrx.log; \
+	$(MAKE) -k checks; exit $$(( grade133 | grade150 | $$? ))
 
-CHECK_MODES = func constraints/func/eqrx.sdc shift constraints/shift/eqrx.sdc
+CHECK_MODES = func constraints/func/eqrx.sdc func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc
 
 CHECKS = check-xprop check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final
-.PHONY: $(CHECKS) checks-iq-swap check-eco-wiring
+.PHONY: $(CHECKS)
 
 # every check runs, and any failure fails the target
 checks: $(CHECKS)
@@ -194,18 +202,6 @@ check-tm2:
 # the floorplan's bounds, regions included, on the final layout
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/flow/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb
-
-# The same checks on the layout of the change, its extraction being sign-off's,
-# and its wiring held to the base's outside the change's nets.
-IQ_SWAP_SPEF = build/signoff/eqrx_iq_swap/parasitics
-checks-iq-swap: check-eco-wiring
-	$(MAKE) --no-print-directory -k check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final \
-	  ECO_RESULTS=$(IQ_SWAP_RESULTS) CHECK_SPEF_SLOW=$(IQ_SWAP_SPEF)/slow_1p08V_125C.spef \
-	  CHECK_SPEF_FAST=$(IQ_SWAP_SPEF)/fast_1p32V_m40C.spef
-
-check-eco-wiring:
-	openroad -python -no_init -no_splash -exit scripts/checks/eco_wiring.py --base $(ECO_RESULTS)/6_final.odb \
-	  --eco $(IQ_SWAP_RESULTS)/6_final.odb --nets $(IQ_SWAP_NETS) $(IQ_SWAP_RESULTS)/6_0_neighbour_nets.txt
 
 checks-selftest:
 	tests/cases/checks/selftest.sh

@@ -4,7 +4,7 @@
 # skipped while the functional constraints are read.
 rename set_driving_cell functional_driving_cell
 proc set_driving_cell {args} {}
-source constraints/func/eqrx.sdc
+source constraints/func/eqrx_150.sdc
 rename set_driving_cell {}
 rename functional_driving_cell set_driving_cell
 

@@ -12,13 +12,14 @@ Oban-EQRX interface description.
 Deliverables
 ------------
 
-No layout view is kept in the repository. Release 1.2 is the base layout
-with the metal-only change AFE_CFG.IQ_SWAP (section Metal-only changes).
-``make handoff`` writes its views into ``build/handoff`` from the change's
-layout (the flow variant iq_swap), and ``make handoff-base`` writes the
-base's views into ``build/handoff_base`` from the layout that the ECO stage
-repairs (the flow variant eco). Each fails if one of its inputs is missing
-or a view comes out empty.
+No layout view is kept in the repository. ``make handoff`` writes the views
+into ``build/handoff`` from the layout that the ECO stage repairs (the flow
+variant eco), and fails if one of its inputs is missing or a view comes out
+empty. The one layout serves both speed grades, and ``sdc/func`` holds the
+functional constraints of each (``eqrx.sdc`` for 133 MHz, ``eqrx_150.sdc``
+for 150 MHz). Release 1.2, whose layout carries AFE_CFG as a metal-only
+change on its base, is rebuilt from its own commit (da35816) with the
+targets of that commit.
 
 ========================  ========================================  ==========
 File                      Contents                                  Made by
@@ -42,11 +43,7 @@ File                      Contents                                  Made by
 The ECO stage's files and the constraint files are copied as they stand.
 Both parasitic files come from the ECO stage's last extraction of the final
 wiring with the kit's rules. The slow file carries 1.12 times and the fast
-file 0.88 times the typical capacitance, as sign-off does. In the change's
-views the GDS and the netlist come from the change's route and the flow's
-report and GDS steps, and both parasitic files are sign-off's extraction of
-the change's layout, with the same scaling, because that route writes no
-extraction of each corner.
+file 0.88 times the typical capacitance, as sign-off does.
 
 OpenROAD writes the abstract (``write_abstract_lef``) and the models
 (``write_timing_model``) from the final database, in
@@ -367,40 +364,45 @@ reg_irq is a level in clk_reg, high while any enabled STATUS bit is set.
 Metal-only changes
 ------------------
 
-The base layout of release 1.2 carries 44 groups of spare cells on a 200 um
-grid, 1,012 cells in all (floorplan notes, section Spare cells). Their inputs
-are tied low, their outputs are open, and the spare flip-flops are clocked,
-reset and scanned like the registers around them. Release 1.2 itself uses 57
-of them for the register AFE_CFG at 0x0D, whose bit IQ_SWAP exchanges the I
-and Q samples of every chip as it is read out of the FIFO (Oban-EQRX
-interface description, section Registers). With IQ_SWAP at 0, its reset
-value, the block behaves as release 1.1.
+The base layout carries 44 groups of spare cells on a 200 um grid, 1,012
+cells in all (floorplan notes, section Spare cells). Their inputs are tied
+low, their outputs are open, and the spare flip-flops are clocked, reset and
+scanned like the registers around them. The base itself takes none of them.
 
-A later change is made the same way, on the signed-off database of the base,
-without a new base layer:
+A change is made on the signed-off database of the base, without a new base
+layer. It is named on the make command line by ``CHANGE=NAME``, and its
+files are kept in ``eco/NAME/``. Every target below stops unless that folder
+holds a ``map.tcl``.
 
 1. The RTL, model and bench changes are written as patches in
-   ``eco/NAME/``, which ``make eco-source`` applies to a copy of the frozen
-   sources, and ``make eco-synth`` synthesizes that copy as the reference for
-   equivalence.
-2. A mapping script like ``eco/iq_swap/map.tcl`` takes spares by query,
-   nearest first to the logic that they join, and changes only connections.
-   It passes over a spare whose pins another net's Metal2 covers, since the
+   ``eco/NAME/``. ``make eco-source`` copies ``rtl``, ``model``, ``tb``,
+   ``tests`` and ``design.json`` afresh into ``build/eco/NAME/src``, applies
+   every patch without fuzz, and writes ``build/eco/NAME/design.json``, which
+   points into the copy. A run list ``eco/NAME/bench.json`` (a "plusargs"
+   list of at most 12 runs) replaces the bench's runs when it is present.
+   ``make eco-model-test`` runs the model tests on the copy, and
+   ``make eco-synth`` synthesizes it as the reference for equivalence.
+2. ``eco/NAME/map.tcl`` takes spares by query, nearest first to the logic
+   that they join, changes only connections, and lists the nets that it
+   touches in ``::eco_nets``. It must skip the spares in ``::eco_avoid`` and
+   pass over a spare whose pins another net's Metal2 covers, because the
    spares' outputs were open when the base was routed.
-   ``scripts/eco/trial_map.tcl`` estimates every changed net on the placement
-   before anything is routed.
-3. ``flow/eco_apply.tcl`` applies the mapping and lists the touched nets, and
-   ``flow/eco_route.tcl`` routes only those nets with every other net held
-   as special wiring, then copies their wiring into the database. A change
-   cannot add an antenna diode, and the router's jumpers go two layers up,
-   so a long Metal4 wire on a spare's input gets none: when a route ends
-   with antenna violations and nothing else, ``flow/eco_map_route.sh`` keeps
-   those spares out and maps and routes the change again (three rounds at
-   most). The flow's report and GDS steps then write the new variant.
-4. The change has its own sign-off configuration (``signoff/eqrx_iq_swap.toml``
-   for this one), with the same limits and a frozen table against the base's
-   final database, and ``scripts/checks/eco_wiring.py`` holds every net
-   outside the change to the base's wiring, clock nets included.
+3. ``make change`` builds the base through the ECO stage, applies the
+   mapping (``flow/eco_apply.tcl``) and routes only the touched nets with
+   every other net held as special wiring (``flow/eco_route.tcl``), then
+   copies their wiring into the database. A change cannot add an antenna
+   diode, and the router's jumpers go two layers up, so a long Metal4 wire
+   on a spare's input gets none. When a route ends with antenna violations
+   and nothing else, ``flow/eco_map_route.sh`` keeps those spares out and
+   maps and routes the change again, for three rounds unless
+   ``ECO_MAP_ROUNDS`` is set. The flow's report and GDS steps then write the
+   flow variant NAME.
+4. ``make check-eco-wiring`` holds every net outside the change's nets and
+   their rerouted neighbours to the base's wiring, clock nets included, and
+   fails on any cell that is added, removed, moved or resized
+   (``scripts/checks/eco_wiring.py``). The change needs a sign-off
+   configuration of its own, with the base's limits and a frozen table
+   against the base's final database.
 
 Setup and hold of a change can be mended only with spare buffers and delay
 cells. The base is therefore closed with at least 0.05 ns of hold slack at

@@ -11,8 +11,8 @@ Ports
 ==============  =====  ======  ========  ==================================================
 Port            Dir    Width   Clock     Function
 ==============  =====  ======  ========  ==================================================
-clk_core        in     1                 core clock, 133.3 MHz
-clk_afe         in     1                 AFE sample clock, 66.7 MHz
+clk_core        in     1                 core clock, 133.3 MHz or 150 MHz by grade
+clk_afe         in     1                 AFE sample clock, 66.7 MHz or 75 MHz by grade
 clk_reg         in     1                 register-port clock, 50 MHz
 rst_core_n      in     1       async     core reset, active low
 rst_afe_n       in     1       async     AFE-side reset, active low
@@ -45,6 +45,25 @@ scan_reg_out    out    1       clk_reg   scan chain output
 The AFE pins are on the west edge, every other pin on the east edge. Scan
 outputs are driven low in the RTL and connected by scan insertion. test_mode
 and scan_en must be 0 in normal operation.
+
+The block has two speed grades on one layout, 133 MHz and 150 MHz, whose
+periods are given in the Oban-EQRX specification, section Clocks. clk_reg is
+50 MHz in both. The port budgets, which are the largest input and output
+delays outside the block, are the same in ns in both grades. Each is counted
+from the mean arrival of the port's own clock at the block's registers.
+
+==========================================  ========  ===========  ============
+Ports                                       Clock     Input delay  Output delay
+                                                      (ns)         (ns)
+==========================================  ========  ===========  ============
+afe_valid, afe_i, afe_q                     clk_afe   6.0
+mac_ready                                   clk_core  3.0
+mac_data, mac_valid, mac_last, mac_error    clk_core               3.4
+reg_req, reg_we, reg_addr, reg_wdata        clk_reg   9.0
+reg_ack, reg_rdata, reg_irq                 clk_reg                9.0
+==========================================  ========  ===========  ============
+
+Cycle counts in this document hold in both grades.
 
 AFE samples
 -----------
@@ -88,21 +107,23 @@ and mac_error = 1. The bytes before it are valid decoded bytes.
 
 The decoder does not wait for the MAC. With mac_ready low the output FIFO,
 the reversal buffer and the survivor ring fill. mac_ready may stay low for up
-to 7,783 core cycles (58.4 us) at any moment without loss. Past that limit the
-rest of the frame is dropped, STATUS.OUT_OVR is set, and the frame ends with
-the terminating byte after the bytes that were already decoded.
+to 7,783 core cycles at any moment without loss, which is 58.4 us at 133 MHz
+and 51.9 us at 150 MHz. Past that limit the rest of the frame is dropped,
+STATUS.OUT_OVR is set, and the frame ends with the terminating byte after the
+bytes that were already decoded.
 
-The limit follows from the decoder's structure, with one trellis step every 16
-cycles, so a bank of 256 steps takes P = 4,096 cycles:
+The limit follows from the decoder's structure and is the same number of
+cycles in both grades. One trellis step takes 16 cycles, so a bank of 256
+steps takes P = 4,096 cycles, and the traceback makes one read per cycle:
 
 * The output FIFO holds 31 data bytes and keeps its last entry for the
   terminating byte. The reversal buffer holds one traceback pass (32 bytes).
 * The pass that starts when bank c fills frees bank c-1, which the writer
   needs again when it enters bank c+3. The worst moment for the stall to begin
   is just after a pass has filled the reversal buffer with the FIFO empty.
-  Within a frame this gives 3P - 773 = 11,515 cycles, the 773 being the 512
-  reads of that pass, the 256 output reads of the blocked pass and 5 cycles of
-  pipeline and handshake.
+  Within a frame this gives 3P - 773 = 11,515 cycles. The 773 cycles are the
+  512 reads of that pass, the 256 output reads of the blocked pass and 5
+  cycles of pipeline and handshake.
 * At a frame's end the next frame starts at the bank after the last one, so it
   re-enters the last-but-two bank one P after its own start. The limit is then
   2P + 16 top + G - 773, where top (at least 5) is the address of the frame's

@@ -7,8 +7,9 @@ fractionally spaced complex FIR whose taps are trained by normalized LMS,
 removes the carrier offset, despreads at spreading factor 4, decodes the K=7
 rate 1/2 convolutional code with a soft-decision Viterbi decoder and hands the
 decoded bytes to the MAC. The block is implemented flat on IHP SG13G2 with six
-SRAM macros and is closed at 133 MHz at the slow corner (slow_1p08V_125C). The
-same RTL is synthesized on sky130hd at 90 MHz as a reference.
+SRAM macros. One layout serves two speed grades, 133 MHz and 150 MHz, and is
+closed at 150 MHz at the slow corner (slow_1p08V_125C). The same RTL is
+synthesized on sky130hd at 90 MHz as a reference.
 
 The ports and registers are specified in the Oban-EQRX interface description.
 This document gives the function, the numbers that verification needs, the
@@ -287,7 +288,8 @@ the first TRAIN chip of a frame falls on the slot in which an update of the
 previous frame falls due, the reset wins and the update is lost. Pad chips
 occupy slots like other chips, so they count in these latencies. The
 loop is scheduled as follows, cycle 0 being the cycle in which y(n) is
-registered; the limit is 12 cycles.
+registered. The update of chip n must be written within 12 cycles and before
+the holding copy of chip n+4.
 
 ======  ===============================================================
 Cycle   Stage
@@ -303,13 +305,20 @@ Cycle   Stage
         cycles
 8       partial sums
 9       tap accumulators updated
-10, 11  reserved for wire stages that placement shows are needed
+10, 11  holding copy of chip n+4 (cycle 10) and the first cycle of its
+        filter
 ======  ===============================================================
 
-The filter takes six cycles from the holding copy to y, so the holding copy of
-chip n+4 is taken in cycle 10, right after the last tap accumulator is
-written. A wire stage in cycle 10 or 11 would therefore move the first use of
-an update from y(n+4) to y(n+5), and the bit-true model would have to follow.
+The filter takes six cycles from the holding copy to y, and the holding copy
+of chip n+4 is taken in cycle 10, right after the last tap accumulator is
+written. The recursion therefore closes in exactly 16 cycles, the four slots
+of chips n to n+3, and no cycle of the loop is free. The carrier loop has no
+free cycle either, because the correction of chip n must reach the rotation
+of chip n+2 (section Carrier loop). Neither loop takes a register stage,
+because a stage would delay the tap update past y(n+4) or the corrected phase
+past chip n+2, and the bit-true results would change. A path inside either
+loop that fails timing must be shortened within its own cycle, and added
+stages are placed only outside both recursions.
 
 Carrier loop
 ------------
@@ -426,22 +435,42 @@ before the terminating byte.
 Clocks
 ------
 
-==========  ======  ===========  ========  =================================
-Clock       Port    Period       Shift     Contents
-==========  ======  ===========  ========  =================================
-clk_core    east    7.5 ns       40 ns     all processing, SRAMs, MAC link,
-                                           register file
-clk_afe     west    15 ns        40 ns     AFE input registers, FIFO write
-                                           side
-clk_reg     east    20 ns        40 ns     register-port handshake, reg_irq
-==========  ======  ===========  ========  =================================
+==========  ======  ==========  ==========  ========  =========================
+Clock       Port    133 MHz     150 MHz     Shift     Contents
+                    grade       grade
+==========  ======  ==========  ==========  ========  =========================
+clk_core    east    7.5 ns      6.666 ns    40 ns     all processing, SRAMs,
+                                                      MAC link, register file
+clk_afe     west    15 ns       13.332 ns   40 ns     AFE input registers,
+                                                      FIFO write side
+clk_reg     east    20 ns       20 ns       40 ns     register-port handshake,
+                                                      reg_irq
+==========  ======  ==========  ==========  ========  =========================
+
+The two speed grades share the layout and differ only in the periods of
+clk_core and clk_afe. The periods of both grades and the port budgets are
+kept in ``constraints/grades.tcl``. ``constraints/func/eqrx.sdc`` times the
+133 MHz grade (sign-off configuration eqrx) and
+``constraints/func/eqrx_150.sdc`` the 150 MHz grade (eqrx_150), and both
+grades share the shift constraints. The port budgets are the same in ns in
+both grades, and loop latencies are the same in cycles.
 
 The three clocks are mutually asynchronous. Setup uncertainty is 225 ps and
 hold uncertainty 50 ps on every clock, and timing carries 5% OCV. The core
-processes at most one chip every four cycles (33.3 Mchip/s, 8.33 Mb/s
-decoded). Gray pointers and handshake toggles cross between domains in three
-stages, one more than the synchronized reset clears, so a clear always acts
-first.
+processes at most one chip every four cycles, which gives 33.3 Mchip/s and
+8.33 Mb/s decoded at 133 MHz, and 37.5 Mchip/s and 9.375 Mb/s at 150 MHz. At
+that rate the AFE delivers one sample per clk_afe cycle, 66.7 MS/s or
+75 MS/s.
+
+Every path between two of the clocks, and every path from a reset pin, is
+bounded to one core period whichever clock receives it (7.5 ns at 133 MHz,
+6.666 ns at 150 MHz), and hold is not checked on these paths. The bound keeps
+the bits of a Gray pointer or a held word within one cycle of the receiving
+clock. The first stage of a synchronizer has one period of its receiving
+clock, less the path to the second stage and its setup, to settle. That time
+is shortest in clk_core, whose period is 7.5 ns or 6.666 ns. Gray pointers and
+handshake toggles cross between domains in three stages, one more than the
+synchronized reset clears, so a clear always acts first.
 
 A pair dropped at the full FIFO flips the overflow toggle into clk_core only
 when the core side's last seen value, synchronized back into clk_afe, equals
@@ -497,10 +526,10 @@ Scan is full: every flip-flop is a scan flop after insertion. There are eight
 chains in clk_core (scan_core_in and scan_core_out), one in clk_afe
 (scan_afe_in, scan_afe_out) and one in clk_reg (scan_reg_in, scan_reg_out).
 No chain ends on a synchronizer's first stage. Every register bank with an
-enable has its own clock gate, whose test enable is scan_en, except AFE_CFG,
-whose one flip-flop takes its enable through a multiplexer. Two modes are
-timed: func (scan_en = 0, test_mode = 0) and shift (test_mode = 1, every
-clock at 40 ns, scan_en free).
+enable has its own clock gate, whose test enable is scan_en, except AFE_CFG.
+That register holds a single bit, so its flip-flop takes the enable through a
+multiplexer in place of a clock gate. Two modes are timed: func (scan_en = 0,
+test_mode = 0) and shift (test_mode = 1, every clock at 40 ns, scan_en free).
 
 Floorplan
 ---------

@@ -279,40 +279,44 @@ Known weaknesses
 * The unknown-value checks on the mac and reg outputs have no effect under
   Verilator, which simulates two states.
 
-The change AFE_CFG.IQ_SWAP
---------------------------
+AFE_CFG.IQ_SWAP
+---------------
 
-The bench of the change is a patch (``eco/iq_swap/tb.patch``) that
-``make eco-source`` applies to a copy of the bench, beside the patched RTL.
-Its AFE source can exchange the I and Q lines of the board, and the twelve
-runs check the register in these steps, the resets runs taking the last:
+The testbench's AFE source can exchange the I and Q lines of the board
+(afe_i and afe_q). The register is checked at the end of ``test=regs``,
+whose watchdog is 2 ms for these steps, and in every ``test=resets`` run.
+Both sign-off configurations run the bench, so the steps run at the periods
+of each grade.
 
-* The exchanged input holds no frame while IQ_SWAP is clear, so the bit is
-  seen to act.
-* With IQ_SWAP set before the other registers, every frame of the exchanged
-  input decodes as the unexchanged run does, and CTRL written whole during a
-  frame leaves the bit set and every byte correct. The same frame traced
-  compares every equalizer output and the taps.
-* IQ_SWAP cleared in the payload of a frame still ends that frame with its
-  byte count, and no later frame of the exchanged input is found. Set in the
-  payload of the first frame, it leaves that frame unfound and the following
-  frames whole.
-* Ramp chips written while the bit is set show every capture ring word whole
-  in one orientation, changing once, within the window that the
-  specification gives (section Registers).
-* The bit reads back at both values, is cleared only by rst_core_n, and is
-  written and read in the first clk_reg cycle after each reset releases,
-  including rst_core_n in test mode with clk_core stopped.
-
-Sign-off of the change (``signoff/eqrx_iq_swap.toml``) runs this bench on the
-patched RTL, on its synthesis and on the change's final netlist, and proves
-the final netlist equivalent to the synthesis of the patched RTL with scan_en
-at 0. Its mutants draw is that of the base, since the draw comes from each
-expression's text, and none of its mutants falls in the new logic. The
-bench was also run against a set of 144 hand-made mutants of the new logic
-(the register, its enable and reset, the read-back, the 32 exchange
-multiplexers and their select) while it was written, and caught all of
-them, but that set is not in the repository and cannot be run again.
+* With the other read-write registers, AFE_CFG reads 0 after reset, and a
+  write of 0xFFFF reads back 0x0001. Address 0x0D is not among the unlisted
+  addresses.
+* IQ_SWAP is set while ramp chips arrive. Every capture ring word must be
+  whole in one orientation, and the orientation must change once, no earlier
+  than the chips that the FIFO can still hold at the request and no later
+  than the first chip completed after reg_ack (Oban-EQRX interface
+  description, section Requests that meet).
+* The exchanged input holds no frame while IQ_SWAP is clear. No MAC byte
+  leaves, FRAMES does not move and STATUS stays clear, so the bit is seen to
+  act.
+* With IQ_SWAP set before the other registers, the frame of the exchanged
+  input decodes as the model's, and CTRL written whole during the frame
+  leaves the bit set and every byte correct. Ring words of the same stream
+  must equal the unexchanged stimulus, and between them they hold each of
+  the 32 bits at 0 and at 1, each bit differing from its exchanged partner.
+  The same frame traced, with CTRL cleared and set again during it, compares
+  every equalizer output and the taps with the model.
+* IQ_SWAP cleared in the payload of the first frame of the two_frames case
+  still ends that frame with FRAME_BYTES bytes and mac_last on the last
+  alone, and no later frame of the exchanged input is found. The values of
+  those bytes are not defined. Set in the payload of the first frame, the bit
+  leaves that frame unfound and the frames after it whole, with
+  STATUS.SFD_TIMEOUT from the pilot periods without an SFD.
+* In ``test=resets`` IQ_SWAP is set before each reset alone and all
+  together. It must read cleared only after rst_core_n, and it is read and
+  written in the first clk_reg cycle after each release. rst_core_n asserted
+  in test mode with clk_core stopped, in the payload of a frame that comes
+  through the exchanged lines, must clear it as well.
 
 Results to date
 ---------------

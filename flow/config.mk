@@ -44,7 +44,8 @@ export OR_SEED = 7
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7500
+# the core period of the 150 MHz grade, at which the layout is closed
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 
 # Floorplan. The outline was fixed at RTL freeze from 52% utilization of the
 # frozen netlist in a 4:1 strip (doc/floorplan.rst), and is set here on the
@@ -125,7 +126,7 @@ results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 source_list := $(WORK_HOME)/verilog_files.txt
 $(shell mkdir -p $(WORK_HOME) && echo "$(VERILOG_FILES)" | cmp -s - $(source_list) || echo "$(VERILOG_FILES)" > $(source_list))
 $(results)/1_1_yosys_canonicalize.rtlil: $(source_list)
-$(results)/1_synth.odb: $(wildcard $(root)/constraints/*/*.sdc)
+$(results)/1_synth.odb: $(wildcard $(root)/constraints/*/*.sdc) $(root)/constraints/grades.tcl
 $(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl $(flow)/setrc.tcl
 $(results)/2_2_floorplan_macro.odb: $(flow)/regions.tcl
 $(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl

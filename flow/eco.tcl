@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] buffer_chains.tcl]
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
@@ -41,10 +42,6 @@ proc buffer_driver {net name} {
     -location [list $x $y]
 }
 
-proc failing_setup_paths {} {
-  find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
-}
-
 # Setup repair buffers and resizes, but never buffers a net with a single
 # load, so a long wire into one load stays on the path. Such wires on failing
 # paths get a buffer beside their driver.
@@ -73,46 +70,6 @@ proc buffer_long_wires {block length name} {
     buffer_driver $net $name
   }
   return [llength $nets]
-}
-
-# Setup repair also strings single buffers (rebuffer*) along side paths and
-# then fails on them. Runs of three or more on failing paths are bypassed by
-# hand, since remove_buffers would merge their nets' stale global routes
-# (GRT-0703).
-proc bypass_buffer_chains {} {
-  set buffers {}
-  foreach end [failing_setup_paths] {
-    set chain {}
-    foreach pin [concat [[$end path] pins] {{}}] {
-      if {$pin ne "" && [sta::pin_direction $pin] ne "output"} {
-        continue
-      }
-      set inst [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_inst [get_cells -of_objects $pin]]}]
-      if {$inst ne "NULL" && [string match rebuffer* [lindex [split [$inst getName] /] end]]} {
-        lappend chain $inst
-        continue
-      }
-      if {[llength $chain] >= 3} {
-        lappend buffers {*}$chain
-      }
-      set chain {}
-    }
-  }
-  set buffers [lsort -unique $buffers]
-  foreach buffer $buffers {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    est::estimate_parasitic_net [get_nets [$input getName]]
-  }
-  return [llength $buffers]
 }
 
 # pins and places of every signal net, to find what the repair touched
@@ -191,17 +148,29 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # Hold counts as met only at its margin, since the extraction is what
-# sign-off reads.
-proc met {} {
+# sign-off reads. Each part of the test is printed, so that a round that
+# does not end the stage says why.
+proc met {round} {
+  set parts [dict create]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < 0
-        || [sta::worst_slack_scene $scene min] < 1e-9 * $::env(ECO_HOLD_MARGIN)} {
-      return 0
+    dict set parts "setup $corner" [expr {[sta::worst_slack_scene $scene max] >= 0}]
+    dict set parts "hold $corner" [expr {[sta::worst_slack_scene $scene min] >= 1e-9 * $::env(ECO_HOLD_MARGIN)}]
+  }
+  dict set parts "slew violations" [sta::max_slew_violation_count]
+  dict set parts "capacitance violations" [sta::max_capacitance_violation_count]
+  dict set parts "fanout violations" [sta::max_fanout_violation_count]
+  dict set parts "drivers over [format %.2f $::slow_target] ns" [llength [slow_drivers $::slow_target]]
+  set met 1
+  dict for {name value} $parts {
+    if {[string match "setup *" $name] || [string match "hold *" $name]} {
+      set met [expr {$met && $value}]
+    } else {
+      set met [expr {$met && $value == 0}]
     }
   }
-  expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && [sta::max_fanout_violation_count] == 0 && ![llength [slow_drivers $::slow_target]]}
+  puts "eco round $round met $met: [join [lmap {name value} $parts {string cat $name " " $value}] {, }]"
+  return $met
 }
 
 # The resizer estimates every net that it touches, and it also leaves the
@@ -449,7 +418,7 @@ for {set round 1} {1} {incr round} {
   set opens [open_nets]
   puts "eco round $round open nets [llength $opens] $opens"
   puts "eco round $round drivers over [format %.2f $slow_target] ns [llength [slow_drivers $slow_target]]"
-  if {![llength $opens] && ([met] || $round > $rounds)} {
+  if {![llength $opens] && ([met $round] || $round > $rounds)} {
     break
   }
   if {$round > $rounds + 1} {

@@ -61,6 +61,7 @@ class Config:
     soft_shift: int = 7
     trace: bool = False
     rx_en: bool = True
+    iq_swap: bool = False
 
     @property
     def ctrl(self):

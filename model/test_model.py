@@ -53,6 +53,15 @@ def test_cases_up_to_date(generator, tmp_path):
         assert filecmp.cmp(path, gen_cases.CASES_DIR / path.name, shallow=False), path.name
 
 
+def test_iq_swap():
+    data = random_bytes(7, 40)
+    stream = build([("idle", 200), ("frame", data, 8), ("idle", 40)], THREE_PATH)
+    cfg = RESET.but(frame_bytes=len(data))
+    exchanged = (stream.afe_q, stream.afe_i)
+    assert [frame.data for frame in receive(*exchanged, cfg.but(iq_swap=True)).frames] == [data]
+    assert [frame.data for frame in receive(*exchanged, cfg).frames] != [data]
+
+
 def test_viterbi_corrects_errors():
     data = random_bytes(4, 100)
     symbols = encode(payload_bits(data))

@@ -11,6 +11,8 @@ module afe_fifo (
   input  logic [7:0]  afe_i,
   input  logic [7:0]  afe_q,
 
+  input  logic        iq_swap,
+
   output logic        chip_valid,
   output logic [31:0] chip_data,
   output logic        afe_clear,
@@ -225,6 +227,15 @@ module afe_fifo (
   // the event is a third stage, so the clear masks it
   assign fifo_overflow = overflow_event & afe_up;
 
+  // I/Q exchange in front of the read register
+  logic [31:0] chip_read;
+  logic [31:0] chip_swapped;
+  logic [31:0] chip_next;
+
+  assign chip_read    = storage[read_ptr[3:0]];
+  assign chip_swapped = {chip_read[23:16], chip_read[31:24], chip_read[7:0], chip_read[15:8]};
+  assign chip_next    = iq_swap ? chip_swapped : chip_read;
+
   logic chip_clk;
 
   clock_gate u_chip_gate (
@@ -238,7 +249,7 @@ module afe_fifo (
     if (!core_rst_n) begin
       chip_data <= '0;
     end else begin
-      chip_data <= storage[read_ptr[3:0]];
+      chip_data <= chip_next;
     end
   end
 

@@ -198,6 +198,7 @@ module eqrx #(
   logic [3:0]  cfg_tap_sel;
   logic [8:0]  cfg_cap_addr;
   logic        cfg_cap_read;
+  logic        cfg_iq_swap;
 
   // frame copies of the configuration
   logic        frame_trace;
@@ -226,6 +227,7 @@ module eqrx #(
     .afe_valid     (afe_valid),
     .afe_i         (afe_i),
     .afe_q         (afe_q),
+    .iq_swap       (cfg_iq_swap),
     .chip_valid    (chip_valid),
     .chip_data     (chip_data),
     .afe_clear     (afe_clear),
@@ -670,6 +672,7 @@ module eqrx #(
     .cfg_tap_sel     (cfg_tap_sel),
     .cfg_cap_addr    (cfg_cap_addr),
     .cfg_cap_read    (cfg_cap_read),
+    .cfg_iq_swap     (cfg_iq_swap),
     .fifo_overflow   (fifo_overflow),
     .ring_overflow   (ring_overflow),
     .evt_out_overrun (evt_out_overrun),

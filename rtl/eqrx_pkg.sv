@@ -36,6 +36,7 @@ package eqrx_pkg;
   localparam logic [7:0] ADDR_STATE       = 8'h0A;
   localparam logic [7:0] ADDR_FILL        = 8'h0B;
   localparam logic [7:0] ADDR_FRAMES      = 8'h0C;
+  localparam logic [7:0] ADDR_AFE_CFG     = 8'h0D;
   localparam logic [7:0] ADDR_SNAP        = 8'h10;
   localparam logic [7:0] ADDR_CHIPS_LO    = 8'h11;
   localparam logic [7:0] ADDR_CHIPS_HI    = 8'h12;

@@ -28,6 +28,7 @@ module reg_file
   output logic [3:0]  cfg_tap_sel,
   output logic [8:0]  cfg_cap_addr,
   output logic        cfg_cap_read,
+  output logic        cfg_iq_swap,
 
   input  logic        fifo_overflow,
   input  logic        ring_overflow,
@@ -62,6 +63,7 @@ module reg_file
   logic write_snap;
   logic write_tap_sel;
   logic write_cap_addr;
+  logic write_afe_cfg;
 
   assign write_access      = access && write;
   assign write_ctrl        = write_access && addr == ADDR_CTRL;
@@ -85,6 +87,7 @@ module reg_file
   assign write_snap        = write_access && addr == ADDR_SNAP;
   assign write_tap_sel     = write_access && addr == ADDR_TAP_SEL;
   assign write_cap_addr    = write_access && addr == ADDR_CAP_ADDR;
+  assign write_afe_cfg     = write_access && addr == ADDR_AFE_CFG;
 
   // configuration
   logic [7:0] irq_en;
@@ -205,6 +208,15 @@ module reg_file
     .q       (cfg_cap_addr)
   );
 
+  // afe configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_iq_swap <= 1'b0;
+    end else if (write_afe_cfg) begin
+      cfg_iq_swap <= wdata[0];
+    end
+  end
+
   // sticky status and interrupt
   logic [7:0] status;
   logic [7:0] status_event;
@@ -300,6 +312,7 @@ module reg_file
       ADDR_STATE:       read_value = {6'b000000, queue_count, 2'b00, back_state, 1'b0, front_state};
       ADDR_FILL:        read_value[9:0] = ring_fill;
       ADDR_FRAMES:      read_value = frames;
+      ADDR_AFE_CFG:     read_value[0] = cfg_iq_swap;
       ADDR_CHIPS_LO:    read_value = chips_copy[15:0];
       ADDR_CHIPS_HI:    read_value = chips_copy[31:16];
       ADDR_CYCLES_LO:   read_value = cycles_copy[15:0];

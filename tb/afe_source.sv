@@ -15,6 +15,9 @@ module afe_source (
   int played;
   bit stop;
 
+  // board with the I and Q lines exchanged
+  bit swap;
+
   initial begin
     afe_valid = 1'b0;
     afe_i = '0;
@@ -24,6 +27,7 @@ module afe_source (
     presented = 0;
     played = 0;
     stop = 1'b0;
+    swap = 1'b0;
   end
 
   task automatic load(input string path, input int length);
@@ -49,8 +53,8 @@ module afe_source (
   task automatic drive(input logic [16:0] word);
     @(negedge clk_afe);
     afe_valid <= word[16];
-    afe_i <= word[15:8];
-    afe_q <= word[7:0];
+    afe_i <= swap ? word[7:0] : word[15:8];
+    afe_q <= swap ? word[15:8] : word[7:0];
   endtask
 
   // the loaded stimulus, until stop is set

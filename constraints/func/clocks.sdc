@@ -1,6 +1,9 @@
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
-create_clock -name clk_afe -period 15.0 [get_ports clk_afe]
-create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+# The grade (133 or 150) is set by the file that reads this one.
+source constraints/grades.tcl
+set periods [dict get $grade_periods $::eqrx_grade]
+foreach clock {clk_core clk_afe clk_reg} {
+  create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
+}
 
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,7 +1,3 @@
-# functional mode, read from the project's root
-source constraints/func/clocks.sdc
-source constraints/func/test.sdc
-source constraints/func/afe.sdc
-source constraints/func/mac.sdc
-source constraints/func/reg.sdc
-source constraints/func/crossings.sdc
+# functional mode of the 133 MHz grade, read from the project's root
+set ::eqrx_grade 133
+source constraints/func/functional.sdc

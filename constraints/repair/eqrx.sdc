@@ -1,6 +1,8 @@
 # The flow repairs functional timing with the scan enable left free, so that
 # shift paths and the enable's own tree are buffered and hold-fixed too. It is
-# read from the project's root.
+# read from the project's root. The layout is closed at the 150 MHz grade,
+# and the 133 MHz grade is signed off on the same layout.
+set ::eqrx_grade 150
 source constraints/func/clocks.sdc
 
 # Functional mode holds the reset bypass off.

@@ -29,7 +29,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -$parasitics
 }
 set ::clock_tree_built 1
-source constraints/func/eqrx.sdc
+source constraints/func/eqrx_150.sdc
 set_propagated_clock [all_clocks]
 
 set table [expr {[info exists ::env(TABLE)] ? [open $::env(TABLE) w] : ""}]

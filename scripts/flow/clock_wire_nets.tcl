@@ -54,7 +54,7 @@ if {$spef ne ""} {
   }
 }
 set ::clock_tree_built 1
-source constraints/func/eqrx.sdc
+source constraints/func/eqrx_150.sdc
 set_propagated_clock [all_clocks]
 
 # Timing pins are found from the timing graph's side, never by name (names

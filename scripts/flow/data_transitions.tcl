@@ -30,7 +30,7 @@ sta::set_path_divider $divider
 read_spef $::env(SPEF)
 sta::set_path_divider /
 set ::clock_tree_built 1
-source constraints/func/eqrx.sdc
+source constraints/func/eqrx_150.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

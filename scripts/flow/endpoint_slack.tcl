@@ -21,7 +21,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set source "global route"
 }
 set ::clock_tree_built 1
-source constraints/func/eqrx.sdc
+source constraints/func/eqrx_150.sdc
 
 set stream [open $::env(OUT) w]
 set names [open $::env(ENDPOINTS)]

@@ -154,5 +154,12 @@ expect eco_avoid_missing fail "FLW-0998" \
   env ODB=$example/clock_example.odb CHANGE="$out/avoid_change.tcl" OUT="$out/avoid.odb" \
   NETS="$out/avoid_nets.txt" AVOID="$out/avoid_missing.txt" openroad -no_init -no_splash -exit flow/eco_apply.tcl
 
+# The 150 MHz grade's design file is refused when it no longer follows
+# design.json at the grade's periods.
+expect grade_design_current pass "is current" python3 scripts/flow/grade_design.py --check
+sed 's/"period_ns": 6.666/"period_ns": 7.5/' designs/eqrx_150.json > "$out/eqrx_150_stale.json"
+expect grade_design_stale fail "differs from design.json" \
+  python3 scripts/flow/grade_design.py --check --out "$out/eqrx_150_stale.json"
+
 echo "checks selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

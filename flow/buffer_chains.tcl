@@ -1,0 +1,43 @@
+proc failing_setup_paths {} {
+  find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
+}
+
+# Setup repair also strings single buffers (rebuffer*) along side paths and
+# then fails on them. Runs of three or more on failing paths are bypassed by
+# hand, since remove_buffers would merge their nets' stale global routes
+# (GRT-0703).
+proc bypass_buffer_chains {} {
+  set buffers {}
+  foreach end [failing_setup_paths] {
+    set chain {}
+    foreach pin [concat [[$end path] pins] {{}}] {
+      if {$pin ne "" && [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set inst [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_inst [get_cells -of_objects $pin]]}]
+      if {$inst ne "NULL" && [string match rebuffer* [lindex [split [$inst getName] /] end]]} {
+        lappend chain $inst
+        continue
+      }
+      if {[llength $chain] >= 3} {
+        lappend buffers {*}$chain
+      }
+      set chain {}
+    }
+  }
+  set buffers [lsort -unique $buffers]
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    est::estimate_parasitic_net [get_nets [$input getName]]
+  }
+  return [llength $buffers]
+}
