@@ -95,10 +95,18 @@ ci-flow:
 	scripts/flow/ci_flow.sh
 
 # the test command of CI
-test: model-test function ci-flow checks-selftest
+test: model-test unit-tests function ci-flow checks-selftest
 
 model-test:
 	python3 -m pytest -q model
+
+# unit testbenches of tests/units, built with Verilator (UNITS=NAME runs one)
+UNITS ?=
+UNIT_WORK ?= build/units
+.PHONY: unit-tests
+
+unit-tests:
+	UNIT_WORK=$(UNIT_WORK) tests/units/run.sh $(UNITS)
 
 function: check-designs
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function

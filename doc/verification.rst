@@ -318,6 +318,19 @@ of each grade.
   in test mode with clk_core stopped, in the payload of a frame that comes
   through the exchanged lines, must clear it as well.
 
+Eighteen mutants of this logic are faults of the 133 MHz sign-off
+configuration (``tests/faults``): the exchange stuck, inverted, partial or
+driven by another bit, and the register's write, decode, read-back and
+reset. Each must turn a bench run from pass to fail. Two more are not seen
+at the ports, so two unit testbenches (``make unit-tests``, in
+``tests/units``) catch them. The first drives afe_fifo alone and toggles
+iq_swap in every phase around a read-out. chip_data must hold between
+read-outs, and each chip must be exchanged as iq_swap stood at its
+read-out, so exchange multiplexers behind the register fail it. The second
+reads every address that the register table leaves out, with AFE_CFG at 0
+and at 1, and expects 0, so a read-back alias of AFE_CFG fails it. The
+sign-off run with ``--only faults`` gave 20 of 20 faults caught.
+
 Results to date
 ---------------
 

@@ -31,6 +31,11 @@ fails = "bench:run/test=regs"
 patch = "tests/faults/iq_swap_wired_to_trace.patch"      # fifo iq_swap driven by CTRL.TRACE
 fails = "bench:run/test=trace"
 
+[[fault]]
+patch = "tests/faults/iq_swap_after_register.patch"      # a write also changes the chip in chip_data
+command = "make unit-tests"
+says = "chip_data changed without a read-out"
+
 # AFE_CFG register
 [[fault]]
 patch = "tests/faults/afe_cfg_write_ignored.patch"
@@ -63,6 +68,11 @@ fails = "bench:run/test=regs"
 [[fault]]
 patch = "tests/faults/afe_cfg_read_0e.patch"
 fails = "bench:run/test=regs"
+
+[[fault]]
+patch = "tests/faults/afe_cfg_read_alias.patch"          # 0x0F reads IQ_SWAP too
+command = "make unit-tests"
+says = "unlisted address 0x0f read 0x0001"
 
 [[fault]]
 patch = "tests/faults/afe_cfg_reset_one.patch"
