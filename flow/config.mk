@@ -133,5 +133,5 @@ $(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl
 $(results)/3_2_place_iop.odb: $(flow)/pins.tcl
 $(results)/3_3_place_gp.odb: $(flow)/place.tcl
 $(results)/3_4_place_resized.odb: $(flow)/spares.tcl
-$(results)/3_5_place_dp.odb: $(flow)/repair.tcl
-$(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_wire.tcl $(flow)/clock_wire.tsv
+$(results)/3_5_place_dp.odb: $(flow)/repair.tcl $(flow)/buffer_chains.tcl
+$(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/buffer_chains.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_wire.tcl $(flow)/clock_wire.tsv

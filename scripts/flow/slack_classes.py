@@ -33,9 +33,14 @@ def fail(message):
 
 
 rows = []
+limit = None
 with open(arguments.table) as handle:
     for line in handle:
-        if line.startswith("#") or line.startswith("slack\t"):
+        if line.startswith("#"):
+            match = re.search(r"below (\S+) ns", line)
+            limit = match[1] if match else limit
+            continue
+        if line.startswith("slack\t"):
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 6:
@@ -58,19 +63,23 @@ def unit(end):
     return match[1] if match else "top"
 
 
-def summary(title, key):
-    groups = {}
+def summary(title, key, names=()):
+    groups = {name: [0, 0, float("inf"), 0.0] for name in names}
     for slack, start, end, start_clock, end_clock in rows:
-        group = groups.setdefault(key(start, end, start_clock, end_clock), [0, float("inf"), 0.0])
+        group = groups.setdefault(key(start, end, start_clock, end_clock), [0, 0, float("inf"), 0.0])
         group[0] += 1
-        group[1] = min(group[1], slack)
-        group[2] += min(slack, 0.0)
-    print(f"{title}\tendpoints\tworst_ns\tnegative_sum_ns")
-    for name, (count, worst, total) in sorted(groups.items(), key=lambda item: item[1][1]):
-        print(f"{name}\t{count}\t{worst:.3f}\t{total:.1f}")
+        group[1] += slack < 0
+        group[2] = min(group[2], slack)
+        group[3] += min(slack, 0.0)
+    print(f"{title}\tendpoints\tfailing\tworst_ns\tnegative_sum_ns")
+    for name, (count, failing, worst, total) in sorted(groups.items(), key=lambda item: item[1][2]):
+        worst_text = f"{worst:.3f}" if count else f"above {limit}"
+        print(f"{name}\t{count}\t{failing}\t{worst_text}\t{total:.1f}")
     print()
 
 
-print(f"{len(rows)} endpoints in {arguments.table}\n")
+if limit is None:
+    fail(f"{arguments.table}: no slack limit in its header")
+print(f"{len(rows)} endpoints below {limit} ns in {arguments.table}\n")
 summary("unit", lambda start, end, *_: unit(end))
-summary("class", path_class)
+summary("class", path_class, [name for name, _ in CLASSES] + ["other"])

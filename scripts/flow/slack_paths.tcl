@@ -32,7 +32,7 @@ if {$::clock_tree_built} {
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
              -slack_max $::env(SLACK_MAX) -sort_by_slack]
 set stream [open $::env(OUT) w]
-puts $stream "# written by scripts/flow/slack_paths.tcl from $::env(ODB), $source wires, $::env(SDC)"
+puts $stream "# written by scripts/flow/slack_paths.tcl from $::env(ODB), $source wires, $::env(SDC), endpoints below $::env(SLACK_MAX) ns"
 puts $stream "slack\tstartpoint\tendpoint\tstart_clock\tend_clock\tlevels"
 foreach path $paths {
   set start [get_property $path startpoint]
