@@ -5,8 +5,21 @@ proc failing_setup_paths {} {
 # Setup repair also strings single buffers (rebuffer*) along side paths and
 # then fails on them. Runs of three or more on failing paths are bypassed by
 # hand, since remove_buffers would merge their nets' stale global routes
-# (GRT-0703).
-proc bypass_buffer_chains {} {
+# (GRT-0703). With a span (um), only runs whose cells stand within that half
+# perimeter are bypassed, since a run spread along a wire repeats it.
+proc chain_span {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc bypass_buffer_chains {{span {}}} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers {}
   foreach end [failing_setup_paths] {
     set chain {}
@@ -19,7 +32,7 @@ proc bypass_buffer_chains {} {
         lappend chain $inst
         continue
       }
-      if {[llength $chain] >= 3} {
+      if {[llength $chain] >= 3 && ($span eq "" || [chain_span $chain] <= $span * $microns)} {
         lappend buffers {*}$chain
       }
       set chain {}

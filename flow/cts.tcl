@@ -37,7 +37,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 source [file join [file dirname [info script]] buffer_chains.tcl]
-utl::info FLW 923 "clock tree repair: [bypass_buffer_chains] chained buffers bypassed"
+utl::info FLW 923 "clock tree repair: [bypass_buffer_chains 50] chained buffers bypassed"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -8,13 +8,13 @@ source $::env(LAYER_PARASITICS_FILE)
 # sized up here too. A second pass wins back what legalizing the first one
 # cost (0.07 ns of worst slack on the carrier loop's multipliers).
 # Chains of rebuffer cells that the repair leaves on failing paths are
-# bypassed after each pass: at 150 MHz it strung 270 of them, 30 in a row on
-# one tap's product path.
+# bypassed after each pass where their cells stand within 50 um: at 150 MHz
+# it strung 270 of them, 30 in a row within 20 um on one tap's product path.
 source [file join [file dirname [info script]] buffer_chains.tcl]
 foreach pass {1 2} {
   estimate_parasitics -placement
   repair_timing_helper -setup
-  utl::info FLW 922 "placement repair pass $pass: [bypass_buffer_chains] chained buffers bypassed"
+  utl::info FLW 922 "placement repair pass $pass: [bypass_buffer_chains 50] chained buffers bypassed"
   detailed_placement
 }
 check_placement -verbose

@@ -1,0 +1,104 @@
+Release 1.3: the 150 MHz grade on one layout
+=============================================
+
+Release 1.3 closes one layout at 150 MHz and signs it off in two grades,
+eqrx at 133 MHz and eqrx_150 at 150 MHz. AFE_CFG.IQ_SWAP is part of the
+base's RTL. The flow synthesizes at 6,666 ps and repairs against the
+150 MHz clocks (``constraints/repair/eqrx.sdc``).
+
+Trial at 150 MHz
+~~~~~~~~~~~~~~~~
+
+The trial build (t21) is the flow of 8df1620 through the placement stage,
+with scan flops, clock gates, spares, OCV and uncertainty in, timed at slow
+on the placement estimate with ideal clocks and the functional constraints
+of the 150 MHz grade (``scripts/flow/slack_paths.tcl``, then
+``scripts/flow/slack_classes.py``). Synthesis at 6,666 ps gave 61,926 cells
+and 1,379,682 um2 with the SRAMs, against 61,642 cells and 1,376,392 um2 at
+7,500 ps (release 1.2).
+
+The placement stage's setup repair ended with::
+
+    final |  62 |  146 |  190 |  0 |  96 | +0.1% | -0.712 | -15.7 | -2.9 | 9 | u_equalizer/g_tap\[0\].u_tap/product\[13\]$_DFF_PN0_/D
+
+Endpoints within 0.2 ns of failing, by path class, after the placement
+stage (3_5_place_dp):
+
+===================================  =========  =======  ==========
+Class                                Endpoints  Failing  Worst (ns)
+===================================  =========  =======  ==========
+equalizer filter                     39         14       -0.964
+carrier loop                         72         9        -0.082
+preamble sums                        11         1        -0.016
+equalizer update                     107        0        +0.001
+FIFO read and other                  8          0        +0.020
+survivor read and traceback select   12         0        +0.051
+SRAM inputs                          3          0        +0.064
+SRAM reads, ACS, crossings, MAC and  0          0        above +0.2
+register ports, receive sequencers
+===================================  =========  =======  ==========
+
+By unit, 14 of the failing endpoints are in u_equalizer, 9 in
+u_carrier_loop and 1 in u_preamble_detect. Every failing equalizer
+endpoint is a filter product register of tap 0 or tap 1
+(``product <= coef * sample``, one 16 by 8 bit product a cycle). The same
+products of taps 2 to 7 meet. The worst path::
+
+    u_equalizer/g_tap[0].u_tap/sample[1]$_DFF_PN0_/Q   (x 1,211 um)
+    ... 11 gates of the multiplier                     (x 500 um)
+    30 x sg13g2_buf_1 rebuffer8247 ... rebuffer8635    3.2 ns, all within 20 um
+    u_equalizer/g_tap[0].u_tap/product[6]$_DFF_PN0_/D  (x 694 um)  slack -0.964
+
+Two causes show in it. The repair strings single buffers (rebuffer*) in
+chains on failing paths: 536 rebuffer cells in all, 270 of them feeding
+only another rebuffer cell, where release 1.2's placement at 7.5 ns had 21
+and none in a chain. And the placer spread tap 0 across the region: its
+cells span x = 482 to 1,157 um and y = 129 to 775 um (5% to 95%), so the
+sample register stands 700 um from the multiplier that it feeds. In release
+1.2 the same tap spanned y = 215 to 401 um.
+
+In a trial session on the same database (slow corner only), bypassing the
+chains after each repair pass gave -0.478 ns and 5 failing endpoints, all
+tap 0 and tap 1 products, so the spread is the remaining cause. No path
+of the trial calls for an RTL change: the carrier loop, preamble sums,
+traceback select, SRAM reads and ports are within 0.1 ns of meeting or
+better, and the failing filter products are limited by placement.
+
+A second trial build (t22) gave each tap a placement box of its own in the
+south of the equalizer region (two groups of four, 297 by 232 um at 60%),
+with the rest of the equalizer and the capture logic in the north. The taps
+stayed within their boxes (tap 0 within x = 481 to 742 um and y = 11 to
+220 um), but the placer spread each tap's cells evenly over its box, so
+every net of a product path carried about 0.03 pF of wire, and the step
+broadcast registers, the group sums and the taps' controls, which stay at
+the equalizer's top level, were held in the north away from the taps that
+they feed. The placement repair ended at -1.410 ns with 1,229 failing
+endpoints (worst u_equalizer/g_broadcast[1].eps_a[8]), and after the stage
+tap 6's product path read -4.815 ns over 40 gates. The boxes were taken
+out again. The flow keeps the chain bypass (f1a889a), which
+``flow/repair.tcl`` and ``flow/cts.tcl`` now run after each repair.
+
+Timing-driven global placement (GPL_TIMING_DRIVEN = 1) was tried once on
+the same netlist. It inflated the design by 20.5% during placement, and
+its resizing left input nets of 0.57 pF and a worst path of -7.6 ns through
+the reset tree (u_rx_back/frame_abort), so it was stopped and not used.
+
+Area by region after the placement stage, against release 1.2's placement
+(``scripts/flow/region_areas.py``; registers include clock gates, and no
+hold cell exists yet at this stage):
+
+===========  =========  =========  =========  ======  ======  ========
+Region       Room       Registers  Repair     Spares  Fill    Release
+             (um2)      (um2)      (um2)      (um2)   (%)     1.2 (%)
+===========  =========  =========  =========  ======  ======  ========
+west         376,668    125,818    9,270      2,889   56.0    55.3
+equalizer    849,301    165,827    27,962     7,221   57.0    56.3
+carrier      189,220    29,626     6,982      1,444   55.3    54.8
+decoder      269,061    98,959     9,259      1,869   54.0    54.8
+port         120,625    44,574     4,072      722     51.9    53.8
+===========  =========  =========  =========  ======  ======  ========
+
+The equalizer region gains 6,407 um2 (4,913 of it repair buffers) and the
+west end 2,517 um2. The decoder and port regions lose registers to the
+channel outside every region (66,766 um2 there). In release 1.2 the regions
+gained 2 to 4 points between placement and the final layout.
