@@ -9,7 +9,8 @@ it. Rows R1 to R5 came from the second set of cases, rows S1 to S5 from
 writing the specification, and row S6 from the first routed layout. Rows E1
 to E5 came from the review of the plan for spare cells and the metal-only
 change AFE_CFG.IQ_SWAP, and rows C1 to C4 from the review of the layout of
-release 1.1.
+release 1.1. Rows F1 to F5 came from the review of the plan for the 150 MHz
+grade, and rows G1 to G3 from the review of the layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +291,75 @@ release 1.1.
        unscaled, puts a delay cell beside any endpoint still under the margin,
        and counts hold as met only at its margin.
      - Sign-off hold at fast on the base of release 1.2
+   * - F1
+     - The plan offered tap-update cycles 10 and 11, and stages outside the
+       loops in the filter. The recursion closes in exactly 16 cycles, so a
+       stage there moves the first use of an update from y(n+4) to y(n+5),
+       and the model, the bench's trace and tap checks and the RTL assertion
+       on the tap write before the copy all differ.
+     - serious
+     - Neither loop takes a register stage. Paths inside the recursions are
+       shortened within their cycles, and stages are added only outside both
+       loops, where the function allows.
+     - Trace and tap comparisons with the model at both grades
+       (``test=trace``), the loop-latency and tap-before-copy assertions,
+       the loop latencies in the README's table
+   * - F2
+     - A traceback at two cycles per read lowers the stall limit from 7,783
+       to about 7,271 cycles, and the bench stalls mac_ready for exactly
+       7,783 cycles across a bank boundary and a frame end.
+     - serious
+     - The traceback keeps one read per cycle and its pass its cycle count.
+       The interface gives the limit in cycles and in microseconds at each
+       grade (58.4 and 51.9 us).
+     - ``test=mac_stall`` at both grades
+   * - F3
+     - The outline is fixed, and release 1.2 fills the core to 59.6% with
+       the decoder region at 59.1%, against 60% per region and 62% for the
+       core. Added registers, repair at 6.666 ns and hold cells all land in
+       full regions.
+     - serious
+     - The trial reports each region's added area against those limits, RTL
+       fixes are chosen within it, and the parts outside the loops move
+       where a region would pass 60%.
+     - The region tables of the trial and of the final layout in the run
+       record of release 1.3, the floorplan check on the final layout
+   * - F4
+     - The plan counted clock insertion inside the MAC output budget and
+       proposed an early clock branch for the port registers. Sign-off counts
+       port budgets from the mean arrival of clk_core, so the early branch
+       gains nothing and costs margin against the bound on port registers.
+     - serious
+     - The MAC ports are budgeted from the mean arrival, and the port
+       registers stay on the balanced branch.
+     - Sign-off timing and clocks at both grades
+   * - F5
+     - Only the sign-off configuration got 150 MHz constraints, so the flow
+       would synthesize at 7,500 ps and repair against 7.5 ns. Editing the
+       shared clock file instead would break the 133 MHz grade.
+     - serious
+     - The flow synthesizes at 6,666 ps and repairs against the 150 MHz
+       clocks (``constraints/repair/eqrx.sdc``). Each grade has its own
+       functional SDC, and the periods of both are in
+       ``constraints/grades.tcl``.
+     - The flow's settings, and both sign-off runs on the one layout
+   * - G1
+     - The ECO stage's test for being met never held, so it always ran its
+       three rounds.
+     - minor
+     - The test prints each of its parts every round, and the part that
+       stays unmet is mended at its cause.
+     - The ECO stage's log of the release 1.3 layout
+   * - G2
+     - The clock balance's class corrections had been checked on one
+       placement besides their fit.
+     - minor
+     - Their residuals are measured on the placement of release 1.3, and the
+       table is fitted again if they exceed what the spread target allows.
+     - The clock section of the run record of release 1.3
+   * - G3
+     - Hold at fast was +0.051 ns on its 0.05 ns floor.
+     - minor
+     - The ECO stage's hold repair reads the extraction of each round, and
+       its margin is kept above the floor.
+     - Sign-off hold at fast at both grades

@@ -15,9 +15,12 @@ Deliverables
 No layout view is kept in the repository. ``make handoff`` writes the views
 into ``build/handoff`` from the layout that the ECO stage repairs (the flow
 variant eco), and fails if one of its inputs is missing or a view comes out
-empty. The one layout serves both speed grades, and ``sdc/func`` holds the
-functional constraints of each (``eqrx.sdc`` for 133 MHz, ``eqrx_150.sdc``
-for 150 MHz). Release 1.2, whose layout carries AFE_CFG as a metal-only
+empty. The one layout serves both speed grades. ``sdc`` holds the
+project's ``constraints`` folder as it stands, with the functional
+constraints of each grade (``func/eqrx.sdc`` for 133 MHz,
+``func/eqrx_150.sdc`` for 150 MHz), the shared shift constraints and
+``grades.tcl``, whose periods and port budgets they read. The files source
+each other by paths from ``sdc``, so a tool reads them from there. Release 1.2, whose layout carries AFE_CFG as a metal-only
 change on its base, is rebuilt from its own commit (da35816) with the
 targets of that commit.
 
@@ -36,8 +39,8 @@ File                      Contents                                  Made by
                           obstructions
 ``eqrx_slow.lib``         timing model at slow_1p08V_125C           OpenROAD
 ``eqrx_fast.lib``         timing model at fast_1p32V_m40C           OpenROAD
-``sdc/func``              ``constraints/func``, functional mode     repository
-``sdc/shift``             ``constraints/shift``, scan shift mode    repository
+``sdc/constraints``       functional mode of each grade, scan       repository
+                          shift mode, periods and budgets
 ========================  ========================================  ==========
 
 The ECO stage's files and the constraint files are copied as they stand.
@@ -128,14 +131,18 @@ straps within the chip budget less 3%.
 Clocks
 ------
 
-========  ======  =========  ==========  ===================================
-Clock     Edge    Period     Frequency   Domain
-========  ======  =========  ==========  ===================================
-clk_core  east    7.5 ns     133.3 MHz   receive path, SRAMs, MAC link,
-                                         register file
-clk_afe   west    15 ns      66.7 MHz    AFE input registers, FIFO write side
-clk_reg   east    20 ns      50 MHz      register-port handshake, reg_irq
-========  ======  =========  ==========  ===================================
+========  ======  ============  ============  ===================================
+Clock     Edge    133 MHz       150 MHz       Domain
+                  grade         grade
+========  ======  ============  ============  ===================================
+clk_core  east    7.5 ns        6.666 ns      receive path, SRAMs, MAC link,
+                                              register file
+clk_afe   west    15 ns         13.332 ns     AFE input registers, FIFO write side
+clk_reg   east    20 ns         20 ns         register-port handshake, reg_irq
+========  ======  ============  ============  ===================================
+
+The block has one layout for both grades. At 133 MHz the AFE delivers
+66.7 MS/s and the block 33.3 Mchip/s, at 150 MHz 75 MS/s and 37.5 Mchip/s.
 
 The three clocks are asynchronous to each other and need no phase or
 frequency relation. clk_afe may run fast or slow against clk_core, and the
@@ -161,16 +168,20 @@ output before the next mean arrival. A minimum of 0.0 ns lets an input change
 right at the mean arrival and keeps an output from changing before it. The
 last column is what remains for the block, before uncertainty.
 
-==========================================  ========  ==========  ==========  ========
-Ports                                       Clock     Input (ns)  Output      Block
-                                                                  (ns)        (ns)
-==========================================  ========  ==========  ==========  ========
-afe_valid, afe_i, afe_q                     clk_afe   0.0 to 6.0              9.0
-mac_ready                                   clk_core  0.0 to 3.0              4.5
-mac_data, mac_valid, mac_last, mac_error    clk_core              0.0 to 3.4  4.1
-reg_req, reg_we, reg_addr, reg_wdata        clk_reg   0.0 to 9.0              11.0
-reg_ack, reg_rdata, reg_irq                 clk_reg               0.0 to 9.0  11.0
-==========================================  ========  ==========  ==========  ========
+==========================================  ========  ==========  ==========  ========  ========
+Ports                                       Clock     Input (ns)  Output      Block at  Block at
+                                                                  (ns)        133 MHz   150 MHz
+                                                                              (ns)      (ns)
+==========================================  ========  ==========  ==========  ========  ========
+afe_valid, afe_i, afe_q                     clk_afe   0.0 to 6.0              9.0       7.332
+mac_ready                                   clk_core  0.0 to 3.0              4.5       3.666
+mac_data, mac_valid, mac_last, mac_error    clk_core              0.0 to 3.4  4.1       3.266
+reg_req, reg_we, reg_addr, reg_wdata        clk_reg   0.0 to 9.0              11.0      11.0
+reg_ack, reg_rdata, reg_irq                 clk_reg               0.0 to 9.0  11.0      11.0
+==========================================  ========  ==========  ==========  ========  ========
+
+The budgets at the ports are the same in both grades, since they are the
+external devices' own timing, so the block's share shrinks with the period.
 
 Every input is timed as driven by ``sg13g2_buf_4`` and every output with a
 20 fF load. The paths from the reset pins are bounded to one core period, and
@@ -354,8 +365,8 @@ interface description, section Register port.
 
 The MAC link is a valid and ready transfer in clk_core. mac_valid does not
 depend on mac_ready within a cycle, and the decoder does not wait for the
-MAC. mac_ready may stay low for up to 7,783 core cycles (58.4 us) without
-loss. The derivation of that limit and the framing of decoded bytes, aborted
+MAC. mac_ready may stay low for up to 7,783 core cycles (58.4 us at
+133 MHz, 51.9 us at 150 MHz) without loss. The derivation of that limit and the framing of decoded bytes, aborted
 frames and trace records are in the Oban-EQRX interface description, section
 MAC link.
 
