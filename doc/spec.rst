@@ -347,8 +347,9 @@ Cycle  Stage
 0      y(n) at the rotator input
 1      rotator products
 2      z(n) registered
-3      phase error (additions)
-4      loop filter (freq and the proportional term)
+3      phase error (additions), and its shift by KI
+4      loop filter (freq from the shifted error, and the proportional
+       term)
 5      NCO phase register
 =====  ===============================================================
 

@@ -44,6 +44,10 @@ export OR_SEED = 7
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
+# Multipliers are mapped to radix-4 Booth rows. With the generic array the
+# filter products of taps 0 and 1 missed by 0.5 to 0.6 ns after placement at
+# 150 MHz, every failing path starting at the sample's sign bit.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # the core period of the 150 MHz grade, at which the layout is closed
 export ABC_CLOCK_PERIOD_IN_PS = 6666
 

@@ -285,6 +285,9 @@ module carrier_loop
   logic signed [12:0] si_zq;
   logic signed [12:0] sq_zi;
   logic signed [13:0] phase_error;
+  // The KI shift is taken with the error, a cycle ahead of the loop filter, so that the
+  // frequency sum starts from a register.
+  logic signed [29:0] phase_step;
 
   // Each sign is applied as an inversion, and its +1 joins the final sum with the one of -y.
   assign cos_term_i = 14'(a_cos) ^ {14{neg_i}};
@@ -300,10 +303,12 @@ module carrier_loop
       e_i         <= '0;
       e_q         <= '0;
       phase_error <= '0;
+      phase_step  <= '0;
     end else begin
       e_i         <= cos_term_i + sin_term_i + ~14'(y_i) + 14'(neg_i) + 14'(!neg_q) + 14'd1;
       e_q         <= sin_term_q + cos_term_q + ~14'(y_q) + 14'(neg_i) + 14'(neg_q) + 14'd1;
       phase_error <= 14'(si_zq) - 14'(sq_zi);
+      phase_step  <= 30'(14'(si_zq) - 14'(sq_zi)) <<< local_ki;
     end
 
   // A x COS and A x SIN over two cycles, kept as bits 21 to 10 of the carry-save pair and the
@@ -372,7 +377,7 @@ module carrier_loop
   logic [23:0]        phi_base;
 
   assign freq_base = z_tag.first ? 24'sd0 : freq;
-  assign freq_sum  = 30'(freq_base) + (30'(phase_error) <<< local_ki);
+  assign freq_sum  = 30'(freq_base) + phase_step;
 
   always_ff @(posedge filter_clk or negedge rst_n)
     if (!rst_n) begin

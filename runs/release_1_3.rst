@@ -78,6 +78,13 @@ tap 6's product path read -4.815 ns over 40 gates. The boxes were taken
 out again. The flow keeps the chain bypass (f1a889a), which
 ``flow/repair.tcl`` and ``flow/cts.tcl`` now run after each repair.
 
+Bypassing every chain after the last pass is not safe: with the tap boxes,
+chains spread along the taps' wires were repeaters, and without them the
+last pass's -1.410 ns became -4.815 ns after the stage. The bypass now
+takes only chains whose cells stand within a half perimeter of 50 um
+(e3a8854). In the trial session that bypassed 57 of the 95 chained cells
+and ended at -0.596 ns with 6 failing endpoints.
+
 Timing-driven global placement (GPL_TIMING_DRIVEN = 1) was tried once on
 the same netlist. It inflated the design by 20.5% during placement, and
 its resizing left input nets of 0.57 pF and a worst path of -7.6 ns through
@@ -102,3 +109,53 @@ The equalizer region gains 6,407 um2 (4,913 of it repair buffers) and the
 west end 2,517 um2. The decoder and port regions lose registers to the
 channel outside every region (66,766 um2 there). In release 1.2 the regions
 gained 2 to 4 points between placement and the final layout.
+
+Placement of the layout build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout build (t23) is a fresh clone of e3a8854 with an empty build
+folder, ``make eco ECO_THREADS=8``. Its placement repair bypassed 96 and 102
+chained cells in its two passes, and ended::
+
+    final |  29 |  112 |  171 |  0 |  81 | +0.1% | -0.486 | -14.6 | -2.2 | 8 | u_carrier_loop/freq\[3\]$_DFF_PN0_/D
+
+After the stage, at slow on the placement estimate with ideal clocks:
+
+===================================  =========  =======  ==========
+Class                                Endpoints  Failing  Worst (ns)
+                                     (< +0.2)
+===================================  =========  =======  ==========
+carrier loop                         65         1        -0.539
+equalizer filter                     30         6        -0.509
+preamble sums                        11         1        -0.016
+equalizer update                     101        0        +0.003
+FIFO read and other                  8          0        +0.020
+survivor read and traceback select   12         0        +0.051
+SRAM inputs                          3          0        +0.064
+===================================  =========  =======  ==========
+
+Worst slack is -0.539 ns, 8.1% of the period, against about 5% asked of the
+placement, with 8 failing endpoints and -2.16 ns of total negative slack.
+The carrier loop's endpoint is u_carrier_loop/freq[3], from the KI shift
+select local_ki[0] through the shift of the phase error, the 30-bit sum and
+the saturation to 24 bits. On the first trial the same path had
+-0.082 ns, so the two placements differ by 0.46 ns on it.
+
+Clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ================  ================
+Stage (setup repair's last line, slow)     First trial t21   Layout build t23
+=========================================  ================  ================
+clock tree stage                           -0.590 ns, 21     -0.444 ns, 36
+global route                               -1.092 ns, 106    -0.856 ns, 58
+=========================================  ================  ================
+
+Each entry gives the worst slack and the failing endpoints that the repair
+left, both at tap 0's product register. The clock tree stage of t23 then
+bypassed 149 chained cells within 50 um. Global routing had no overflow in
+either build (28.9% of the resources used). The first trial's routed and
+extracted layout read -1.199 ns at slow with 35 failing endpoints at the
+start of the ECO stage, on tap 1's product register: the sample register's
+clock arrived 2.03 ns after the edge and the product register's 1.80 ns, so
+0.23 ns of the miss is skew between two leaves of one tap.
