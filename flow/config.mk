@@ -111,9 +111,11 @@ export POST_CTS_TCL = $(flow)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
 # ECO on the routed layout (flow/eco.tcl): rounds of repair, each timed on a
-# fresh extraction, and the hold margin on extracted parasitics.
+# fresh extraction, and the hold margin on extracted parasitics. The stage
+# lands on its margin (release 1.2 ended at +0.051 ns on 0.05), so the margin
+# stands 10 ps above sign-off's floor of 0.05 ns.
 export ECO_ROUNDS = 3
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.06
 export ECO_WIRE_SCALE = 1.3
 export ECO_EXTRACT_TCL = $(flow)/extract.tcl
 
