@@ -6,11 +6,11 @@ clock-gate wrappers (``rtl/sky130``), synthesized by the ORFS flow at 90 MHz.
 Its clocks are clk_core at 11.111 ns, clk_afe at 22.222 ns and clk_reg at
 20 ns. The top-level testbench was run on the synthesized netlist through the
 sign-off tool's gate simulation, and the netlist was timed without a layout.
-The figures are of the RTL of e3a8854, which has the AFE_CFG.IQ_SWAP
-register in the base. Every figure below is an estimate, because the sky130
+The figures are of the RTL of 65d4573, which has the AFE_CFG.IQ_SWAP
+register in the base and the carrier loop's KI shift in the error stage. Every figure below is an estimate, because the sky130
 SRAM ships a typical view only and nothing was placed. The same steps on the
-RTL of 71e2c38 gave 69,429 logic cells and the same 2.839 ns of clk_core
-slack at ss_100C_1v60.
+RTL of 71e2c38 gave 69,429 logic cells and 2.839 ns of clk_core slack at
+ss_100C_1v60.
 
 Commands
 --------
@@ -31,7 +31,7 @@ Gate-level bench
 ::
 
     PASS  design       14 of 14 items passed, 1 s
-    OPEN  gatesim      12 of 13 items passed, 122 s
+    OPEN  gatesim      12 of 13 items passed, 111 s
     SIGNOFF PARTIAL eqrx_sky130 (not signed off): 1 passed; open: gatesim; ...
 
 All twelve runs of the testbench pass on the synthesized netlist from three
@@ -53,21 +53,21 @@ phase sum::
 
 The IHP platform has no adder map and leaves adders to ABC, so the reference
 now sets ``ADDER_MAP_FILE`` empty and both builds map adders the same way.
-The reference column below is that synthesis of the RTL of e3a8854. Counts
+The reference column below is that synthesis of the RTL of 65d4573. Counts
 are the sign-off tool's own (``--only size``) and areas are from the flow's
 ``synth_stat.txt``.
 
 ===========================================  ==============  ==============
 Figure (estimate)                            Platform adder  Reference (no
                                              map, d0b0251    adder map),
-                                                             e3a8854
+                                                             65d4573
 ===========================================  ==============  ==============
-standard cells                               50,024          72,124
-logic cells, buffers and ties aside          48,088          70,040
-registers                                    8,185           8,188
+standard cells                               50,024          72,455
+logic cells, buffers and ties aside          48,088          70,372
+registers                                    8,185           8,216
 clock gates (``sdlclkp_1``)                  232             232
 SRAM macros                                  10              10
-total cell area with SRAMs (um2)             2,395,383       2,422,199
+total cell area with SRAMs (um2)             2,395,383       2,424,149
 ===========================================  ==============  ==============
 
 Setup estimate
@@ -82,7 +82,7 @@ fast delays.
 ======================  ==============  =============  =============
 Worst setup slack (ns)  ss_100C_1v60    tt_025C_1v80   ff_n40C_1v95
 ======================  ==============  =============  =============
-clk_core                2.839           4.738          4.818
+clk_core                3.156           4.738          4.818
 clk_afe                 15.548          15.791         15.866
 clk_reg                 9.836           10.316         10.470
 ======================  ==============  =============  =============
