@@ -148,7 +148,10 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # Hold counts as met only at its margin, since the extraction is what
-# sign-off reads. Each part of the test is printed, so that a round that
+# sign-off reads. Data drivers count against the bound itself: the repair
+# aims at the bound less SLEW_MARGIN, and on release 1.2 three of its own
+# buffers read 0.813 to 0.827 ns once extracted, against 0.8, so the stage
+# was never met. Each part of the test is printed, so that a round that
 # does not end the stage says why.
 proc met {round} {
   set parts [dict create]
@@ -160,7 +163,7 @@ proc met {round} {
   dict set parts "slew violations" [sta::max_slew_violation_count]
   dict set parts "capacitance violations" [sta::max_capacitance_violation_count]
   dict set parts "fanout violations" [sta::max_fanout_violation_count]
-  dict set parts "drivers over [format %.2f $::slow_target] ns" [llength [slow_drivers $::slow_target]]
+  dict set parts "drivers over [format %.2f $::data_transition] ns" [llength [slow_drivers $::data_transition]]
   set met 1
   dict for {name value} $parts {
     if {[string match "setup *" $name] || [string match "hold *" $name]} {
@@ -302,13 +305,13 @@ proc slow_drivers {target} {
   return $nets
 }
 
-proc buffer_slow_drivers {round target} {
+proc buffer_slow_drivers {name target} {
   set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set count 0
   foreach net [slow_drivers $target] {
     set box [[$net getFirstOutput] getBBox]
-    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -buffer_name eco_slew_${round}_$count \
-      -net_name eco_slew_${round}_${count}_net -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -buffer_name ${name}_$count \
+      -net_name ${name}_${count}_net -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
     set output [get_pins -of_objects $buffer -filter "direction == output"]
     foreach cell [lrange $cells 1 end] {
@@ -434,8 +437,12 @@ for {set round 1} {1} {incr round} {
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   puts "eco round $round input nets buffered [buffer_input_nets $block]"
-  puts "eco round $round slow drivers buffered [buffer_slow_drivers $round $slow_target]"
+  puts "eco round $round slow drivers buffered [buffer_slow_drivers eco_slew_$round $slow_target]"
   repair_design_helper
+
+  # The fanout buffers that repair_design adds are size 1, and on release
+  # 1.2 one of them (fanout9078, eight loads) ended the stage at 1.007 ns.
+  puts "eco round $round slow drivers after repair_design buffered [buffer_slow_drivers eco_fanout_$round $slow_target]"
 
   # The resizer leaves memory data outputs over their 60 fF limit, so each
   # of those gets a buffer beside its pin.
