@@ -141,6 +141,65 @@ select local_ki[0] through the shift of the phase error, the 30-bit sum and
 the saturation to 24 bits. On the first trial the same path had
 -0.082 ns, so the two placements differ by 0.46 ns on it.
 
+RTL and synthesis changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes follow from the placement of t23 (65d4573).
+
+The carrier loop's worst path ran from the KI shift select through the
+shift of the phase error, the 30-bit frequency sum and the saturation, all
+in cycle 4::
+
+    -0.539  u_carrier_loop/local_ki[0]$_DFF_PN0_/Q -> u_carrier_loop/freq[3]$_DFF_PN0_/D
+
+The shift is now taken with the phase error in cycle 3 and registered
+(phase_step), so the sum starts from a register. No stage is added to the
+loop, the correction still reaches chip n+2, and the values are those of
+the model: the bench passed 17 of 17 items at both grades. On the
+synthesized netlist without wires, the frequency cone's slack rose from
++1.498 to +2.165 ns, and the new register's own cone has +2.511 ns.
+
+Every failing filter product of the second trial (the carrier change alone)
+started at the sample's sign bit::
+
+    -0.585  u_equalizer/g_tap[1].u_tap/sample[7]$_DFF_PN0_/Q -> u_equalizer/g_tap[1].u_tap/product[18]$_DFF_PN0_/D
+
+Yosys maps a multiplication to an array of partial products by default, in
+which the sign bit of the 8-bit sample drives every row. With
+``SYNTH_OPERATIONS_ARGS = -booth`` the multipliers become radix-4 Booth rows,
+where each sample bit feeds the digit encoders only. The product cone's
+slack on the synthesized netlist changed from +2.236 to +2.069 ns, but the
+design fell from 61,926 to 60,914 cells and from 1,379,682 to 1,361,403 um2
+with the SRAMs, and the placed products met.
+
+=========================================  ==========  =======  ==========
+Placement stage, slow, ideal clocks        Worst (ns)  Failing  TNS (ns)
+=========================================  ==========  =======  ==========
+t23 (e3a8854)                              -0.539      8        -2.16
+carrier change alone (trial)               -0.585      10       -3.14
+carrier change and Booth rows (trial)      -0.339      10       -0.88
+=========================================  ==========  =======  ==========
+
+With both, the worst slack is 5.1% of the period, and the failing endpoints
+are 7 filter products (worst -0.339 ns), 2 preamble sums (-0.267 ns) and
+one update product (-0.007 ns); the carrier loop has +0.000 ns. Area by
+region after the placement stage, against release 1.2's placement:
+
+===========  =========  ======  ========  ===========================
+Region       Room       Fill    Release   Gain (um2): registers, logic,
+             (um2)      (%)     1.2 (%)   repair
+===========  =========  ======  ========  ===========================
+west         386,735    54.6    53.9      +64, +1,892, +827
+equalizer    839,234    55.4    57.0      +171, -16,143, +2,665
+carrier      194,308    54.8    53.4      +1,780, +615, +376
+decoder      267,562    54.6    55.2      -729, -535, -156
+port         120,592    52.2    53.9      -2,161, +76, +80
+===========  =========  ======  ========  ===========================
+
+The regions are sized from their members' area, so their rooms moved a
+little. The carrier region gains the 30 phase_step registers. The layout
+build t24 is a fresh clone of 65d4573.
+
 Clock tree and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -159,3 +218,32 @@ extracted layout read -1.199 ns at slow with 35 failing endpoints at the
 start of the ECO stage, on tap 1's product register: the sample register's
 clock arrived 2.03 ns after the edge and the product register's 1.80 ns, so
 0.23 ns of the miss is skew between two leaves of one tap.
+
+ECO stage corrections
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's test for being met now prints each of its parts every round.
+On the first trial's routed layout, round 1 read::
+
+    eco round 1 met 0: setup slow 0, hold slow 1, setup fast 1, hold fast 0, slew violations 12,
+      capacitance violations 1, fanout violations 3, drivers over 0.80 ns 486
+
+The release 1.2 layout, whose stage ran its three rounds and a fourth
+extraction, was read again with the same test (its final database and the
+round 4 extraction at both corners). Setup, hold and the electrical checks
+held there; four data drivers stayed over the repair's target of 0.8 ns::
+
+    slow driver u_reg_file/u_loop/eco_slew_3_09071/X (sg13g2_buf_2) slew 0.827 fanout 3
+    slow driver u_reg_file/u_ref_amp/eco_slew_3_19072/X (sg13g2_buf_2) slew 0.813 fanout 3
+    slow driver u_reg_file/u_detect/eco_slew_3_29073/X (sg13g2_buf_2) slew 0.827 fanout 3
+    slow driver fanout9078/X (sg13g2_buf_1) slew 1.007 fanout 8
+
+Three are the stage's own buffers of round 3, just over the target that the
+repair aims at (the 1.0 ns bound less the 20% slew margin) and well inside
+the bound. The test judged the target, not the bound, so it could not hold.
+The fourth is a size-1 fanout buffer that repair_design added after the
+slow-driver repair of that round. The test now counts drivers over the
+bound, and the slow-driver repair runs a second time after repair_design
+(b3f2b1c). The stage's hold margin is 0.06 ns (748b7a5), 10 ps above
+sign-off's floor, since the stage lands on its margin (release 1.2:
++0.051 ns on 0.05). The layout build t24 ran its ECO stage with both.
