@@ -6,7 +6,10 @@ proc failing_setup_paths {} {
 # then fails on them. Runs of three or more on failing paths are bypassed by
 # hand, since remove_buffers would merge their nets' stale global routes
 # (GRT-0703). With a span (um), only runs whose cells stand within that half
-# perimeter are bypassed, since a run spread along a wire repeats it.
+# perimeter are bypassed, since a run spread along a wire repeats it. The
+# ECO stage, which times on an extraction, passes estimate 0: there the
+# per-net estimate crashed OpenROAD (computeAverageCutResistance), and the
+# merged nets are routed and extracted again in the same round anyway.
 proc chain_span {insts} {
   set xs {}
   set ys {}
@@ -18,7 +21,7 @@ proc chain_span {insts} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc bypass_buffer_chains {{span {}}} {
+proc bypass_buffer_chains {{span {}} {estimate 1}} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers {}
   foreach end [failing_setup_paths] {
@@ -50,7 +53,9 @@ proc bypass_buffer_chains {{span {}}} {
     }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
-    est::estimate_parasitic_net [get_nets [$input getName]]
+    if {$estimate} {
+      est::estimate_parasitic_net [get_nets [$input getName]]
+    }
   }
   return [llength $buffers]
 }

@@ -427,7 +427,7 @@ for {set round 1} {1} {incr round} {
   if {$round > $rounds + 1} {
     utl::error FLW 990 "nets still open after the last round: $opens"
   }
-  puts "eco round $round chained buffers bypassed before repair [bypass_buffer_chains]"
+  puts "eco round $round chained buffers bypassed before repair [bypass_buffer_chains {} 0]"
 
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -464,7 +464,7 @@ for {set round 1} {1} {incr round} {
   repair_timing_helper -setup -skip_buffer_removal
   puts "eco round $round long wires buffered [buffer_long_wires $block 100 eco_wire_$round]"
   repair_timing_helper -setup -skip_buffer_removal
-  puts "eco round $round chained buffers bypassed [bypass_buffer_chains]"
+  puts "eco round $round chained buffers bypassed [bypass_buffer_chains {} 0]"
 
   # Hold is repaired on the extracted parasitics, so its margin is smaller
   # than the flow's, which also covers the placement estimates.

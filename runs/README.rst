@@ -303,3 +303,46 @@ Run table
      - 0
      - 1,120,457 (sign-off figure)
      - Release 1.2, "Release runs and views"
+   * - 150 MHz trial t21
+     - 8df1620
+     - placement (trial); then routed and extracted at the ECO stage's
+       round 1, stopped there
+     - -0.964 (placement), -1.199 (routed)
+     - -5.61 (placement)
+     - +0.049 (routed, fast)
+     - 0
+     - n/a
+     - n/a
+     - Release 1.3, "Trial at 150 MHz"
+   * - 150 MHz trial t22, a placement box for each tap
+     - f1a889a with tap boxes
+     - placement; boxes taken out again
+     - -1.410 (repair), -4.815 (after the stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3, "Trial at 150 MHz"
+   * - 150 MHz layout build t23
+     - e3a8854
+     - routed and extracted at the ECO stage's round 1, stopped there for
+       the build of 65d4573
+     - -0.539 (placement), -0.856 (global route), -0.835 (routed)
+     - -2.16 (placement), -4.82 (routed)
+     - +0.047 (routed, fast)
+     - 0
+     - n/a
+     - n/a
+     - Release 1.3, "Placement of the layout build"
+   * - 150 MHz RTL trials (carrier KI shift; with Booth rows)
+     - e3a8854 with the change, then with -booth
+     - placement (trial)
+     - -0.585, then -0.339
+     - -3.14, then -0.88
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3, "RTL and synthesis changes"
+

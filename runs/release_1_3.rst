@@ -208,10 +208,13 @@ Stage (setup repair's last line, slow)     First trial t21   Layout build t23
 =========================================  ================  ================
 clock tree stage                           -0.590 ns, 21     -0.444 ns, 36
 global route                               -1.092 ns, 106    -0.856 ns, 58
+routed and extracted (ECO round 1)         -1.199 ns, 35     -0.835 ns, 12
+hold at fast, routed and extracted         +0.049 ns         +0.047 ns
 =========================================  ================  ================
 
-Each entry gives the worst slack and the failing endpoints that the repair
-left, both at tap 0's product register. The clock tree stage of t23 then
+Each entry gives the worst slack and the failing endpoints, at tap 0's or
+tap 1's product register. Both builds were stopped in their ECO stage's
+first round, once the RTL and synthesis changes above were made. The clock tree stage of t23 then
 bypassed 149 chained cells within 50 um. Global routing had no overflow in
 either build (28.9% of the resources used). The first trial's routed and
 extracted layout read -1.199 ns at slow with 35 failing endpoints at the
