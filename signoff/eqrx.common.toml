@@ -8,10 +8,6 @@ synth = "build/flow/results/ihp-sg13g2/eqrx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/eqrx/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/eqrx/$variant/6_final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift/eqrx.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -5,3 +5,8 @@ design = "design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/func/eqrx.sdc"]
+
+# scan shift, the same in both grades
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/eqrx.sdc"]
