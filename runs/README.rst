@@ -345,4 +345,16 @@ Run table
      - n/a
      - n/a
      - Release 1.3, "RTL and synthesis changes"
+   * - 150 MHz layout build t24
+     - 65d4573 (ECO stage at 1d8086d)
+     - ECO layout; sign-off without coverage, mutants, gatesim, rtl, drc,
+       lvs and record: eqrx every group run passed, eqrx_150 failed slack
+       only; own checks passed
+     - +0.497 (133 MHz), -0.337 (150 MHz)
+     - -1.617 (150 MHz)
+     - +0.061
+     - 0
+     - 0 (router)
+     - 1,127,983 (sign-off figure)
+     - Release 1.3, "Layout build t24", "Sign-off of t24"
 

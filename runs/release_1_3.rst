@@ -250,3 +250,154 @@ bound, and the slow-driver repair runs a second time after repair_design
 (b3f2b1c). The stage's hold margin is 0.06 ns (748b7a5), 10 ps above
 sign-off's floor, since the stage lands on its margin (release 1.2:
 +0.051 ns on 0.05). The layout build t24 ran its ECO stage with both.
+
+Layout build t24
+~~~~~~~~~~~~~~~~
+
+t24 is a fresh clone of 65d4573 with an empty build folder, ``make eco
+ECO_THREADS=8``. Before its ECO stage began, the clone was brought to
+b3f2b1c (hold margin 0.06 ns and the corrected met test), which changes no
+input of the base stages. The stage then stopped in its first round with a
+crash in OpenROAD::
+
+    eco round 1 met 0: setup slow 0, hold slow 1, setup fast 1, hold fast 0, slew violations 0,
+      capacitance violations 0, fanout violations 6, drivers over 1.00 ns 270
+    Signal 11 received
+     2# est::EstimateParasitics::computeAverageCutResistance(sta::Scene*)
+     4# est::EstimateParasitics::estimateWireParasiticSteiner(...)
+
+It came from the per-net estimate after the first chain bypass of the stage,
+in a session that had read extractions and never estimated the whole
+design. The ECO stage had found no chain on any earlier layout. The stage
+now bypasses without that estimate, since the merged nets are routed and
+extracted again in the same round. A trial session on t24's extraction
+bypassed 17 chained cells without the crash (worst slack -0.30 ns before
+and after, on u_equalizer/g_group[0].group_sum[23]). The clone was brought
+to 1d8086d, whose change to ``flow/buffer_chains.tcl`` keeps the placement
+and clock tree stages' calls as they were but is a prerequisite of those
+stages. Their results were made newer than the flow's files by hand, in
+their order, so that only the ECO stage ran again. A build of 1d8086d from
+an empty folder was not run.
+
+=========================================  ================
+Stage (setup repair's last line, slow)     t24
+=========================================  ================
+placement stage, after the stage           -0.339 ns, 10
+clock tree stage                           +0.049 ns, 5
+global route                               -0.405 ns, 66
+routed and extracted (ECO round 1)         -0.299 ns, 14
+hold at fast, routed and extracted         +0.042 ns
+=========================================  ================
+
+The placement stage's timing and region areas of t24 equal those of the
+trial with both changes, figure for figure, although its database differs
+in checksum.
+
+ECO stage of t24
+~~~~~~~~~~~~~~~~
+
+===========  =================  =================  ========  =========================
+Round        Setup at slow      Hold at fast       Failing   Met test
+             (extracted, ns)    (extracted, ns)              (parts not met)
+===========  =================  =================  ========  =========================
+1            -0.299             +0.042             14        setup slow, hold fast,
+                                                             fanout 6, drivers 270
+2            -0.161             +0.022             5         (4 open nets, not tested)
+3            -0.231             +0.034             5         setup slow, hold fast
+4 (final)    -0.337             +0.061             7         setup slow
+===========  =================  =================  ========  =========================
+
+Round 1 bypassed 17 chained cells, buffered 509 slow data drivers and 5 more
+after repair_design, and added 3 hold cells. From round 3 on the
+electrical part of the met test held (no slew, capacitance or fanout
+violation, no data driver over 1.0 ns), so the stage would have ended on a
+round with setup and hold met. It did not meet setup at 150 MHz, so it ran
+its three rounds. Hold at fast read 0.020 to 0.030 ns below the repair's
+own figure after each reroute (+0.063 repaired, +0.022 extracted in round 2),
+and ended at +0.061 ns.
+
+Sign-off of t24
+~~~~~~~~~~~~~~~
+
+``signoff run`` of both configurations on t24's layout, in the clone at
+1d8086d with the mode order of the configurations corrected (below), each
+with ``--only`` the groups other than coverage, mutants, gatesim, rtl, drc,
+lvs and record, at 7 threads::
+
+    eqrx_150:  FAIL  slack  38 of 39 items passed
+      fail setup/func/slow_1p08V_125C: -0.33666 ns (at least 0),
+      u_equalizer/g_group[0].begin_sum$_DFF_PN0_/Q to u_equalizer/g_group[0].group_sum[26]$_DFF_PN0_/D;
+      7 of 16438 endpoints miss, by 1.617 ns in all
+    eqrx:      every group run passed; setup +0.497 ns at slow, hold +0.061 ns at fast
+
+Every other group passed at both grades: equiv, structure, crossings,
+placement, macros, grid, routing, antenna, electrical, parasitics, corners,
+clocks, sdc, constrained, exceptions, goals, and faults (20 of 20) for eqrx.
+The first run of both took shift as the main mode, because the shared file
+listed it before each grade's functional mode, and power and ir refused the
+workload at the 40 ns shift period::
+
+    fail period/clk_core: the workload test=workload runs clk_core at 6.666 ns,
+      and the mode shift signs it off at 40 ns; pass the bench that period in power.workload
+
+Each configuration now lists its functional mode first, and power, ir and
+sdc were run again on the same layout and passed.
+
+The worst path at 150 MHz is the equalizer's group sum, in the tap-update
+recursion: the begin_sum control (fanout through an sg13g2_inv_8 and an
+sg13g2_buf_8) selects the base, four flipped products join it in a tree of
+XOR cells, and the sum's carry then ripples through 22 sg13g2_nand2 stages
+(2.8 ns) to bit 26. Yosys maps the five-operand sum as a multi-operand add
+whose final adder is not the platform's Kogge-Stone map. A trial of the RTL
+with the six terms reduced in carry-save form and one two-operand sum
+(bench 17 of 17 at both grades) gained only 0.13 ns on the synthesized
+netlist for 457 more cells, and was not laid out.
+
+Figures of the layout, on sign-off's extraction and report
+(``scripts/flow/clock_table.py`` for the clock and hold rows):
+
+=================================================  ================  ================  ==============
+Target                                             133 MHz (eqrx)    150 MHz           Limit
+                                                                     (eqrx_150)
+=================================================  ================  ================  ==============
+setup at slow (ns)                                 +0.497            -0.337            no negative
+hold at fast (ns)                                  +0.061            +0.061            at least 0.05
+power on the workload, typical (mW)                53.86             60.50             57.0 / 64.0
+clock_power_mw of sign-off (mW)                    12.86             14.45             14.0 / 16.0
+static IR drop                                     0.10%             0.11%             3%
+clock tree cell area (um2)                         43,636            43,636            at most 60,000
+clk_core spread at the registers, slow (ns)        0.210             0.210             at most 0.30
+clk_core latest register, slow (ns)                2.117             2.117             at most 2.2
+hold delay cells (of them on scan inputs)          163 (65)          163 (65)          800 (200)
+largest region fill, final layout                  59.1% (decoder)   59.1%             at most 60%
+throughput (cycles per 1,000 chips)                4,000             4,000             3,960 to 4,000
+=================================================  ================  ================  ==============
+
+The own checks (``make -k checks`` on t24) passed: reset X propagation on
+the RTL and the final netlist, scan shift through 10 chains, clock slew in
+func, func_150 and shift (130.3 ps at slow, 77.2 ps at fast, on the ECO
+stage's extraction), TopMetal2 spacing, and the floorplan check (core
+60.8%, regions 56.7% to 59.1%). The spare cells are 15,887 um2, 1.41% of
+the standard-cell area.
+
+Clock corrections on a second placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balancing's corrections by class of clock net (``flow/clock_wire.tsv``)
+were fitted on release 1.1's layout and had been checked on that placement
+only. ``scripts/flow/clock_wire_fit.py check`` on t24 (its clock tree stage
+database, its final database and sign-off's slow extraction) gave, for the
+clk_core registers, extraction less estimate::
+
+    branch     registers  estimate: mean           range  corrected: mean           range
+    west            1401          -0.068 -0.080 to -0.049           -0.003 -0.018 to +0.016
+    equalizer       2593          +0.006 -0.032 to +0.040           +0.027 -0.017 to +0.056
+    carrier          537          -0.021 -0.042 to -0.001           +0.010 -0.011 to +0.030
+    decoder         1818          -0.003 -0.029 to +0.032           -0.014 -0.045 to +0.017
+    port             675          -0.006 -0.024 to +0.014           -0.023 -0.042 to -0.001
+    branch means range over 0.074 ns on the estimate, 0.050 ns corrected
+    clk_core at slow on the extraction: 1.908 to 2.117 ns, spread 0.210 ns
+
+The corrected branch means lie within 0.027 ns of the extraction, and the
+spread of 0.210 ns leaves 0.090 ns to the 0.30 ns target, more than the
+corrected residuals take, so the table was not fitted again.
