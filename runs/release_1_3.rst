@@ -330,6 +330,22 @@ lvs and record, at 7 threads::
       7 of 16438 endpoints miss, by 1.617 ns in all
     eqrx:      every group run passed; setup +0.497 ns at slow, hold +0.061 ns at fast
 
+A second run on the same layout, ``--only gatesim,rtl,lvs`` for eqrx, passed
+all three::
+
+    PASS  gatesim      24 of 24 items passed, 360 s
+    PASS  lvs          11 of 11 items passed, 367 s
+    PASS  rtl          7 of 7 items passed, 414 s
+      note: not a full proof: 640 of 25244 compare points rest on 20000 random cycles
+      (u_equalizer.g_group[0].group_sum[10], ...)
+
+``--only gatesim`` for eqrx_150 passed 24 of 24 items at the 150 MHz
+periods. The RTL check left 640 points to random cycles, against 63 on release 1.2,
+most of them the group sums after the Booth multipliers. DRC was not run
+(with the kit's extra rules it took 7,509 s on release 1.2), nor coverage
+and mutants on this layout's configuration run (CI passed both on the same
+RTL).
+
 Every other group passed at both grades: equiv, structure, crossings,
 placement, macros, grid, routing, antenna, electrical, parasitics, corners,
 clocks, sdc, constrained, exceptions, goals, and faults (20 of 20) for eqrx.
@@ -351,7 +367,28 @@ XOR cells, and the sum's carry then ripples through 22 sg13g2_nand2 stages
 whose final adder is not the platform's Kogge-Stone map. A trial of the RTL
 with the six terms reduced in carry-save form and one two-operand sum
 (bench 17 of 17 at both grades) gained only 0.13 ns on the synthesized
-netlist for 457 more cells, and was not laid out.
+netlist for 457 more cells, and was not laid out. On that trial's
+synthesized netlist the worst group-sum path still ends in about 25
+sg13g2_nand2 cells in a row, although the final two-operand sum is the
+kind that the platform's Kogge-Stone map serves. That points at the
+synthesis script's restructuring of the adder (ABC_AREA = 1) rather than at
+the RTL's form; it was not examined further.
+
+The two groups of the same RTL differ by 0.83 ns on this layout, at slow on
+sign-off's extraction with the 150 MHz constraints:
+
+==========================================  ==========  ==========
+Paths of the group sum                      Group 0     Group 1
+==========================================  ==========  ==========
+into group_sum, setup                       -0.337      +0.491
+group_sum into itself or on, setup          -0.163      +0.828
+into group_sum, hold at fast                +0.344      +0.295
+==========================================  ==========  ==========
+
+Group 0 also misses on its own recursion (group_sum to group_sum through the
+base), so a later clock on its registers alone would not close it. The cause
+lies in the placement of group 0's sum against its four taps, which was not
+examined further.
 
 Figures of the layout, on sign-off's extraction and report
 (``scripts/flow/clock_table.py`` for the clock and hold rows):
@@ -401,3 +438,12 @@ clk_core registers, extraction less estimate::
 The corrected branch means lie within 0.027 ns of the extraction, and the
 spread of 0.210 ns leaves 0.090 ns to the 0.30 ns target, more than the
 corrected residuals take, so the table was not fitted again.
+
+Views of t24
+~~~~~~~~~~~~
+
+``make -o eco handoff`` in t24's clone wrote the nine views and the
+constraints folder. Read from ``sdc`` with the netlist of the views, the
+functional constraints of the two grades and the shift constraints set
+clk_core to 7.5, 6.666 and 40 ns. The views are of a layout that is not
+signed off, and the integration notes' figures were not brought to them.
