@@ -386,9 +386,12 @@ into group_sum, hold at fast                +0.344      +0.295
 ==========================================  ==========  ==========
 
 Group 0 also misses on its own recursion (group_sum to group_sum through the
-base), so a later clock on its registers alone would not close it. The cause
-lies in the placement of group 0's sum against its four taps, which was not
-examined further.
+base), so a later clock on its registers alone would not close it. On the final database, the
+cells of taps 0 and 1 (group 0) span x = 505 to 1,264 um and 795 to
+1,595 um (5% to 95%), while taps 2 to 7 span 280 to 570 um each, and group
+0's sum registers stand 300 um from the centroid of its taps. The spread of
+the first two taps, seen on the first trial too, is the likely cause; no
+fix for it was tried on this layout.
 
 Figures of the layout, on sign-off's extraction and report
 (``scripts/flow/clock_table.py`` for the clock and hold rows):
