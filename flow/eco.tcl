@@ -448,14 +448,84 @@ proc trunk_wires {block} {
   return $wires
 }
 
+# Routes the named nets in flow/eco_route.tcl, in a session of its own read
+# from a DEF, with every other net held as special wiring, and copies their
+# wires and guides back, with those of the neighbours that the route
+# released. OPTIONS are settings of eco_route.tcl. Returns the nets copied,
+# or an error if the route failed, with the design as it was.
+proc held_route {block tag names {options {}}} {
+  set folder $::env(OBJECTS_DIR)/eco_$tag
+  file delete -force $folder
+  file mkdir $folder
+  set channel [open $folder/nets.txt w]
+  puts $channel [join $names \n]
+  close $channel
+  write_db $folder/input.odb
+  write_sdc $folder/input.sdc
+  set settings [dict merge [dict create ODB $folder/input.odb ECO_NETS $folder/nets.txt ECO_SDC $folder/input.sdc \
+    RESULTS_DIR $folder REPORTS_DIR $folder] $options]
+  set saved [dict create]
+  dict for {name value} $settings {
+    if {[info exists ::env($name)]} {
+      dict set saved $name $::env($name)
+    }
+    set ::env($name) $value
+  }
+  set status [catch {
+    exec [info nameofexecutable] -exit -no_init -no_splash [file join $::flow_dir eco_route.tcl] \
+      >& $::env(LOG_DIR)/6_0_eco_$tag.log
+  } message]
+  dict for {name value} $settings {
+    if {[dict exists $saved $name]} {
+      set ::env($name) [dict get $saved $name]
+    } else {
+      unset ::env($name)
+    }
+  }
+  if {$status} {
+    return -code error "the held route failed, see 6_0_eco_$tag.log and $folder: $message"
+  }
+  file delete $folder/input.odb
+  set channel [open $folder/6_0_neighbour_nets.txt]
+  set neighbours [regexp -all -inline {\S+} [read $channel]]
+  close $channel
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $folder/6_1_fill.odb
+  set routed [[$routed_db getChip] getBlock]
+  set copied {}
+  foreach name [concat $names $neighbours] {
+    set net [$block findNet $name]
+    set source [$routed findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$source getWire] eq "NULL"} {
+      continue
+    }
+    copy_wire [$source getWire] $net
+    if {[shape_names [wire_shapes [$net getWire]]] ne [shape_names [wire_shapes [$source getWire]]]} {
+      utl::error FLW 996 "$tag: the wire of $name changed in the copy"
+    }
+    copy_guides $source $net
+    lappend copied $name
+  }
+  odb::dbDatabase_destroy $routed_db
+  file delete $folder/6_1_fill.odb
+  return $copied
+}
+
 # The router moves clock trunks that no change touched. On the first
 # 150 MHz layout with carry-lookahead group sums it took clock_trunk_1493_out
 # from 811 um of Metal3 to 657 um of Metal5 in 25 jogs, with six antenna
 # diodes, and the transition at its loads rose from 119 to 193 ps at slow.
-# A moved trunk is therefore routed again alone, with every other net held
-# (flow/eco_route.tcl, in a session of its own), and its new wire replaces
-# the router's. In a trial on that layout this brought the transition back
-# to 127 ps.
+# It moved the same three trunks in every round, the third too, which
+# rerouted 15 nets, so the move does not come from the round's nets taking
+# the trunks' tracks. A round's nets are therefore routed with every other
+# net held (held_route), and the detailed router of this session routes only
+# where that route fails. A trunk that it moved is then routed again alone,
+# with every other net held, and its new wire replaces the router's. On that
+# layout this brought the transition to 159 ps, since the round's wires were
+# laid with the trunk away.
 proc reroute_trunks {block round before} {
   set moved {}
   dict for {name shapes} [trunk_wires $block] {
@@ -467,46 +537,42 @@ proc reroute_trunks {block round before} {
   if {![llength $moved]} {
     return
   }
-  set folder $::env(OBJECTS_DIR)/eco_trunks_$round
-  file delete -force $folder
-  file mkdir $folder
-  set channel [open $folder/nets.txt w]
-  puts $channel [join $moved \n]
-  close $channel
-  write_db $folder/input.odb
-  write_sdc $folder/input.sdc
-  set saved [dict create]
-  foreach name {ODB ECO_NETS ECO_SDC RESULTS_DIR REPORTS_DIR} value \
-      [list $folder/input.odb $folder/nets.txt $folder/input.sdc $folder $folder] {
-    dict set saved $name [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-    set ::env($name) $value
+  if {[catch {held_route $block trunks_$round $moved} message]} {
+    utl::error FLW 995 "round $round: route of the moved trunks $moved: $message"
   }
-  set status [catch {
-    exec [info nameofexecutable] -exit -no_init -no_splash [file join $::flow_dir eco_route.tcl] \
-      >& $::env(LOG_DIR)/6_0_eco_trunks_$round.log
-  } message]
-  dict for {name value} $saved {
-    set ::env($name) $value
-  }
-  if {$status} {
-    utl::error FLW 995 "round $round: the held route of $moved failed, see 6_0_eco_trunks_$round.log: $message"
-  }
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $folder/6_1_fill.odb
-  set routed [[$routed_db getChip] getBlock]
-  foreach name $moved {
-    set net [$block findNet $name]
-    set source [$routed findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    copy_wire [$source getWire] $net
-    if {[shape_names [wire_shapes [$net getWire]]] ne [shape_names [wire_shapes [$source getWire]]]} {
-      utl::error FLW 996 "round $round: the wire of $name changed in the copy"
-    }
-    copy_guides $source $net
-  }
-  odb::dbDatabase_destroy $routed_db
-  file delete $folder/input.odb $folder/6_1_fill.odb
 }
+
+# Nets whose pins differ from BEFORE, with their wires removed, and the
+# nets left without a wire. A trial that the resizer takes back leaves its
+# net's pins as they were, but not always its wire: on the first round of a
+# 150 MHz layout two such nets had none, and the held route, which holds
+# every net that it is not given, stopped on their pins (DRT-0218).
+proc remove_changed_wires {block before {also {}}} {
+  set names {}
+  dict for {name signature} [net_pins $block] {
+    set net [$block findNet $name]
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature || $name in $also
+        || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# A round's route (ECO_ROUND_ROUTE in flow/eco_route.tcl) holds only the
+# trunks for certain: a held net in a violation with the round's nets is
+# released, in up to three passes. On the first round of a 150 MHz layout
+# the held wiring of 299 nets stood in the way of the round's 1,235 nets
+# after the first pass (737 violations, falling by about 1% an iteration
+# after the eighth), so a pass stops after 12 iterations. Antenna
+# violations are mended here with diodes.
+set round_route_options {ECO_ROUND_ROUTE 1 ECO_ROUTE_ITERATIONS 12 ECO_PASSES 3 ECO_NEIGHBOUR_LIMIT 1000}
 
 # Each round repairs on the extraction of the layout as it stands, reroutes
 # what changed and extracts again, until setup and hold are met at both
@@ -599,27 +665,33 @@ for {set round 1} {1} {incr round} {
   check_placement -verbose
 
   # reroute the nets whose pins changed or moved, and the open ones
-  set rerouted 0
-  dict for {name signature} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature || $name in $opens} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
-  }
-  puts "eco round $round cells added [expr {[llength [$block getInsts]] - $cells_before}], wires removed $rerouted"
+  set changed [remove_changed_wires $block $pins_before $opens]
+  puts "eco round $round cells added [expr {[llength [$block getInsts]] - $cells_before}], nets to route [llength $changed]"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-  detailed_route {*}$route_args
+  set held [expr {![catch {held_route $block round_$round $changed $round_route_options} routed]}]
+  if {$held} {
+    puts "eco round $round held route: nets routed [llength $routed]"
+  } else {
+    puts "eco round $round held route failed, so this session's router routes the round: $routed"
+    detailed_route {*}$route_args
+  }
 
   # antennas
   set passes 0
   while {[check_antennas] && $passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    set before [net_pins $block]
     repair_antennas
-    detailed_route {*}$route_args
+    if {$held} {
+      set diode_nets [remove_changed_wires $block $before]
+      if {[catch {held_route $block round_${round}_antennas_$passes $diode_nets $round_route_options} routed]} {
+        utl::error FLW 953 "round $round: route of the nets with new diodes: $routed"
+      }
+      puts "eco round $round antenna pass $passes: nets with new diodes routed [llength $routed]"
+    } else {
+      detailed_route {*}$route_args
+    }
     incr passes
   }
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

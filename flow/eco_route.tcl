@@ -15,7 +15,16 @@ proc fail {message} {
 
 # The second pass gets the first one's list of neighbours in ECO_NEIGHBOURS
 # (see below).
-set pass [expr {[info exists ::env(ECO_NEIGHBOURS)] ? 2 : 1}]
+# ECO_ROUND_ROUTE is 1 when the ECO stage routes a round's nets here
+# (flow/eco.tcl). That stage may add diodes, and only its clock trunks, the
+# nets with a non-default rule, must keep their wiring, so there the route
+# inserts no jumpers, an antenna violation alone neither gets another pass
+# nor fails the route, any other net in a violation may be released, and
+# the route takes up to ECO_PASSES passes (3 unless set), each with the
+# neighbours of all the passes before it, numbered by ECO_PASS.
+set round_route [env_or ECO_ROUND_ROUTE 0]
+set pass [env_or ECO_PASS [expr {[info exists ::env(ECO_NEIGHBOURS)] ? 2 : 1}]]
+set passes [expr {$round_route ? [env_or ECO_PASSES 3] : 2}]
 file delete -force $::env(RESULTS_DIR)/6_0_antenna_pins.txt
 if {$pass == 1} {
   file delete -force $::env(RESULTS_DIR)/6_0_neighbour_nets.txt {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_*]
@@ -56,11 +65,12 @@ puts "eco route changed nets [dict size $changed], old wires still present and r
 
 # neighbours of the second pass, routed again like the changed nets
 set neighbours [dict create]
-if {$pass == 2} {
+if {$pass > 1} {
   set channel [open $::env(ECO_NEIGHBOURS)]
   foreach name [regexp -all -inline {\S+} [read $channel]] {
     set net [$patched findNet $name]
-    if {$net eq "NULL" || [dict exists $changed $name] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+    if {$net eq "NULL" || [dict exists $changed $name] || [$net isSpecial]
+        || [$net getSigType] ni [expr {$round_route ? {SIGNAL CLOCK} : {SIGNAL}}]
         || [$net getNonDefaultRule] ne "NULL"} {
       error "eco route: neighbour $name is not a held data net"
     }
@@ -131,9 +141,14 @@ puts [format "eco route held nets %d, shapes %d, %.1f s" $held $held_shapes \
 # The margin is ECO_ANTENNA_MARGIN percent (10 unless set). Jumpers go two
 # layers up, so a long Metal4 wire gets none. On the base of release 1.2,
 # margins of 10, 30 and 50 gave the same two jumpers.
-set margin [env_or ECO_ANTENNA_MARGIN 10]
-puts "eco route antenna margin $margin%"
-repair_antennas -jumper_only -ratio_margin $margin
+# The ECO stage mends antenna violations with diodes in its own session.
+if {$round_route} {
+  puts "eco route antenna repair left to the caller"
+} else {
+  set margin [env_or ECO_ANTENNA_MARGIN 10]
+  puts "eco route antenna margin $margin%"
+  repair_antennas -jumper_only -ratio_margin $margin
+}
 if {[llength [$block getInsts]] != $cells} {
   fail "antenna repair added cells"
 }
@@ -204,28 +219,38 @@ proc held_in_violations {} {
 # because the router keeps its copy of the design between runs and goes on
 # taking a released net for a held one.
 set found [held_in_violations]
-set releasable [expr {$pass == 1 && ($antennas || ($violations && [dict size $found])) && ![llength $unrouted]}]
+set releasable [expr {$pass < $passes && (($antennas && !$round_route) || ($violations && [dict size $found]))
+  && ![llength $unrouted]}]
 set limit [expr {[info exists ::env(ECO_NEIGHBOUR_LIMIT)] ? $::env(ECO_NEIGHBOUR_LIMIT) : 16}]
 if {[dict size $found] > $limit} {
   puts "eco route [dict size $found] held nets in violations, over the limit of $limit"
   set releasable 0
 }
+set released [dict create]
 dict for {name reason} $found {
   set net [$block findNet $name]
   set kind [expr {[$net getNonDefaultRule] ne "NULL" ? "non-default-rule" : [string tolower [$net getSigType]]}]
-  if {$kind ne "signal"} {
+  if {$kind in [expr {$round_route ? {signal clock} : {signal}}]} {
+    dict set released $name $reason
+  } else {
     puts "eco route $kind net $name stays held: $reason"
-    set releasable 0
+    if {!$round_route} {
+      set releasable 0
+    }
   }
 }
-if {$releasable} {
+if {$releasable && (!$round_route || [dict size $released])} {
   set channel [open $::env(RESULTS_DIR)/6_0_neighbour_nets.txt w]
-  dict for {name reason} $found {
+  foreach name [dict keys $neighbours] {
+    puts $channel $name
+  }
+  dict for {name reason} $released {
     puts "eco route neighbour $name: $reason"
     puts $channel $name
   }
   close $channel
   set ::env(ECO_NEIGHBOURS) $::env(RESULTS_DIR)/6_0_neighbour_nets.txt
+  set ::env(ECO_PASS) [expr {$pass + 1}]
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
   exit
 }
@@ -278,7 +303,7 @@ if {$antennas && !$violations && ![llength $unrouted]} {
   close $channel
 }
 
-if {$violations || $antennas || [llength $unrouted]} {
+if {$violations || ($antennas && !$round_route) || [llength $unrouted]} {
   fail "pass $pass: $violations routing violations, $antennas antenna violations, unrouted: $unrouted,\
     held nets in violations: [lsort [dict keys $found]]"
 }
