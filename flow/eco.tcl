@@ -542,17 +542,12 @@ proc reroute_trunks {block round before} {
   }
 }
 
-# Nets whose pins differ from BEFORE, with their wires removed, and the
-# nets left without a wire. A trial that the resizer takes back leaves its
-# net's pins as they were, but not always its wire: on the first round of a
-# 150 MHz layout two such nets had none, and the held route, which holds
-# every net that it is not given, stopped on their pins (DRT-0218).
+# Nets whose pins differ from BEFORE, with their wires removed
 proc remove_changed_wires {block before {also {}}} {
   set names {}
   dict for {name signature} [net_pins $block] {
-    set net [$block findNet $name]
-    if {![dict exists $before $name] || [dict get $before $name] ne $signature || $name in $also
-        || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature || $name in $also} {
+      set net [$block findNet $name]
       if {[$net getSigType] in {POWER GROUND}} {
         continue
       }
@@ -560,6 +555,22 @@ proc remove_changed_wires {block before {also {}}} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend names $name
+    }
+  }
+  return $names
+}
+
+# Signal and clock nets of more than one pin without a wire, other than
+# KNOWN. The global router's incremental end routes some nets that no change
+# touched again and removes their wires: on the first round of a 150 MHz
+# layout it left ten such nets, and the held route, which holds every net
+# that it is not given, stopped on the pins of two of them (DRT-0218).
+proc unwired_nets {block known} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $known} {
+      lappend names [$net getName]
     }
   }
   return $names
@@ -668,6 +679,9 @@ for {set round 1} {1} {incr round} {
   set changed [remove_changed_wires $block $pins_before $opens]
   puts "eco round $round cells added [expr {[llength [$block getInsts]] - $cells_before}], nets to route [llength $changed]"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  set unwired [unwired_nets $block $changed]
+  puts "eco round $round nets without a wire after the global route [llength $unwired] $unwired"
+  lappend changed {*}$unwired
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
   set held [expr {![catch {held_route $block round_$round $changed $round_route_options} routed]}]
@@ -685,6 +699,7 @@ for {set round 1} {1} {incr round} {
     repair_antennas
     if {$held} {
       set diode_nets [remove_changed_wires $block $before]
+      lappend diode_nets {*}[unwired_nets $block $diode_nets]
       if {[catch {held_route $block round_${round}_antennas_$passes $diode_nets $round_route_options} routed]} {
         utl::error FLW 953 "round $round: route of the nets with new diodes: $routed"
       }
