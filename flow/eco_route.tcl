@@ -18,7 +18,8 @@ proc fail {message} {
 # ECO_ROUND_ROUTE is 1 when the ECO stage routes a round's nets here
 # (flow/eco.tcl). That stage may add diodes, and only its clock trunks, the
 # nets with a non-default rule, must keep their wiring, so there the route
-# inserts no jumpers, an antenna violation alone neither gets another pass
+# inserts jumpers only if ECO_JUMPERS is 1, an antenna violation alone
+# neither gets another pass
 # nor fails the route, any other net in a violation may be released, and
 # the route takes up to ECO_PASSES passes (3 unless set), each with the
 # neighbours of all the passes before it, numbered by ECO_PASS.
@@ -141,8 +142,9 @@ puts [format "eco route held nets %d, shapes %d, %.1f s" $held $held_shapes \
 # The margin is ECO_ANTENNA_MARGIN percent (10 unless set). Jumpers go two
 # layers up, so a long Metal4 wire gets none. On the base of release 1.2,
 # margins of 10, 30 and 50 gave the same two jumpers.
-# The ECO stage mends antenna violations with diodes in its own session.
-if {$round_route} {
+# The ECO stage mends antenna violations with diodes in its own session, and
+# asks for jumpers when it routes the nets of its diodes.
+if {$round_route && ![env_or ECO_JUMPERS 0]} {
   puts "eco route antenna repair left to the caller"
 } else {
   set margin [env_or ECO_ANTENNA_MARGIN 10]
