@@ -583,11 +583,15 @@ proc unwired_nets {block known} {
 # after the first pass (737 violations, falling by about 1% an iteration
 # after the eighth), so a pass stops after 12 iterations. Antenna
 # violations are mended here with diodes, and the nets that get them are
-# routed held with jumpers too: on t26's first round diodes mended 57 of 58
+# routed held with jumpers too. On t26's first round diodes mended 57 of 58
 # nets, but a sample register's input net stayed over the Metal3 limit of
-# 200 through five passes of one more diode each (251.9 after the last).
+# 200 (251.9) through five passes of one more diode each, with jumpers too,
+# because the global route that places jumpers estimated it under the limit
+# less the 10% margin. Each further pass widens that margin by 20 points.
 set round_route_options {ECO_ROUND_ROUTE 1 ECO_ROUTE_ITERATIONS 12 ECO_PASSES 3 ECO_NEIGHBOUR_LIMIT 1000}
-set antenna_route_options [dict merge $round_route_options {ECO_JUMPERS 1}]
+proc antenna_route_options {pass} {
+  dict merge $::round_route_options [list ECO_JUMPERS 1 ECO_ANTENNA_MARGIN [expr {min(10 + 20 * $pass, 90)}]]
+}
 
 # Each round repairs on the extraction of the layout as it stands, reroutes
 # what changed and extracts again, until setup and hold are met at both
@@ -704,7 +708,7 @@ for {set round 1} {1} {incr round} {
     if {$held} {
       set diode_nets [remove_changed_wires $block $before]
       lappend diode_nets {*}[unwired_nets $block $diode_nets]
-      if {[catch {held_route $block round_${round}_antennas_$passes $diode_nets $antenna_route_options} routed]} {
+      if {[catch {held_route $block round_${round}_antennas_$passes $diode_nets [antenna_route_options $passes]} routed]} {
         utl::error FLW 953 "round $round: route of the nets with new diodes: $routed"
       }
       puts "eco round $round antenna pass $passes: nets with new diodes routed [llength $routed]"
