@@ -589,6 +589,91 @@ proc unwired_nets {block known} {
 # because the global route that places jumpers estimated it under the limit
 # less the 10% margin. Each further pass widens that margin by 20 points.
 set round_route_options {ECO_ROUND_ROUTE 1 ECO_ROUTE_ITERATIONS 12 ECO_PASSES 3 ECO_NEIGHBOUR_LIMIT 1000}
+# the nets of a check_antennas report
+proc antenna_nets {report} {
+  set channel [open $report]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+  close $channel
+  set nets [lsort -unique [lmap {-> name} $names {set name}]]
+  if {![llength $nets]} {
+    utl::error FLW 954 "no net in the antenna report $report"
+  }
+  return $nets
+}
+
+# Regular nets without a non-default rule whose wiring comes within HALO um
+# of the wiring or the global route guides of the nets NAMES. A net that
+# diodes do not mend is routed again with these neighbours, because with
+# them held the router lays the same wire again: on t26's first round the
+# global route of a sample register's input net, with jumper margins of 10
+# to 90%, read no violation where the detailed route, off its guides around
+# the held wiring, laid 251.9 times the gate area on Metal3 in each pass.
+proc nets_near {block names halo} {
+  set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      lappend shapes [list guide [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach shape $shapes {
+      set points [lrange $shape 2 end]
+      if {[llength $points] == 2} {
+        lappend points {*}$points
+      }
+      lassign $points ax0 ay0 ax1 ay1
+      set box [list [expr {$ax0 - $margin}] [expr {$ay0 - $margin}] [expr {$ax1 + $margin}] [expr {$ay1 + $margin}]]
+      lappend boxes $box
+      set x0 [expr {min($x0, [lindex $box 0])}]
+      set y0 [expr {min($y0, [lindex $box 1])}]
+      set x1 [expr {max($x1, [lindex $box 2])}]
+      set y1 [expr {max($y1, [lindex $box 3])}]
+    }
+  }
+  set near {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"
+        || [$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $names} {
+      continue
+    }
+    set found 0
+    foreach shape [wire_shapes $wire] {
+      set points [lrange $shape 2 end]
+      if {[llength $points] == 2} {
+        lappend points {*}$points
+      }
+      lassign $points ax0 ay0 ax1 ay1
+      if {$ax0 > $x1 || $ax1 < $x0 || $ay0 > $y1 || $ay1 < $y0} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {$found} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
+
 proc antenna_route_options {pass} {
   dict merge $::round_route_options [list ECO_JUMPERS 1 ECO_ANTENNA_MARGIN [expr {min(10 + 20 * $pass, 90)}]]
 }
@@ -702,16 +787,32 @@ for {set round 1} {1} {incr round} {
 
   # antennas
   set passes 0
-  while {[check_antennas] && $passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  while {$passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    set report $::env(REPORTS_DIR)/eco_antennas_${round}_$passes.log
+    if {![check_antennas -report_file $report]} {
+      break
+    }
+    set violating [antenna_nets $report]
     set before [net_pins $block]
     repair_antennas
     if {$held} {
-      set diode_nets [remove_changed_wires $block $before]
-      lappend diode_nets {*}[unwired_nets $block $diode_nets]
-      if {[catch {held_route $block round_${round}_antennas_$passes $diode_nets [antenna_route_options $passes]} routed]} {
-        utl::error FLW 953 "round $round: route of the nets with new diodes: $routed"
+      set nets [remove_changed_wires $block $before $violating]
+      lappend nets {*}[unwired_nets $block $nets]
+      if {$passes} {
+        set near [nets_near $block $violating 2.0]
+        foreach name $near {
+          set wire [[$block findNet $name] getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+        puts "eco round $round antenna pass $passes: neighbours of [join $violating] routed again [llength $near]"
+        lappend nets {*}$near
       }
-      puts "eco round $round antenna pass $passes: nets with new diodes routed [llength $routed]"
+      if {[catch {held_route $block round_${round}_antennas_$passes $nets [antenna_route_options $passes]} routed]} {
+        utl::error FLW 953 "round $round: route of the nets with antenna violations: $routed"
+      }
+      puts "eco round $round antenna pass $passes: nets with antenna violations [llength $violating], nets routed [llength $routed]"
     } else {
       detailed_route {*}$route_args
     }
