@@ -617,10 +617,7 @@ proc nets_near {block names halo} {
   set y1 -inf
   foreach name $names {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set shapes [wire_shapes $wire]
+    set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
     foreach guide [[$block findNet $name] getGuides] {
       set box [$guide getBox]
       lappend shapes [list guide [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -793,13 +790,13 @@ for {set round 1} {1} {incr round} {
       break
     }
     set violating [antenna_nets $report]
+    set near [expr {$held && $passes ? [nets_near $block $violating 2.0] : {}}]
     set before [net_pins $block]
     repair_antennas
     if {$held} {
       set nets [remove_changed_wires $block $before $violating]
       lappend nets {*}[unwired_nets $block $nets]
       if {$passes} {
-        set near [nets_near $block $violating 2.0]
         foreach name $near {
           set wire [[$block findNet $name] getWire]
           if {$wire ne "NULL"} {
