@@ -659,3 +659,100 @@ spares are 15,886 um2, 1.40% of the standard-cell area. Reset X
 propagation, scan shift, TopMetal2 spacing and the floorplan check passed,
 and the clock-slew check failed as above (10 pins over 150 ps at slow,
 117.6 ps at fast).
+
+Held routes in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the three rounds of t26 the stage's own detailed router moved the same
+three clk_core trunks (clock_trunk_1492_out to clock_trunk_1494_out), in
+round 3 too, where only 15 nets were rerouted. The move therefore does not
+seem to come from the round's nets needing the trunks' tracks, and routing
+a moved trunk again afterwards finds those tracks taken by the round's new
+wires. From d1b6d99 the stage routes each round's nets with
+``flow/eco_route.tcl``, the metal-only change's router, in a session of its
+own read from a DEF, with every other net held as special wiring. The
+stage's own router takes a round only where that route fails, and a trunk
+that it moves is then routed again alone as before.
+
+Five fixes made the held route take a round, each found on the first
+round of t26's base (1,225 nets with new pins, 617 new cells):
+
+* The global router's incremental end left ten untouched nets without a
+  wire. Held with no wire, two of them stopped the detailed router on their
+  pins (DRT-0218, "Guide is not connected to design"). The round's route
+  now also takes every net of more than one pin without a wire (6987cce
+  looked for them before that global route and found none; 1a0c82e).
+* Only the trunks must keep their wiring, so a round's route may release
+  any other held net that shares a violation with the routed nets, clock
+  leaves and branches included, in up to three passes of 12 iterations.
+  The first pass ended on 742 violations with 299 held nets in them, 43 of
+  them clock nets, falling by about 1% an iteration after the eighth. The
+  second pass, with 302 nets released, ended on none.
+* Antenna violations are left to diodes in the stage's session, and the
+  nets that get them are routed held again, with jumpers. Diodes mended 57
+  of the 58 nets of round 1, but the input net of a sample register
+  (u_equalizer/g_tap[4].u_tap/_0025_) stayed at 251.9 times the gate area
+  on Metal3, against 200, through five passes of one more diode each
+  (c77d262).
+* Jumper margins widened from 10 to 90% did not mend it either (7ead6f4).
+  Its global route read no violation at any margin, while the detailed
+  route, off its guides around the held wiring, laid the same wire each
+  time.
+* From the second antenna pass on, such a net is routed again with its
+  neighbours, the nets without a non-default rule within 2 um of its
+  wiring or guides (04a2e39 looked for them after its wire was removed and
+  found none; d1b6d99).
+
+Release build
+~~~~~~~~~~~~~
+
+The release build is a fresh clone of b344765 built from an empty folder
+under /var/cache with ``make final`` (8 threads, 50 min). The databases
+of synthesis, placement, the clock tree, the route and ``6_final.odb`` have
+the checksums of t25's. The global route's differs, while its log differs
+from t25's only in the clone's paths. The
+clone was then brought to d1b6d99, which changes only the ECO stage's
+scripts, and ``make eco ECO_THREADS=8`` ran (44 min). The stage's rounds,
+each timed on the extraction that starts it:
+
+=======  ==========  ==========  =====  ==========  ===========  ==================
+Round    Setup slow  Hold fast   Cells  Nets        Antenna      Trunks moved
+         (ns)        (ns)        added  routed      passes
+                                        held
+=======  ==========  ==========  =====  ==========  ===========  ==================
+1        -0.244      +0.031      617    1,537       2 (58, 1)    none
+2        +0.123      +0.030      40     98          1 (3)        none
+3        +0.123      +0.055      3      8           none         none
+final    +0.123      +0.062      -      -           -            -
+=======  ==========  ==========  =====  ==========  ===========  ==================
+
+Round 1's route released 302 held nets and its antenna passes 3 and 480,
+round 2's 22 and 1, round 3's 2. The final extraction met the stage's test
+for the first time (``eco round 4 met 1``), with hold at fast at +0.062 ns
+over the 0.06 ns margin. The stage still ran all three rounds, since
+round 3's extraction read +0.055 ns. The wiring of all six nets with the
+trunk rule is that of the base, shape for shape.
+
+On the stage's extraction the slowest clock pin is 127.6 ps at slow
+(clock_branch_1283/A) and 78.8 ps at fast, and the clock table gives
+clk_core a spread of 0.201 ns with the latest register at 2.132 ns at slow
+(t26: 159.1 ps, 0.260 and 2.217 ns). The clock tree cells take 43,119 um2,
+and 149 hold delay cells were added (73 on scan inputs). Regions, with the
+spares counted (``scripts/flow/region_areas.py`` on the final database):
+
+===========  =========  ======
+Region       Room       Fill
+             (um2)      (%)
+===========  =========  ======
+west         383,645    58.4
+equalizer    842,325    59.1
+carrier      194,144    57.5
+decoder      267,562    59.6
+port         120,592    56.6
+===========  =========  ======
+
+.. image:: layout_release_1_3.png
+   :width: 640
+
+.. image:: clock_tree_release_1_3.png
+   :width: 640

@@ -128,10 +128,10 @@ SPARE_CELLS = {
 }
 
 # The group count depends on the floorplan, so it is taken from the placement
-# of the base of release 1.2 (FLW 983 of flow/spares.tcl) with the cells and
+# of the release 1.3 layout (FLW 983 of flow/spares.tcl) with the cells and
 # area reported there. The generator stops once the mix no longer gives those
 # figures.
-SPARE_RUN = {"release": "1.2", "record": "Release 1.2", "groups": 44, "cells": 1012, "area": 15887}
+SPARE_RUN = {"release": "1.3", "record": "Release 1.3", "groups": 44, "cells": 1012, "area": 15887}
 
 
 # clock tree scripts
@@ -815,7 +815,7 @@ def page(pdk):
                        "%d cells and %d um2" % (groups, groups * totals["count"], groups * totals["ihp"],
                                                 SPARE_RUN["release"], SPARE_RUN["cells"], SPARE_RUN["area"]))
     lines += paragraph(
-        "The base of release %s (runs, \"%s\") has %d groups, %s spare cells in all. "
+        "The layout of release %s (runs, \"%s\") has %d groups, %s spare cells in all. "
         "Their area in IHP SG13G2, summed from the LEF outlines above, is %s um2, "
         "the figure that ``flow/spares.tcl`` reports for that placement. The same "
         "groups would take %s um2 in sky130hd."
