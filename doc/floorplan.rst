@@ -13,7 +13,9 @@ identical databases, and the flow of release 1.1 changes nothing before the
 clock tree, so they stand for both releases. Release 1.2 places the spare
 cells after global placement, and figures of the spares, the clock tree
 and the final layout are those of release 1.2 where a section says so and
-of release 1.1 elsewhere.
+of release 1.1 elsewhere. Release 1.3 keeps the outline, macros, regions,
+power grid, spare rule, clock network and repair scripts, at the 150 MHz
+clocks; its figures are in the section Status.
 
 Outline
 -------
@@ -318,12 +320,26 @@ pin.
 Status
 ------
 
-The layout of release 1.2, the base with the change AFE_CFG.IQ_SWAP, meets
-setup, hold, slew, capacitance and fanout in sign-off, with +0.186 ns of
-setup at slow and +0.051 ns of hold at fast, every clock pin within the
-150 ps clock-path bound (127.5 ps at slow), every region at most 59.1% full
-with the spares counted, and a clk_core spread at slow of 0.204 ns (runs,
-"Release 1.2"). The base alone has +0.349 ns of setup. Release 1.1 met the
-same checks with +0.128 ns of setup, +0.037 ns of hold and a spread of
-0.183 ns (runs, "Release 1.1"), and release 1.0 met them, with four regions above 60% once its tree and hold
-cells were in (runs, "Release 1.0").
+The layout of release 1.3, closed at 150 MHz and signed off at 133 and
+150 MHz, meets setup, hold, slew, capacitance and fanout in sign-off at both
+grades, with +0.123 ns of setup at slow at 150 MHz (+0.957 ns at 133 MHz)
+and +0.062 ns of hold at fast (runs, "Release 1.3", Release build and
+recorded run). Every clock pin is within the 150 ps clock-path bound
+(127.6 ps at slow on the ECO stage's extraction), clk_core spreads
+0.201 ns at slow with its latest register at 2.132 ns, the clock tree
+cells take 43,119 um2, and 149 hold delay cells were added, 73 of them on
+scan inputs. With the spares counted the regions are 56.6% (port) to 59.6%
+(decoder) full: west 58.4%, equalizer 59.1%, carrier 57.6%. The 44 spare
+groups take 15,887 um2 (1.50% of the standard-cell area at placement,
+1.40% of the final layout's). The ECO stage routes its rounds with
+every other net held, so the six clock trunk nets keep the wiring of the
+routed base shape for shape.
+
+The layout of release 1.2, the base with the change AFE_CFG.IQ_SWAP, met
+the same checks at 133 MHz with +0.186 ns of setup at slow and +0.051 ns of
+hold at fast, every clock pin within 127.5 ps, every region at most 59.1%
+full with the spares counted, and a clk_core spread at slow of 0.204 ns
+(runs, "Release 1.2"). Release 1.1 met the same checks with +0.128 ns of
+setup, +0.037 ns of hold and a spread of 0.183 ns (runs, "Release 1.1"),
+and release 1.0 met them, with four regions above 60% once its tree and
+hold cells were in (runs, "Release 1.0").

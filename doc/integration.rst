@@ -124,8 +124,8 @@ Static IR drop
 The static drop inside the block, from the straps to every cell, must stay
 within 3% of the supply on each rail at the power of the sustained workload.
 This is the block's own share of the chip's budget. Sign-off of the change's
-layout of release 1.2 reads a worst drop of 0.11% on VDD and 0.11% on VSS,
-with ideal supplies at the straps. Drops add across levels, so the chip's grid must deliver the
+layout of release 1.3 reads a worst drop of 0.10% at 133 MHz and 0.12% at
+150 MHz, with ideal supplies at the straps (release 1.2: 0.11%). Drops add across levels, so the chip's grid must deliver the
 straps within the chip budget less 3%.
 
 Clocks
@@ -191,22 +191,22 @@ Timing model figures
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures in this section were read by ``scripts/flow/model_figures.py``
-from the models of release 1.2, which ``make handoff`` wrote from
-the change's layout. Clock latency is given for the rising edge, from
+from the models of release 1.3, which ``make handoff-views`` wrote from
+the release layout (runs, "Release 1.3", Release build). Clock latency is given for the rising edge, from
 the model's minimum to its maximum clock tree path between the clock pin and
 the block's registers.
 
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
 ========  ================  ================
-clk_core  1.372 to 1.971    0.610 to 0.875
-clk_afe   0.919 to 1.033    0.395 to 0.433
-clk_reg   0.758 to 0.843    0.318 to 0.352
+clk_core  1.369 to 1.979    0.613 to 0.894
+clk_afe   0.986 to 1.110    0.418 to 0.470
+clk_reg   0.711 to 0.810    0.302 to 0.342
 ========  ================  ================
 
 Each port figure is the larger of the rising and falling values. Setup and
 hold count from the clock edge at the block's pin. The models give each
-output the capacitance of its net inside the block as the pin's own (37.0 fF
+output the capacitance of its net inside the block as the pin's own (22.2 fF
 for mac_valid at slow), and a chip's timing adds that to the load it puts on
 the pin, so the clock-to-output delay is read at the pin's capacitance plus
 the 20 fF load of the constraints. The
@@ -218,14 +218,14 @@ functional output.
 ==========  ========  ===============  =========  =========
 Port        Clock     Arc              Slow (ns)  Fast (ns)
 ==========  ========  ===============  =========  =========
-afe_valid   clk_afe   setup            -0.201     -0.120
-afe_valid   clk_afe   hold             0.349      0.174
-mac_ready   clk_core  setup            0.850      0.198
-mac_ready   clk_core  hold             1.261      0.547
-mac_valid   clk_core  clock to output  2.903      1.200
-reg_req     clk_reg   setup            0.409      0.136
-reg_req     clk_reg   hold             0.093      0.045
-reg_ack     clk_reg   clock to output  1.504      0.617
+afe_valid   clk_afe   setup            -0.336     -0.160
+afe_valid   clk_afe   hold             0.491      0.216
+mac_ready   clk_core  setup            0.684      0.164
+mac_ready   clk_core  hold             1.410      0.600
+mac_valid   clk_core  clock to output  2.728      1.131
+reg_req     clk_reg   setup            0.781      0.243
+reg_req     clk_reg   hold             0.019      0.020
+reg_ack     clk_reg   clock to output  1.472      0.605
 ==========  ========  ===============  =========  =========
 
 The capacitance of a pin is that of its net inside the block, with the
@@ -234,13 +234,13 @@ corner's parasitics.
 ==========  =========  =========
 Pin         Slow (fF)  Fast (fF)
 ==========  =========  =========
-afe_valid   62.1       49.6
-mac_ready   29.5       24.0
-reg_req     8.0        7.1
+afe_valid   49.4       39.6
+mac_ready   34.4       27.8
+reg_req     4.5        4.3
 clk_core    17.3       19.5
-clk_afe     18.1       20.1
-clk_reg     16.9       19.1
-test_mode   18.2       20.1
+clk_afe     18.2       20.2
+clk_reg     16.8       19.1
+test_mode   16.8       19.1
 ==========  =========  =========
 
 Each clock pin drives a single ``sg13g2_buf_16`` at the pin, the first stage
@@ -284,7 +284,7 @@ clocks stopped, and holds every reset pin high while it shifts and captures.
 ==================================  ========  ======  ======  ==========
 Chain ports                         Clock     Edge    Chains  Length
 ==================================  ========  ======  ======  ==========
-scan_core_in[n], scan_core_out[n]   clk_core  east    8       901 to 905
+scan_core_in[n], scan_core_out[n]   clk_core  east    8       915 to 921
 scan_afe_in, scan_afe_out           clk_afe   west    1       577
 scan_reg_in, scan_reg_out           clk_reg   east    1       55
 ==================================  ========  ======  ======  ==========
@@ -295,11 +295,11 @@ outputs low until then. After the clock tree the flow reorders each chain so
 that neighbours share a clock leaf where they can. The order on a chain is
 therefore given by the final netlist alone, and test patterns must be made
 from the netlist of the same release. The lengths were counted in the final
-netlist of release 1.2, 7,939 flip-flops in all, 88 of them the spare
-groups' (section Metal-only changes), which are on the core chains whether
-a change takes them or not. The core chains 0 to 7 hold 912, 912, 912, 914,
-912, 916, 916 and 913 flip-flops. A full load or unload therefore takes 916
-shifts, 36.6 us at 40 ns. The chains do not invert.
+netlist of release 1.3 by the scan-shift check, 7,968 flip-flops in all, 88
+of them the spare groups' (section Metal-only changes), which are on the
+core chains whether a change takes them or not. The core chains 0 to 7 hold
+915, 916, 916, 921, 920, 916, 916 and 916 flip-flops. A full load or unload
+therefore takes 921 shifts, 36.8 us at 40 ns. The chains do not invert.
 
 =========  =========  =======  ===============================
 Phase      test_mode  scan_en  Clock period
@@ -422,12 +422,14 @@ fast.
 Sign-off status
 ---------------
 
-Release 1.2 (da35816) is built from a clean checkout, and the views above
-were written from the change's layout of that build. The release runs of the
-sign-off command pass on the base and on the change (runs, "Release 1.2").
-On the change's extracted parasitics, sign-off finds +0.186 ns of setup
-slack at the slow corner and +0.051 ns of hold slack at the fast corner. The
-views of release 1.1 (7c7158e) are superseded.
+Release 1.3 is built from a clean checkout, and the views above were
+written from the layout of that build (runs, "Release 1.3"). Its recorded
+run of the sign-off command gave SIGNOFF PASS for eqrx (30 checks passed)
+and for eqrx_150 (29 passed), with every own check passing. On the
+layout's extracted parasitics, sign-off finds +0.957 ns of setup slack at
+the slow corner at 133 MHz and +0.123 ns at 150 MHz, and +0.062 ns of hold
+slack at the fast corner. The views of release 1.2 (da35816) are
+superseded.
 
 What was not checked
 --------------------
@@ -443,11 +445,12 @@ The following was not checked for the hand-off views.
   0.022 ns at fast (1.200 against 1.222 ns), where the model lumps the
   output net's 37.0 fF and leaves out its resistance; for reg_ack it is
   0.020 and 0.009 ns long (1.504 against 1.484 ns, 0.617 against
-  0.608 ns). A chip top should keep 0.06 ns of margin on mac_valid.
+  0.608 ns). A chip top should keep 0.06 ns of margin on mac_valid. This
+  comparison was not repeated on the release 1.3 layout.
 * The models' clock latencies are lower than the register arrivals that
-  sign-off times with the constraints' 5% derate (clk_core 1.919 to
-  2.123 ns at slow on the base of release 1.2), and they are not the
-  block's insertion delay.
+  sign-off times with the constraints' 5% derate (clk_core 1.931 to
+  2.132 ns at slow on the ECO stage's extraction of release 1.3), and they
+  are not the block's insertion delay.
 * The models hold scalar setup and hold values for an ideal edge at each pin.
   The effect of a slow transition from the chip's driver on the block's first
   gates is not in them.

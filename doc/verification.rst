@@ -419,4 +419,9 @@ are not a full proof. The sign-off runs of ``make signoff`` of release 1.0
 and of the earlier cut of release 1.1, and that of the closure build,
 proved every point. In release 1.2 the runs of ``make signoff`` and the
 release runs alike left 63 of 25,151 points of the base and 69 of 25,154 of
-the change to random cycles.
+the change to random cycles. In release 1.3 the layout build t26 left 588 of
+25,244 points, the filter products of the taps among them, and the
+recorded run of the release layout left the same 588 points at both grades (runs, "Release 1.3").
+On the release layout gatesim passed 24 of 24 items at 150 MHz and 24 of 24
+at 133 MHz, and the clock-slew check reads 127.6 ps at slow and 78.8 ps at
+fast on the ECO stage's extraction.

@@ -412,3 +412,27 @@ Run table
      - n/a
      - Release 1.3, "Layout build t26"
 
+   * - 150 MHz ECO trials of the held round route (t26's base)
+     - 6987cce, 1a0c82e, c77d262, 7ead6f4, 04a2e39
+     - each stopped in round 1 and was taken up by the next fix: DRT-0218
+       on nets left without a wire, then one antenna violation that diodes
+       and jumpers left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3, "Held routes in the ECO stage"
+   * - Release 1.3 release build and recorded run
+     - b344765 base from an empty folder, ECO stage at d1b6d99, recorded
+       run at b637d81
+     - ECO layout; SIGNOFF PASS eqrx (30 passed) and eqrx_150 (29 passed),
+       every own check passed; no trunk moved; slowest clock pin 127.6 ps
+     - +0.957 (133 MHz), +0.123 (150 MHz)
+     - 0.00
+     - +0.062
+     - 0
+     - 0 (sign-off drc, 4,603 and 4,561 s)
+     - 1,131,032 (sign-off figure)
+     - Release 1.3, "Release build", "Recorded run"

@@ -1,18 +1,32 @@
 name,figure,value
 eqrx,bench_cycles_per_kchip,4000
-eqrx,cell_area_um2,1.12046e+06
+eqrx,cell_area_um2,1.13103e+06
 eqrx,core_area_um2,2.63216e+06
 eqrx,die_area_um2,2.66469e+06
-eqrx,excepted_endpoints,48700
+eqrx,excepted_endpoints,48870
 eqrx,exceptions,15
-eqrx,hold_slack_ns,0.050962
+eqrx,hold_slack_ns,0.062287
 eqrx,max_delays_ns,47.5
 eqrx,period_ns,7.5
-eqrx,power_mw,52.9606
-eqrx,setup_slack_ns,0.349258
-eqrx,synth_cells,61636
-eqrx,timed_endpoints,56887
-eqrx,wire_length_um,3.58529e+06
+eqrx,power_mw,53.9278
+eqrx,setup_slack_ns,0.956781
+eqrx,synth_cells,61960
+eqrx,timed_endpoints,57088
+eqrx,wire_length_um,3.65444e+06
+eqrx_150,bench_cycles_per_kchip,4000
+eqrx_150,cell_area_um2,1.13103e+06
+eqrx_150,core_area_um2,2.63216e+06
+eqrx_150,die_area_um2,2.66469e+06
+eqrx_150,excepted_endpoints,48870
+eqrx_150,exceptions,15
+eqrx_150,hold_slack_ns,0.062287
+eqrx_150,max_delays_ns,46.666
+eqrx_150,period_ns,6.666
+eqrx_150,power_mw,60.5773
+eqrx_150,setup_slack_ns,0.122782
+eqrx_150,synth_cells,61960
+eqrx_150,timed_endpoints,57088
+eqrx_150,wire_length_um,3.65444e+06
 eqrx_iq_swap,bench_cycles_per_kchip,4000
 eqrx_iq_swap,cell_area_um2,1.12046e+06
 eqrx_iq_swap,core_area_um2,2.63216e+06
