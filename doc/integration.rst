@@ -425,7 +425,8 @@ Sign-off status
 Release 1.3 is built from a clean checkout, and the views above were
 written from the layout of that build (runs, "Release 1.3"). Its recorded
 run of the sign-off command gave SIGNOFF PASS for eqrx (30 checks passed)
-and for eqrx_150 (29 passed), with every own check passing. On the
+and for eqrx_150 (29 passed), with every own check passing, and its
+release runs passed at both grades (commit 3f38d07). On the
 layout's extracted parasitics, sign-off finds +0.957 ns of setup slack at
 the slow corner at 133 MHz and +0.123 ns at 150 MHz, and +0.062 ns of hold
 slack at the fast corner. The views of release 1.2 (da35816) are
