@@ -1,34 +1,51 @@
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= $(CURDIR)/design.json
-WORK ?= $(CURDIR)/build/flow
+
+# The layout: strip (the 4:1 strip of the base) or 2to1 (the derivative),
+# each with its settings in flow/layouts/ and a build folder of its own.
+LAYOUT ?= strip
+layout_setting = $(shell sed -n 's/^export $(1) = //p' flow/layouts/$(LAYOUT).mk)
+WORK ?= $(CURDIR)/build/$(if $(filter strip,$(LAYOUT)),flow,flow_$(LAYOUT))
 RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/base
 
 # ORFS keeps one database per stage under WORK and reruns a stage when its
 # inputs or hooks change (flow/config.mk).
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) DESIGN_JSON=$(DESIGN_JSON) LAYOUT=$(LAYOUT)
 
 .PHONY: all test model-test function eco-source eco-model-test eco-synth synth floorplan place cts route final eco handoff handoff-views flow-gpl check-floorplan ci-flow signoff checks checks-selftest clean-flow
 
 all: final
 
-# flow stages
-synth:
+# Flow stages. A derivative starts from the base's synthesized netlist,
+# which ORFS copies into its build (SYNTH_NETLIST_FILES), so the base is
+# synthesized first.
+ifeq ($(LAYOUT),strip)
+base_netlist =
+else
+base_netlist = base-netlist
+endif
+
+.PHONY: base-netlist
+base-netlist:
+	$(MAKE) --no-print-directory synth LAYOUT=strip WORK=$(CURDIR)/build/flow
+
+synth: $(base_netlist)
 	$(orfs) synth
 
-floorplan:
+floorplan: $(base_netlist)
 	$(orfs) floorplan
 
-place:
+place: $(base_netlist)
 	$(orfs) place
 
-cts:
+cts: $(base_netlist)
 	$(orfs) cts
 
-route:
+route: $(base_netlist)
 	$(orfs) route
 
-final:
+final: $(base_netlist)
 	$(orfs) finish
 
 # Timing and electrical repair on the routed layout, written as the flow
@@ -85,11 +102,14 @@ handoff-views:
 	for file in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$file || { echo "handoff: $$file not written"; exit 1; }; done
 
 # through global placement, for CI
-flow-gpl:
+flow-gpl: $(base_netlist)
 	$(orfs) 3_3_place_gp
 
+floorplan_check = openroad -python -no_splash -exit scripts/flow/check_floorplan.py --layout $(LAYOUT) \
+	--limits signoff/$(firstword $(SIGNOFF_CONFIGS)).limits.toml
+
 check-floorplan: flow-gpl
-	openroad -python -no_splash -exit scripts/flow/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb
+	$(floorplan_check) --odb $(RESULTS)/3_3_place_gp.odb
 
 ci-flow:
 	scripts/flow/ci_flow.sh
@@ -168,19 +188,32 @@ check-eco-wiring: change-name
 	openroad -python -no_init -no_splash -exit scripts/checks/eco_wiring.py --base $(ECO_RESULTS)/6_final.odb \
 	  --eco $(CHANGE_RESULTS)/6_final.odb --nets $(CHANGE_NETS) $(CHANGE_RESULTS)/6_0_neighbour_nets.txt
 
-# Both grades are signed off on the one layout, side by side (SIGNOFF_CORES
-# each), then the checks that the signoff command does not make.
-# SIGNOFF_ARGS=--record writes both configurations' rows of runs/signoff.csv.
+# Each grade of the layout (LAYOUT_CONFIGS in its settings) is signed off
+# side by side (SIGNOFF_CORES each), then the checks that the signoff command
+# does not make. SIGNOFF_ARGS=--record writes the configurations' rows of
+# runs/signoff.csv. The verdicts wait in a status file, so that the line that
+# calls make for the checks holds nothing else: make -n runs such a line.
+SIGNOFF_CONFIGS = $(call layout_setting,LAYOUT_CONFIGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
+SIGNOFF_STATUS = build/signoff/$(LAYOUT).status
+.PHONY: signoff-status
+
 signoff: eco
 	mkdir -p build/signoff
-	signoff run signoff/eqrx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/eqrx.log 2>&1 & grade133=$$!; \
-	signoff run signoff/eqrx_150.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); grade150=$$?; \
-	wait $$grade133; grade133=$$?; cat build/signoff/eqrx.log; \
-	$(MAKE) -k checks; exit $$(( grade133 | grade150 | $$? ))
+	status=0; pids=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.log; done; \
+	echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) -k checks signoff-status
 
-CHECK_MODES = func constraints/func/eqrx.sdc func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc
+signoff-status:
+	test "$$(cat $(SIGNOFF_STATUS))" = 0
+
+CHECK_MODES = $(call layout_setting,LAYOUT_CHECK_MODES)
 
 CHECKS = check-xprop check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final
 .PHONY: $(CHECKS)
@@ -209,7 +242,7 @@ check-tm2:
 
 # the floorplan's bounds, regions included, on the final layout
 check-floorplan-final:
-	openroad -python -no_splash -exit scripts/flow/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb
+	$(floorplan_check) --odb $(ECO_RESULTS)/6_final.odb
 
 checks-selftest:
 	tests/cases/checks/selftest.sh

@@ -84,10 +84,10 @@ proc walk {net parent} {
 # nets from 4% less to 15% more by region, and the vias from a pin up to
 # the routed layers came to 33 to 70 ohm against the estimate's one cut of
 # 20 ohm. Every tree net is therefore estimated again with the values of
-# its class (flow/clock_wire.tcl) from flow/clock_wire.tsv, after every
-# estimate of the whole block.
+# its class (flow/clock_wire.tcl) from the layout's table (CLOCK_WIRE_TABLE),
+# after every estimate of the whole block.
 source [file join [file dirname [info script]] clock_wire.tcl]
-clock_wire_read [file join [file dirname [info script]] clock_wire.tsv]
+clock_wire_read $::env(CLOCK_WIRE_TABLE)
 
 proc clock_estimate {} {
   estimate_parasitics -placement

@@ -1,10 +1,10 @@
 # Wire corrections of the clock trees' placement estimate by class of net
-# (flow/clock_wire.tsv, written by scripts/flow/clock_wire_fit.py). A class
-# is the role of the net's driver, the kind of its loads, its routing rule
-# and, for nets inside a branch, the placement region of its driver. None
-# of these depends on where the placement puts a cell, so a table fitted on
-# one layout holds for another placement of the same floorplan and tree
-# scripts.
+# (the layout's CLOCK_WIRE_TABLE, written by scripts/flow/clock_wire_fit.py).
+# A class is the role of the net's driver, the kind of its loads, its
+# routing rule and, for nets inside a branch, the placement region of its
+# driver. None of these depends on where the placement puts a cell, so a
+# table fitted on one layout holds for another placement of the same
+# floorplan and tree scripts, but each outline has a table of its own.
 
 proc clock_wire_driver {net} {
   foreach iterm [$net getITerms] {

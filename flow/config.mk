@@ -51,12 +51,10 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 # the core period of the 150 MHz grade, at which the layout is closed
 export ABC_CLOCK_PERIOD_IN_PS = 6666
 
-# Floorplan. The outline was fixed at RTL freeze from 52% utilization of the
-# frozen netlist in a 4:1 strip (doc/floorplan.rst), and is set here on the
-# site grid so that a later netlist cannot move it. The core stands 2.4 to
-# 5 um inside the die, on whole sites and rows.
-export DIE_AREA = 0 0 3258.785 817.695
-export CORE_AREA = 2.4 3.78 3256.32 812.7
+# Floorplan. The outline, the SRAM rows, the region plan and the clock
+# wire table are the layout's own (flow/layouts/LAYOUT.mk).
+LAYOUT ?= strip
+include $(flow)/layouts/$(LAYOUT).mk
 export MAKE_TRACKS = $(flow)/tracks.tcl
 export FASTROUTE_TCL = $(flow)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -140,4 +138,4 @@ $(results)/3_2_place_iop.odb: $(flow)/pins.tcl
 $(results)/3_3_place_gp.odb: $(flow)/place.tcl
 $(results)/3_4_place_resized.odb: $(flow)/spares.tcl
 $(results)/3_5_place_dp.odb: $(flow)/repair.tcl $(flow)/buffer_chains.tcl
-$(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/buffer_chains.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_wire.tcl $(flow)/clock_wire.tsv
+$(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/buffer_chains.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_wire.tcl $(CLOCK_WIRE_TABLE)

@@ -1,16 +1,5 @@
-# Placement regions follow the data flow from west to east. The AFE input,
-# FIFO, preamble detector and front sequencer hold the west end at full
-# height. The equalizer shares the equalizer region with the capture ring
-# that feeds it, under the capture banks and up to the survivor banks. The
-# carrier loop and the despreader take the west end of the channel between
-# the survivor banks, next to the equalizer's output and ahead of the
-# decoder, and the decoder sits in the middle of the survivor banks' span.
-# The MAC link and register logic stand at the east edge. Other units are
-# placed freely in the east band. The west end and the equalizer region
-# split the room west of the survivor banks so that both are equally full.
-# The carrier, decoder and port regions are sized from their members' area
-# at 50%, and the decoder's is made as square as the channel allows, so
-# that its path-metric read spans as little wire as possible.
+# Placement regions follow the data flow from west to east, by the plan that
+# the layout's settings name (REGION_PLAN).
 #
 # The carrier loop closes inside its own region. The tap-update loop leaves
 # the equalizer at its output register (y) and comes back from the carrier
@@ -24,43 +13,6 @@
 # Global placement treats every region as a fence. The fences are lifted
 # once it is done (place.tcl), and each region's boxes stay on the block as
 # the property "region NAME" for the floorplan check.
-set keepout $::env(SRAM_KEEPOUT)
-set density 0.50
-
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-
-# banks as placed
-set capture_left $core_right
-set capture_bottom $core_top
-set survivor_west $core_right
-set channel_bottom $core_bottom
-set channel_top $core_top
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set left [ord::dbu_to_microns [$box xMin]]
-  set bottom [ord::dbu_to_microns [$box yMin]]
-  set top [ord::dbu_to_microns [$box yMax]]
-  if {[regexp {^u_capture[./]} [$inst getName]]} {
-    set capture_left [expr {min($capture_left, $left)}]
-    set capture_bottom [expr {min($capture_bottom, $bottom)}]
-  } elseif {$bottom > $core_bottom} {
-    set survivor_west [expr {min($survivor_west, $left)}]
-    set channel_top [expr {min($channel_top, $bottom)}]
-  } else {
-    set channel_bottom [expr {max($channel_bottom, $top)}]
-  }
-}
-set channel_bottom [expr {$channel_bottom + $keepout}]
-set channel_top [expr {$channel_top - $keepout}]
-
 proc members {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -98,47 +50,176 @@ proc make_region {block name insts boxes} {
     $name [lmap box $boxes { lmap value $box { format %.1f $value } }] [llength $insts] [area_of $insts] [expr {100.0 * [area_of $insts] / $room}] $room]
 }
 
-# west end and equalizer region, equally full
-set west [members $block {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]}]
-set equalizer [members $block {^(u_equalizer|u_capture)[./]}]
-set west_area [area_of $west]
-set equalizer_area [area_of $equalizer]
-set height [expr {$core_top - $core_bottom}]
-set lower [expr {$capture_bottom - $keepout - $core_bottom}]
-set low_edge $core_left
-set high_edge [expr {$capture_left - $keepout}]
-for {set step 0} {$step < 40} {incr step} {
-  set west_edge [expr {($low_edge + $high_edge) / 2}]
-  set west_room [expr {($west_edge - $core_left) * $height}]
-  set equalizer_room [expr {($survivor_west - $keepout - $west_edge) * $lower
-    + ($capture_left - $keepout - $west_edge) * ($height - $lower)}]
-  if {$west_area / $west_room > $equalizer_area / $equalizer_room} {
-    set low_edge $west_edge
-  } else {
-    set high_edge $west_edge
+# Strip. The AFE input, FIFO, preamble detector and front sequencer hold the
+# west end at full height. The equalizer shares the equalizer region with
+# the capture ring that feeds it, under the capture banks and up to the
+# survivor banks. The carrier loop and the despreader take the west end of
+# the channel between the survivor banks, next to the equalizer's output and
+# ahead of the decoder, and the decoder sits in the middle of the survivor
+# banks' span. The MAC link and register logic stand at the east edge. Other
+# units are placed freely in the east band. The west end and the equalizer
+# region split the room west of the survivor banks so that both are equally
+# full. The carrier, decoder and port regions are sized from their members'
+# area at 50%, and the decoder's is made as square as the channel allows, so
+# that its path-metric read spans as little wire as possible.
+proc strip_plan {block keepout density} {
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_right [ord::dbu_to_microns [$core xMax]]
+  set core_top [ord::dbu_to_microns [$core yMax]]
+
+  # banks as placed
+  set capture_left $core_right
+  set capture_bottom $core_top
+  set survivor_west $core_right
+  set channel_bottom $core_bottom
+  set channel_top $core_top
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {[regexp {^u_capture[./]} [$inst getName]]} {
+      set capture_left [expr {min($capture_left, $left)}]
+      set capture_bottom [expr {min($capture_bottom, $bottom)}]
+    } elseif {$bottom > $core_bottom} {
+      set survivor_west [expr {min($survivor_west, $left)}]
+      set channel_top [expr {min($channel_top, $bottom)}]
+    } else {
+      set channel_bottom [expr {max($channel_bottom, $top)}]
+    }
+  }
+  set channel_bottom [expr {$channel_bottom + $keepout}]
+  set channel_top [expr {$channel_top - $keepout}]
+
+
+  # west end and equalizer region, equally full
+  set west [members $block {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]}]
+  set equalizer [members $block {^(u_equalizer|u_capture)[./]}]
+  set west_area [area_of $west]
+  set equalizer_area [area_of $equalizer]
+  set height [expr {$core_top - $core_bottom}]
+  set lower [expr {$capture_bottom - $keepout - $core_bottom}]
+  set low_edge $core_left
+  set high_edge [expr {$capture_left - $keepout}]
+  for {set step 0} {$step < 40} {incr step} {
+    set west_edge [expr {($low_edge + $high_edge) / 2}]
+    set west_room [expr {($west_edge - $core_left) * $height}]
+    set equalizer_room [expr {($survivor_west - $keepout - $west_edge) * $lower
+      + ($capture_left - $keepout - $west_edge) * ($height - $lower)}]
+    if {$west_area / $west_room > $equalizer_area / $equalizer_room} {
+      set low_edge $west_edge
+    } else {
+      set high_edge $west_edge
+    }
+  }
+  make_region $block west $west [list [list $core_left $core_bottom $west_edge $core_top]]
+  make_region $block equalizer $equalizer [list \
+    [list $west_edge $core_bottom [expr {$survivor_west - $keepout}] [expr {$capture_bottom - $keepout}]] \
+    [list $west_edge [expr {$capture_bottom - $keepout}] [expr {$capture_left - $keepout}] $core_top]]
+
+  # carrier loop and despreader, at the west end of the channel
+  set carrier [members $block {^(u_carrier_loop|u_despreader)[./]}]
+  set width [expr {max(20.0, [area_of $carrier] / ($density * ($channel_top - $channel_bottom)))}]
+  make_region $block carrier $carrier [list [list $survivor_west $channel_bottom \
+    [expr {$survivor_west + $width}] $channel_top]]
+
+  # decoder, centred on the survivor banks and as square as the channel allows
+  set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
+  set height [expr {min($channel_top - $channel_bottom, sqrt([area_of $decoder] / $density))}]
+  set width [expr {[area_of $decoder] / ($density * $height)}]
+  set middle [expr {($survivor_west + $core_right) / 2}]
+  set centre [expr {($channel_bottom + $channel_top) / 2}]
+  make_region $block decoder $decoder [list [list [expr {$middle - $width / 2}] [expr {$centre - $height / 2}] \
+    [expr {$middle + $width / 2}] [expr {$centre + $height / 2}]]]
+
+  # MAC link and register port, at the east edge beside their pins
+  set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]
+  set width [expr {max(20.0, [area_of $port] / ($density * ($channel_top - $channel_bottom)))}]
+  make_region $block port $port [list [list [expr {$core_right - $width}] $channel_bottom $core_right $channel_top]]
+}
+
+# Band. In a 2:1 outline the capture banks stand on both long edges at the
+# west of the survivor banks, so the rows leave one band between them over
+# the whole length, and the full height only west of the first bank. The
+# west end takes that full height and as much of the band as it needs, and
+# the equalizer, carrier, decoder and port regions follow it along the band,
+# every region sized from its members' area at 50%. The carrier region
+# borders the equalizer region over the band's height, so both crossings of
+# the tap-update loop stay short, and the decoder region is square and
+# centred on the band next to it.
+proc band_plan {block keepout density} {
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_right [ord::dbu_to_microns [$core xMax]]
+  set core_top [ord::dbu_to_microns [$core yMax]]
+
+  # band between the rows' keep-outs
+  set band_bottom $core_bottom
+  set band_top $core_top
+  set rows_west $core_right
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set rows_west [expr {min($rows_west, [ord::dbu_to_microns [$box xMin]] - $keepout)}]
+    if {[ord::dbu_to_microns [$box yMin]] > $core_bottom} {
+      set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]] - $keepout)}]
+    } else {
+      set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]] + $keepout)}]
+    }
+  }
+  set band_height [expr {$band_top - $band_bottom}]
+
+  # west end: full height, then the band
+  set west [members $block {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]}]
+  set room [expr {[area_of $west] / $density}]
+  set full [expr {($rows_west - $core_left) * ($core_top - $core_bottom)}]
+  set edge [expr {$rows_west + max(0.0, $room - $full) / $band_height}]
+  make_region $block west $west [list [list $core_left $core_bottom $rows_west $core_top] \
+    [list $rows_west $band_bottom $edge $band_top]]
+
+  # equalizer and carrier loop, over the band's height
+  foreach {name pattern} {equalizer {^(u_equalizer|u_capture)[./]} carrier {^(u_carrier_loop|u_despreader)[./]}} {
+    set insts [members $block $pattern]
+    set east [expr {$edge + [area_of $insts] / ($density * $band_height)}]
+    make_region $block $name $insts [list [list $edge $band_bottom $east $band_top]]
+    set edge $east
+  }
+
+  # decoder, square and centred on the band
+  set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
+  set height [expr {min($band_height, sqrt([area_of $decoder] / $density))}]
+  set width [expr {[area_of $decoder] / ($density * $height)}]
+  set centre [expr {($band_bottom + $band_top) / 2}]
+  make_region $block decoder $decoder [list [list $edge [expr {$centre - $height / 2}] \
+    [expr {$edge + $width}] [expr {$centre + $height / 2}]]]
+  set edge [expr {$edge + $width}]
+
+  # MAC link and register port, at the east edge beside their pins
+  set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]
+  set width [expr {[area_of $port] / ($density * $band_height)}]
+  if {$core_right - $width < $edge} {
+    utl::error FLW 921 [format "the band ends at %.1f um, short of the regions by %.1f um" $core_right [expr {$edge + $width - $core_right}]]
+  }
+  make_region $block port $port [list [list [expr {$core_right - $width}] $band_bottom $core_right $band_top]]
+}
+
+set block [ord::get_db_block]
+switch $::env(REGION_PLAN) {
+  strip {
+    strip_plan $block $::env(SRAM_KEEPOUT) 0.50
+  }
+  band {
+    band_plan $block $::env(SRAM_KEEPOUT) 0.50
+  }
+  default {
+    utl::error FLW 922 "unknown region plan $::env(REGION_PLAN)"
   }
 }
-make_region $block west $west [list [list $core_left $core_bottom $west_edge $core_top]]
-make_region $block equalizer $equalizer [list \
-  [list $west_edge $core_bottom [expr {$survivor_west - $keepout}] [expr {$capture_bottom - $keepout}]] \
-  [list $west_edge [expr {$capture_bottom - $keepout}] [expr {$capture_left - $keepout}] $core_top]]
-
-# carrier loop and despreader, at the west end of the channel
-set carrier [members $block {^(u_carrier_loop|u_despreader)[./]}]
-set width [expr {max(20.0, [area_of $carrier] / ($density * ($channel_top - $channel_bottom)))}]
-make_region $block carrier $carrier [list [list $survivor_west $channel_bottom \
-  [expr {$survivor_west + $width}] $channel_top]]
-
-# decoder, centred on the survivor banks and as square as the channel allows
-set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
-set height [expr {min($channel_top - $channel_bottom, sqrt([area_of $decoder] / $density))}]
-set width [expr {[area_of $decoder] / ($density * $height)}]
-set middle [expr {($survivor_west + $core_right) / 2}]
-set centre [expr {($channel_bottom + $channel_top) / 2}]
-make_region $block decoder $decoder [list [list [expr {$middle - $width / 2}] [expr {$centre - $height / 2}] \
-  [expr {$middle + $width / 2}] [expr {$centre + $height / 2}]]]
-
-# MAC link and register port, at the east edge beside their pins
-set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]
-set width [expr {max(20.0, [area_of $port] / ($density * ($channel_top - $channel_bottom)))}]
-make_region $block port $port [list [list [expr {$core_right - $width}] $channel_bottom $core_right $channel_top]]

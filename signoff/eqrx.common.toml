@@ -1,13 +1,3 @@
-# The signed-off layout is the flow's eco variant (flow/eco.tcl); the
-# parasitics of the base layout feed that stage (-D variant=base).
-[vars]
-variant = "eco"
-
-[files]
-synth = "build/flow/results/ihp-sg13g2/eqrx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/eqrx/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/eqrx/$variant/6_final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

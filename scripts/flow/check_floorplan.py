@@ -13,11 +13,12 @@ ROOT = Path(__file__).resolve().parents[2]
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+parser.add_argument("--layout", default="strip", help="the layout's settings, flow/layouts/LAYOUT.mk")
 parser.add_argument("--limits", default=str(ROOT / "signoff/eqrx.limits.toml"))
 parser.add_argument("--west", default=r"^(afe_|clk_afe$|rst_afe_n$|scan_afe_)", help="pins that belong on the west edge")
 parser.add_argument("--utilization", type=float, nargs=2, default=[0.50, 0.62], help="least and most core utilization")
 parser.add_argument("--region-utilization", type=float, default=0.60, help="most cell area in any region")
-parser.add_argument("--aspect", type=float, default=4.0)
+parser.add_argument("--aspect", type=float, default=4.0, help="die aspect, where the limits set no goal die_aspect")
 parser.add_argument("--core-chains", type=int, default=8)
 parser.add_argument("--legal", action=argparse.BooleanOptionalAction, default=None,
                     help="cells are legalized (default: unless the database is a global placement)")
@@ -41,7 +42,7 @@ def settings(path):
     return found
 
 
-config = settings(args.config)
+config = settings(args.config) | settings(ROOT / "flow/layouts" / f"{args.layout}.mk")
 legal = args.legal if args.legal is not None else "place_gp" not in Path(args.odb).name
 limits = tomllib.loads(Path(args.limits).read_text())
 db = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -70,11 +71,15 @@ cells = [inst for inst in insts if not inst.getMaster().isBlock() and not inst.g
 
 # outline and utilization
 ratio = die.dx() / die.dy()
-check(abs(ratio / args.aspect - 1) < 0.02, f"die {die.dx() / um:.1f} x {die.dy() / um:.1f} um, aspect {ratio:.2f}:1 (target {args.aspect:g}:1)")
+goals = {goal["figure"]: goal for goal in limits.get("goal", [])}
+if "die_aspect" in goals:
+    low, high = goals["die_aspect"]["min"], goals["die_aspect"]["max"]
+    check(low <= ratio <= high, f"die {die.dx() / um:.1f} x {die.dy() / um:.1f} um, aspect {ratio:.3f}:1 (goal {low:g} to {high:g})")
+else:
+    check(abs(ratio / args.aspect - 1) < 0.02, f"die {die.dx() / um:.1f} x {die.dy() / um:.1f} um, aspect {ratio:.2f}:1 (target {args.aspect:g}:1)")
 utilization = (sum(map(master_area, cells)) + sum(map(master_area, macros))) / area(core)
 low, high = args.utilization
 check(low <= utilization <= high, f"utilization {100 * utilization:.1f}% of the core (cells and SRAMs; {100 * low:g} to {100 * high:g}%)")
-goals = {goal["figure"]: goal for goal in limits.get("goal", [])}
 die_goal = goals.get("die_area_um2", {}).get("max")
 check(die_goal is not None and area(die) <= die_goal, f"die area {area(die):.0f} um2 (goal at most {die_goal})")
 die_setting = [float(value) for value in config.get("DIE_AREA", "").split()]
@@ -97,11 +102,14 @@ for name in ("region west", "region equalizer", "region carrier", "region decode
             used += master_area(inst)
     check(used / room <= args.region_utilization, f"{name}: {100 * used / room:.1f}% of {room:.0f} um2 (at most {100 * args.region_utilization:g}%)")
 
-# macros: on the long edges, oriented and with pins facing the logic, clear of cells
+# macros: on the long edges that the layout's rows name, oriented and with
+# pins facing the logic, clear of cells
 halo = float(config.get("SRAM_KEEPOUT", "0")) * um
-check(len(macros) == 6, f"{len(macros)} SRAMs")
+rows = {bank: edge for edge in ("north", "south") for bank in config.get(f"SRAM_ROW_{edge.upper()}", "").split()}
+check(len(macros) == 6 and len(rows) == 6, f"{len(macros)} SRAMs, {len(rows)} in the layout's rows")
 for macro in macros:
     name = macro.getName()
+    bank = re.sub(r"[./]u_macro$", "", name).replace(".", "/")
     box = macro.getBBox()
     north = abs(box.yMax() - core.yMax()) < um
     south = abs(box.yMin() - core.yMin()) < um
@@ -110,13 +118,12 @@ for macro in macros:
     faces = "south" if pin_y < (box.yMin() + box.yMax()) / 2 else "north"
     orient = macro.getOrient()
     wanted = ("R0", "south") if north else ("MX", "north") if south else (None, None)
-    is_capture = re.search(r"u_capture[./]", name)
-    edge_ok = north if is_capture else (north or south)
-    check(edge_ok and (orient, faces) == wanted, f"{name}: {orient} on the {'north' if north else 'south' if south else 'inner'} edge, pins facing {faces}")
+    edge_ok = (north and rows.get(bank) == "north") or (south and rows.get(bank) == "south")
+    check(edge_ok and (orient, faces) == wanted, f"{name}: {orient} on the {'north' if north else 'south' if south else 'inner'} edge (row {rows.get(bank, 'none')}), pins facing {faces}")
     check(macro.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name}: fixed ({macro.getPlacementStatus()})")
     left, bottom, right, top = box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo
-    rows = [row.getName() for row in block.getRows() if overlap(row.getBBox(), left, bottom, right, top)]
-    check(not rows, f"{name}: no row within the keep-out of {halo / um:g} um" + (f" ({rows[0]})" if rows else ""))
+    near = [row.getName() for row in block.getRows() if overlap(row.getBBox(), left, bottom, right, top)]
+    check(not near, f"{name}: no row within the keep-out of {halo / um:g} um" + (f" ({near[0]})" if near else ""))
     if legal:
         crowding = [inst.getName() for inst in cells if overlap(inst.getBBox(), left, bottom, right, top)]
         check(not crowding, f"{name}: no cell within the keep-out" + (f" ({len(crowding)}, {crowding[0]})" if crowding else ""))

@@ -100,10 +100,9 @@ expect wire_fit_word fail "cap_ff is 'wide', not a number" \
   python3 scripts/flow/clock_wire_fit.py fit --nets "$out/wire_estimate.tsv" "$out/wire_word.tsv" \
   --source selftest --out "$out/wire_fit.tsv"
 
-# The balancing reads its table beside it, so copies of the scripts balance
-# an example tree beside a complete table, one without the class of the
-# branch driver on the trunk, one with a word for a value, one of per-sink
-# offsets and none.
+# Copies of the scripts balance an example tree on a complete table, one
+# without the class of the branch driver on the trunk, one with a word for
+# a value, one of per-sink offsets and none.
 openroad -no_init -threads 4 -exit tests/cases/checks/clock_wire_example.tcl > "$out/clock_wire_example.log" 2>&1
 wire="$out/wire_flow"
 mkdir -p "$wire"
@@ -129,6 +128,7 @@ create_clock -name clk_afe -period 15 [get_ports clk_afe]
 create_clock -name clk_reg -period 20 [get_ports clk_reg]
 source $wire/clock_balance.tcl
 EOF
+export CLOCK_WIRE_TABLE="$wire/clock_wire.tsv"
 cp "$out/wire_complete.tsv" "$wire/clock_wire.tsv"
 expect wire_table_complete pass "FLW-0987" openroad -no_init -exit "$wire/run.tcl"
 grep -v '^tap' "$out/wire_complete.tsv" > "$wire/clock_wire.tsv"

@@ -1,0 +1,25 @@
+# The derivative in a 2:1 slot, laid out from the base's synthesized
+# netlist (the strip's build), with the same macros, clocks, budgets and
+# layers.
+BASE_WORK ?= $(root)/build/flow
+export SYNTH_NETLIST_FILES = $(BASE_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+
+# Outline: the frozen netlist's instance area at 52% in a 2:1 core, on the
+# site and row grid, with the strip's margins to the die (doc/floorplan.rst)
+export DIE_AREA = 0 0 2274.785 1142.775
+export CORE_AREA = 2.4 3.78 2272.32 1137.78
+
+# SRAM rows along the long edges, each listed from the east core edge
+export SRAM_ROW_NORTH = u_survivor/u_bank1 u_survivor/u_bank0 u_capture/u_bank0
+export SRAM_ROW_SOUTH = u_survivor/u_bank3 u_survivor/u_bank2 u_capture/u_bank1
+
+# Region plan (flow/regions.tcl): the regions follow each other along the
+# band between the rows.
+export REGION_PLAN = band
+
+# clock wire corrections by class
+export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
+
+# grades signed off on this layout, and the modes of the clock slew check
+export LAYOUT_CONFIGS = eqrx_2to1_150
+export LAYOUT_CHECK_MODES = func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc

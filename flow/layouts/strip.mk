@@ -1,0 +1,25 @@
+# The 4:1 strip of releases 1.0 to 1.3, as taped out. Metal-only changes are
+# mapped onto its routed database, so nothing here may change.
+
+# Outline, fixed at RTL freeze from 52% utilization of the frozen netlist
+# (doc/floorplan.rst) and set on the site grid so that a later netlist
+# cannot move it. The core stands 2.4 to 5 um inside the die, on whole sites
+# and rows.
+export DIE_AREA = 0 0 3258.785 817.695
+export CORE_AREA = 2.4 3.78 3256.32 812.7
+
+# SRAM rows along the long edges, each listed from the east core edge
+export SRAM_ROW_NORTH = u_survivor/u_bank1 u_survivor/u_bank0 u_capture/u_bank1 u_capture/u_bank0
+export SRAM_ROW_SOUTH = u_survivor/u_bank3 u_survivor/u_bank2
+
+# Region plan (flow/regions.tcl): the equalizer region reaches the survivor
+# banks under the capture row, the carrier region starts at the survivor
+# banks and the decoder region is centred on them.
+export REGION_PLAN = strip
+
+# clock wire corrections by class, fitted on this layout
+export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
+
+# grades signed off on this layout, and the modes of the clock slew check
+export LAYOUT_CONFIGS = eqrx eqrx_150
+export LAYOUT_CHECK_MODES = func constraints/func/eqrx.sdc func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc
