@@ -17,18 +17,24 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 all: final
 
-# Flow stages. A derivative starts from the base's synthesized netlist,
-# which ORFS copies into its build (SYNTH_NETLIST_FILES), so the base is
-# synthesized first.
+# Flow stages. A derivative starts from the base's synthesized netlist: the
+# base is synthesized first, and its synthesis results are copied into the
+# derivative's build with their dates, so that ORFS finds them up to date
+# there exactly when they are in the base's build.
 ifeq ($(LAYOUT),strip)
 base_netlist =
 else
 base_netlist = base-netlist
 endif
+BASE_WORK = $(CURDIR)/build/flow
+BASE_SYNTH = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json
 
 .PHONY: base-netlist
 base-netlist:
-	$(MAKE) --no-print-directory synth LAYOUT=strip WORK=$(CURDIR)/build/flow
+	$(MAKE) --no-print-directory synth LAYOUT=strip WORK=$(BASE_WORK)
+	mkdir -p $(RESULTS)
+	cp -p $(BASE_WORK)/verilog_files.txt $(WORK)/verilog_files.txt
+	for file in $(BASE_SYNTH); do cp -p $(BASE_WORK)/results/ihp-sg13g2/eqrx/base/$$file $(RESULTS)/$$file || exit 1; done
 
 synth: $(base_netlist)
 	$(orfs) synth
@@ -131,6 +137,7 @@ unit-tests:
 function: check-designs
 	signoff run signoff/eqrx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/eqrx_150.toml -j 8 --only lock,design,bench --out build/signoff/function_150
+	signoff run signoff/eqrx_2to1_150.toml -j 8 --only lock,design,bench --out build/signoff/function_2to1_150
 
 # designs/eqrx_150.json is design.json at the periods of the 150 MHz grade
 designs:

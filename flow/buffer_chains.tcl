@@ -1,5 +1,5 @@
-proc failing_setup_paths {} {
-  find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
+proc failing_setup_paths {{slack 0}} {
+  find_timing_paths -path_delay max -slack_max $slack -group_path_count 1000 -endpoint_path_count 1
 }
 
 # Setup repair also strings single buffers (rebuffer*) along side paths and
@@ -21,10 +21,10 @@ proc chain_span {insts} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc bypass_buffer_chains {{span {}} {estimate 1}} {
+proc bypass_buffer_chains {{span {}} {estimate 1} {slack 0}} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers {}
-  foreach end [failing_setup_paths] {
+  foreach end [failing_setup_paths $slack] {
     set chain {}
     foreach pin [concat [[$end path] pins] {{}}] {
       if {$pin ne "" && [sta::pin_direction $pin] ne "output"} {

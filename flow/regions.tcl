@@ -145,13 +145,15 @@ proc strip_plan {block keepout density} {
 
 # Band. In a 2:1 outline the capture banks stand on both long edges at the
 # west of the survivor banks, so the rows leave one band between them over
-# the whole length, and the full height only west of the first bank. The
-# west end takes that full height and as much of the band as it needs, and
-# the equalizer, carrier, decoder and port regions follow it along the band,
-# every region sized from its members' area at 50%. The carrier region
-# borders the equalizer region over the band's height, so both crossings of
-# the tap-update loop stay short, and the decoder region is square and
-# centred on the band next to it.
+# the whole length. Every region lies in the band and is sized from its
+# members' area at 50%. The west end, the equalizer, the carrier and decoder
+# column and the port follow each other from west to east. In the column
+# the decoder region is square, against the north row, and the carrier
+# region fills the band's height under it, so both border the equalizer
+# region and the decoder stays near the middle of the survivor banks. The
+# corners west of the capture banks stay free: on the first trial the west
+# end took them, and its front sequencer, strung along the north one,
+# missed by 0.84 ns.
 proc band_plan {block keepout density} {
   set core [$block getCoreArea]
   set core_left [ord::dbu_to_microns [$core xMin]]
@@ -162,13 +164,11 @@ proc band_plan {block keepout density} {
   # band between the rows' keep-outs
   set band_bottom $core_bottom
   set band_top $core_top
-  set rows_west $core_right
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    set rows_west [expr {min($rows_west, [ord::dbu_to_microns [$box xMin]] - $keepout)}]
     if {[ord::dbu_to_microns [$box yMin]] > $core_bottom} {
       set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]] - $keepout)}]
     } else {
@@ -177,30 +177,23 @@ proc band_plan {block keepout density} {
   }
   set band_height [expr {$band_top - $band_bottom}]
 
-  # west end: full height, then the band
-  set west [members $block {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]}]
-  set room [expr {[area_of $west] / $density}]
-  set full [expr {($rows_west - $core_left) * ($core_top - $core_bottom)}]
-  set edge [expr {$rows_west + max(0.0, $room - $full) / $band_height}]
-  make_region $block west $west [list [list $core_left $core_bottom $rows_west $core_top] \
-    [list $rows_west $band_bottom $edge $band_top]]
-
-  # equalizer and carrier loop, over the band's height
-  foreach {name pattern} {equalizer {^(u_equalizer|u_capture)[./]} carrier {^(u_carrier_loop|u_despreader)[./]}} {
+  # west end and equalizer, over the band's height
+  set edge $core_left
+  foreach {name pattern} {west {^(u_afe_fifo|u_preamble_detect|u_rx_front)[./]} equalizer {^(u_equalizer|u_capture)[./]}} {
     set insts [members $block $pattern]
     set east [expr {$edge + [area_of $insts] / ($density * $band_height)}]
     make_region $block $name $insts [list [list $edge $band_bottom $east $band_top]]
     set edge $east
   }
 
-  # decoder, square and centred on the band
+  # carrier loop and despreader, under a square decoder
   set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
-  set height [expr {min($band_height, sqrt([area_of $decoder] / $density))}]
-  set width [expr {[area_of $decoder] / ($density * $height)}]
-  set centre [expr {($band_bottom + $band_top) / 2}]
-  make_region $block decoder $decoder [list [list $edge [expr {$centre - $height / 2}] \
-    [expr {$edge + $width}] [expr {$centre + $height / 2}]]]
-  set edge [expr {$edge + $width}]
+  set side [expr {sqrt([area_of $decoder] / $density)}]
+  set carrier [members $block {^(u_carrier_loop|u_despreader)[./]}]
+  set width [expr {[area_of $carrier] / ($density * ($band_height - $side))}]
+  make_region $block carrier $carrier [list [list $edge $band_bottom [expr {$edge + $width}] [expr {$band_top - $side}]]]
+  make_region $block decoder $decoder [list [list $edge [expr {$band_top - $side}] [expr {$edge + $side}] $band_top]]
+  set edge [expr {$edge + max($width, $side)}]
 
   # MAC link and register port, at the east edge beside their pins
   set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]

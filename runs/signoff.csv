@@ -27,17 +27,3 @@ eqrx_150,setup_slack_ns,0.122782
 eqrx_150,synth_cells,61960
 eqrx_150,timed_endpoints,57088
 eqrx_150,wire_length_um,3.65444e+06
-eqrx_iq_swap,bench_cycles_per_kchip,4000
-eqrx_iq_swap,cell_area_um2,1.12046e+06
-eqrx_iq_swap,core_area_um2,2.63216e+06
-eqrx_iq_swap,die_area_um2,2.66469e+06
-eqrx_iq_swap,excepted_endpoints,48700
-eqrx_iq_swap,exceptions,15
-eqrx_iq_swap,hold_slack_ns,0.050963
-eqrx_iq_swap,max_delays_ns,47.5
-eqrx_iq_swap,period_ns,7.5
-eqrx_iq_swap,power_mw,53.0396
-eqrx_iq_swap,setup_slack_ns,0.186239
-eqrx_iq_swap,synth_cells,61920
-eqrx_iq_swap,timed_endpoints,56889
-eqrx_iq_swap,wire_length_um,3.61352e+06

@@ -1,8 +1,6 @@
 # The derivative in a 2:1 slot, laid out from the base's synthesized
-# netlist (the strip's build), with the same macros, clocks, budgets and
-# layers.
-BASE_WORK ?= $(root)/build/flow
-export SYNTH_NETLIST_FILES = $(BASE_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+# netlist with the same macros, clocks, budgets and layers. Its synthesis
+# results are the base's, copied by make base-netlist.
 
 # Outline: the frozen netlist's instance area at 52% in a 2:1 core, on the
 # site and row grid, with the strip's margins to the die (doc/floorplan.rst)
@@ -16,6 +14,9 @@ export SRAM_ROW_SOUTH = u_survivor/u_bank3 u_survivor/u_bank2 u_capture/u_bank1
 # Region plan (flow/regions.tcl): the regions follow each other along the
 # band between the rows.
 export REGION_PLAN = band
+
+# setup repair passes after legalizing (flow/repair.tcl)
+export PLACE_REPAIR_PASSES = 3
 
 # clock wire corrections by class
 export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv

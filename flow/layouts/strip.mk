@@ -17,6 +17,9 @@ export SRAM_ROW_SOUTH = u_survivor/u_bank3 u_survivor/u_bank2
 # banks and the decoder region is centred on them.
 export REGION_PLAN = strip
 
+# setup repair passes after legalizing (flow/repair.tcl)
+export PLACE_REPAIR_PASSES = 2
+
 # clock wire corrections by class, fitted on this layout
 export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
 
