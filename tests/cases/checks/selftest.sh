@@ -154,6 +154,49 @@ expect eco_avoid_missing fail "FLW-0998" \
   env ODB=$example/clock_example.odb CHANGE="$out/avoid_change.tcl" OUT="$out/avoid.odb" \
   NETS="$out/avoid_nets.txt" AVOID="$out/avoid_missing.txt" openroad -no_init -no_splash -exit flow/eco_apply.tcl
 
+# Standalone hand-off constraints of an example block with eqrx's ports,
+# written from the project's constraints and read back against them: as
+# written, with one port delay moved by 10 ps, with one delay left out,
+# with a command that no tool knows, and without one of the files.
+openroad -no_init -threads 4 -exit tests/cases/checks/handoff_example.tcl > "$out/handoff_example.log" 2>&1
+handoff_example=build/checks/handoff_example
+handoff="$out/handoff"
+mkdir -p "$handoff"
+cp $handoff_example/eqrx.v "$handoff/eqrx.v"
+cp $handoff_example/eqrx_example.spef "$handoff/eqrx_slow_maxrc.spef"
+cp $handoff_example/eqrx_example.spef "$handoff/eqrx_fast_minrc.spef"
+handoff_files() {
+  env LAYOUT=example GRADES=150 ODB=$handoff_example/eqrx_example.odb SPEF_SLOW="$handoff/eqrx_slow_maxrc.spef" \
+    SPEF_FAST="$handoff/eqrx_fast_minrc.spef" OUT="$1/sdc" openroad -no_init -no_splash -exit scripts/flow/handoff_sdc.tcl
+}
+handoff_check() {
+  env CHECK_HANDOFF="$1" CHECK_LAYOUT=example CHECK_GRADES=150 CHECK_ODB=$handoff_example/eqrx_example.odb \
+    CHECK_SPEF_SLOW="$handoff/eqrx_slow_maxrc.spef" CHECK_SPEF_FAST="$handoff/eqrx_fast_minrc.spef" \
+    openroad -no_init -no_splash -exit scripts/checks/handoff_sdc.tcl
+}
+expect handoff_sdc_written pass "handoff_sdc: 4 files" handoff_files "$handoff"
+expect handoff_sdc_same pass "handoff_sdc: PASS" handoff_check "$handoff"
+# altered copies of the folder
+altered() {
+  rm -rf "$out/$1"
+  cp -r "$handoff" "$out/$1"
+  echo "$out/$1/sdc/example_func_150_slow.sdc"
+}
+file=$(altered handoff_moved)
+awk '!done && /^set_output_delay .* -max .*mac_valid/ { $2 = sprintf("%.6f", $2 + 0.010); done = 1 } { print }' \
+  "$file" > "$file.new" && mv "$file.new" "$file"
+expect handoff_sdc_moved fail "output mac_valid clk_core rise max rise: .* ns in the hand-off" handoff_check "$out/handoff_moved"
+file=$(altered handoff_left_out)
+grep -v '^set_input_delay .* -min .*reg_req' "$file" > "$file.new" && mv "$file.new" "$file"
+expect handoff_sdc_left_out fail "input delay of reg_req against clk_reg, min, only on the project side" \
+  handoff_check "$out/handoff_left_out"
+file=$(altered handoff_unknown)
+echo "set_clock_source_pin clk_core" >> "$file"
+expect handoff_sdc_unknown fail "unreadable" handoff_check "$out/handoff_unknown"
+file=$(altered handoff_missing)
+rm "$file"
+expect handoff_sdc_missing fail "missing .*example_func_150_slow.sdc" handoff_check "$out/handoff_missing"
+
 # The 150 MHz grade's design file is refused when it no longer follows
 # design.json at the grade's periods.
 expect grade_design_current pass "is current" python3 scripts/flow/grade_design.py --check
