@@ -1,11 +1,12 @@
-# VIEW is lef, or the corner (slow or fast) of a timing model, which also
-# needs SPEF. Run from the project's root. With PORT_PATHS, a corner's run
-# reports those outputs' paths instead of writing its model (below).
+# VIEW is lef, netlist, or the corner (slow or fast) of a timing model,
+# which also needs SPEF. Run from the project's root. With PORT_PATHS, a
+# corner's run reports those outputs' paths instead of writing its model
+# (below).
 set view $::env(VIEW)
 set odb $::env(ODB)
 set out $::env(OUT)
 set inputs [list $odb]
-if {$view ne "lef"} {
+if {$view ni {lef netlist}} {
   set spef $::env(SPEF)
   set sdc constraints/views.sdc
   lappend inputs $spef $sdc
@@ -52,6 +53,25 @@ if {$view eq "lef"} {
   }
   puts "views: $dropped TopMetal2 supply shapes left to the pins"
   write_abstract_lef -bloat_occupied_layers $out
+  exit 0
+}
+
+# The netlist keeps the antenna diodes, because the extraction has their
+# pins. The ECO stage's netlist leaves them out, and sta on it with the
+# fast extraction of the release 1.3 layout read those nets' parasitics in
+# part and a worst hold of 0.050 ns instead of sign-off's 0.062 ns.
+# Fillers and taps have no pins to time.
+if {$view eq "netlist"} {
+  read_db $odb
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out
   exit 0
 }
 
