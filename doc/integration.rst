@@ -14,22 +14,20 @@ Deliverables
 
 No layout view is kept in the repository. ``make handoff`` writes the views
 into ``build/handoff`` from the layout that the ECO stage repairs (the flow
-variant eco), and fails if one of its inputs is missing or a view comes out
-empty. The one layout serves both speed grades. ``sdc`` holds the
-project's ``constraints`` folder as it stands, with the functional
-constraints of each grade (``func/eqrx.sdc`` for 133 MHz,
-``func/eqrx_150.sdc`` for 150 MHz), the shared shift constraints and
-``grades.tcl``, whose periods and port budgets they read. The files source
-each other by paths from ``sdc``, so a tool reads them from there. Release 1.2, whose layout carries AFE_CFG as a metal-only
-change on its base, is rebuilt from its own commit (da35816) with the
-targets of that commit.
+variant eco), and fails if one of its inputs is missing, a view comes out
+empty or the constraints do not read back as the project's (section
+Hand-off constraints). The one layout serves both speed grades, and ``sdc``
+holds standalone constraints for each of them. Release 1.2, whose layout
+carries AFE_CFG as a metal-only change on its base, is rebuilt from its own
+commit (da35816) with the targets of that commit.
 
 ========================  ========================================  ==========
 File                      Contents                                  Made by
 ========================  ========================================  ==========
 ``eqrx.gds``              full layout, SRAM macro layouts merged    ECO stage
-``eqrx.v``                final Verilog netlist, scan chains        ECO stage
-                          stitched and timing repaired
+``eqrx.v``                final Verilog netlist, scan chains        OpenROAD
+                          stitched, timing repaired, antenna
+                          diodes kept
 ``eqrx_slow_maxrc.spef``  parasitics of the final wiring at the     ECO stage
                           slow corner, maximum RC
 ``eqrx_fast_minrc.spef``  parasitics of the final wiring at the     ECO stage
@@ -39,21 +37,26 @@ File                      Contents                                  Made by
                           obstructions
 ``eqrx_slow.lib``         timing model at slow_1p08V_125C           OpenROAD
 ``eqrx_fast.lib``         timing model at fast_1p32V_m40C           OpenROAD
-``sdc/constraints``       functional mode of each grade, scan       repository
-                          shift mode, periods and budgets
+``sdc/*.sdc``             standalone constraints, one file for      OpenROAD
+                          each mode and corner
 ========================  ========================================  ==========
 
-The ECO stage's files and the constraint files are copied as they stand.
+The GDS and the parasitic files are copied from the ECO stage as they stand.
 Both parasitic files come from the ECO stage's last extraction of the final
 wiring with the kit's rules. The slow file carries 1.12 times and the fast
 file 0.88 times the typical capacitance, as sign-off does.
 
-OpenROAD writes the abstract (``write_abstract_lef``) and the models
-(``write_timing_model``) from the final database, in
-``scripts/flow/views.tcl``. Each model is written in a session of its own
-that loads only the corner's Liberty for the cells and the SRAMs (the SRAMs'
-fast view is fast_1p32V_m55C) and the corner's parasitic file. With both
-corners loaded the fast model would take the slow clock-to-output delays.
+OpenROAD writes the netlist (``write_verilog``), the abstract
+(``write_abstract_lef``) and the models (``write_timing_model``) from the
+final database, in ``scripts/flow/views.tcl``. The netlist leaves out the
+fillers but keeps the 219 antenna diodes, whose pins the parasitic files
+name. On the ECO stage's own netlist, which lacks them, sta reads those
+nets' parasitics in part, and on the release 1.3 layout it found 0.050 ns
+of hold slack at fast instead of sign-off's 0.062 ns. Each model is written
+in a session of its own that loads only the corner's Liberty for the cells
+and the SRAMs (the SRAMs' fast view is fast_1p32V_m55C) and the corner's
+parasitic file. With both corners loaded the fast model would take the
+slow clock-to-output delays.
 
 The models are written in functional mode from ``constraints/views.sdc``,
 which reads the functional constraints without the driving cell of the
@@ -66,11 +69,104 @@ test_mode and scan_en are held at 0, so they and the scan inputs have no
 arcs, while the scan outputs keep their clock-to-output arcs. The reset pins
 have setup arcs only, from the bound of one core period.
 
-The SDC files are read from the repository root. Their port budgets are set
-against the mean clock arrival through a helper procedure that they source,
-so a chip flow that reads them as they stand needs the same procedure. The
-flow repairs timing against a third file of its own, which leaves scan_en
-free. Neither that file nor the models' constraint file is a deliverable.
+The flow repairs timing against a constraint file of its own, which leaves
+scan_en free. Neither that file nor the models' constraint file is a
+deliverable.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints set each port budget against the mean clock
+arrival at the block's registers. They place it with ``-reference_pin`` on
+the register nearest that mean, through a helper of the sign-off command
+that they source. The hand-off's constraints hold the same budgets as plain
+numbers against the clock alone and source no file, so a tool reads each
+of them on its own with the netlist and the parasitic file of its corner.
+``scripts/flow/handoff_sdc.tcl`` writes them for one layout and the grades
+that it is signed off at.
+
+===================================  ====================================
+File                                 Mode
+===================================  ====================================
+``sdc/LAYOUT_func_133_CORNER.sdc``   functional, 133 MHz grade
+``sdc/LAYOUT_func_150_CORNER.sdc``   functional, 150 MHz grade
+``sdc/LAYOUT_shift_CORNER.sdc``      scan shift, shared by the grades
+===================================  ====================================
+
+LAYOUT is ``eqrx`` for the base layout, which has the files of both grades.
+The derivative in the 2:1 outline is signed off at 150 MHz only and has
+the 150 MHz and shift files. CORNER is slow (maximum RC) or fast (minimum
+RC). The first lines of each file name its generator, the layout, the
+mode, the grade and the corner.
+
+Each file is written in an OpenROAD session that loads the final database,
+the corner's Liberty for the cells and the SRAMs and the corner's parasitic
+file only, because with both corners loaded the fast corner would read the
+slow arrivals. The project's constraints of the mode are read as the flow
+reads them after the clock tree, the clocks are propagated, and
+``write_sdc`` writes the clocks, uncertainties, derates, case analysis,
+drive and load, exceptions and transition limits. Every port delay that it
+writes against a reference pin is then written against its clock alone,
+moved by the clock latency at that pin, an input delay later and an output
+delay earlier. A -max delay takes the late latency and a -min delay the
+early one, as OpenSTA times a delay against a reference pin, and both carry
+the constraints' 5% derate. The delays count from the clock edge at the
+clock port, with the block's clocks propagated, and they hold for that
+layout and corner only.
+
+The clock latency at each corner's reference register on the release 1.3
+layout is given early and late, in ns:
+
+========  ================  ================
+Clock     Slow              Fast
+========  ================  ================
+clk_core  1.844, 2.039      0.807, 0.892
+clk_afe   1.043, 1.152      0.436, 0.482
+clk_reg   0.772, 0.853      0.327, 0.361
+========  ================  ================
+
+An input budget of 0.0 to 6.0 ns on afe_valid is thus written at slow as
+1.042701 ns (-min) and 7.152459 ns (-max) against clk_afe, and the output
+budget of 0.0 to 3.4 ns on mac_valid as -1.844375 and 1.361481 ns against
+clk_core.
+
+``make check-handoff-sdc``, the last step of ``make handoff-views``, reads
+every file back (``scripts/checks/handoff_sdc.tcl``). For each mode and
+corner, sta reads the hand-off folder's netlist, the corner's parasitic
+file and the written file with the kit's Liberty and nothing else, and
+OpenROAD reads the project's constraints of the mode on the final database
+and the same extraction, as sign-off does. Exceptions are held back while
+the delays are measured, because a false path from a port leaves it no
+arrival. Both sides give, for every port delay, the arrival that an input
+delay seeds at its port and the delay that an output delay sets at its path
+ends, less any reference pin's latency, per clock, for -min and -max and
+for rising and falling data. The worst setup and hold slack with every
+exception in place are compared as well. The check fails on any figure
+that differs by more than 0.0001 ns, on a delay or figure found on one side
+only, on any message while a file is read and on a file that is missing or
+that the layout's grades do not ask for. The self test of the own checks
+sees it fail on a delay moved by 10 ps, a delay left out, an unknown
+command and a missing file.
+
+On the release 1.3 layout (the release build's ECO result, ``make
+handoff-views`` with the scripts of 58870ec) every file passed. The target
+took 5.8 minutes, of which about 2 went to writing the six files and 3 to
+the check.
+
+=========  =======  =====  =======  ==============  ==========  =========
+Mode       Corner   Ports  Figures  Largest         Setup       Hold
+                                    difference      slack (ns)  slack (ns)
+                                    (ns)
+=========  =======  =====  =======  ==============  ==========  =========
+func_133   slow     93     372      0.000001        0.9568      0.2312
+func_133   fast     93     372      0.000001        3.1319      0.0623
+func_150   slow     93     372      0.000001        0.1228      0.2312
+func_150   fast     93     372      0.000001        2.2979      0.0623
+shift      slow     94     384      0.000001        24.6520     0.2312
+shift      fast     94     384      0.000001        27.7733     0.0623
+=========  =======  =====  =======  ==============  ==========  =========
+
+The largest differences are the rounding of the written figures to 1 fs.
 
 Pins and supplies
 -----------------
@@ -457,7 +553,11 @@ The following was not checked for the hand-off views.
   gates is not in them.
 * No model was written for shift mode, so the models carry no timing of the
   scan ports or scan_en. Shift timing at the chip needs the netlist, the
-  parasitics and ``sdc/shift``.
+  parasitics and the shift constraints of the corner.
+* The standalone constraints were read back in OpenSTA only. A tool that
+  times a delay against a reference pin otherwise than OpenSTA would time
+  the project's constraints differently from sign-off, but not these files.
+  Those of the derivative in the 2:1 outline were not yet written.
 * No bump or pad map was given, so sign-off's static IR drop assumes ideal
   supplies at the TopMetal2 pins.
 * A chip router's access to the signal pins, which lie inside the Metal3
