@@ -73,23 +73,36 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.t
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
 
-# Hand-off views of the signed-off layout: GDS, netlist, parasitics of each
-# extraction corner, the constraints by mode, an abstract LEF and a Liberty
-# model for each corner (scripts/flow/views.tcl). Each model is written in a
-# session of its own, because with both corners loaded the fast model takes
-# the slow clock-to-output delays.
-HANDOFF = build/handoff
+# Hand-off views of a signed-off layout: GDS, netlist, parasitics of each
+# extraction corner, an abstract LEF, a Liberty model for each corner
+# (scripts/flow/views.tcl) and standalone constraints. Each model is written
+# in a session of its own, because with both corners loaded the fast model
+# takes the slow clock-to-output delays. The constraints are one file for
+# each grade's functional mode, the shift mode and each corner, with plain
+# port delays in place of the reference pins of at_mean_arrival
+# (scripts/flow/handoff_sdc.tcl); check-handoff-sdc reads them from the
+# hand-off folder alone and holds them to the project's constraints on the
+# layout. make handoff writes the views of both layouts.
+HANDOFF = build/handoff$(if $(filter strip,$(LAYOUT)),,_$(LAYOUT))
 HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_LAYOUT = eqrx$(if $(filter strip,$(LAYOUT)),,_$(LAYOUT))
+HANDOFF_GRADES = $(call layout_setting,LAYOUT_GRADES)
 HANDOFF_SPEF_SLOW = $(HANDOFF_RESULTS)/6_final_slow.spef
 HANDOFF_SPEF_FAST = $(HANDOFF_RESULTS)/6_final_fast.spef
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v) $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST)
-HANDOFF_VIEWS = eqrx.gds eqrx.v eqrx_slow_maxrc.spef eqrx_fast_minrc.spef eqrx.lef eqrx_slow.lib eqrx_fast.lib \
-	sdc/constraints/func/eqrx.sdc sdc/constraints/func/eqrx_150.sdc sdc/constraints/shift/eqrx.sdc
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds) $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST)
+HANDOFF_SDC = $(foreach mode,$(addprefix func_,$(HANDOFF_GRADES)) shift,$(foreach corner,slow fast,sdc/$(HANDOFF_LAYOUT)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = eqrx.gds eqrx.v eqrx_slow_maxrc.spef eqrx_fast_minrc.spef eqrx.lef eqrx_slow.lib eqrx_fast.lib $(HANDOFF_SDC)
 views = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 3 -exit scripts/flow/views.tcl
+handoff_sdc = LAYOUT=$(HANDOFF_LAYOUT) GRADES="$(HANDOFF_GRADES)" ODB=$(HANDOFF_RESULTS)/6_final.odb \
+	SPEF_SLOW=$(HANDOFF_SPEF_SLOW) SPEF_FAST=$(HANDOFF_SPEF_FAST) OUT=$(HANDOFF)/sdc \
+	openroad -no_init -no_splash -exit scripts/flow/handoff_sdc.tcl
+.PHONY: handoff-layout check-handoff-sdc
 
-# The views of the layout, which serves both grades, with the functional
-# constraints of each.
-handoff: eco
+handoff:
+	$(MAKE) --no-print-directory handoff-layout LAYOUT=strip
+	$(MAKE) --no-print-directory handoff-layout LAYOUT=2to1
+
+handoff-layout: eco
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -97,15 +110,20 @@ handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/eqrx.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/eqrx.v
+	VIEW=netlist OUT=$(HANDOFF)/eqrx.v $(views)
 	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF)/eqrx_slow_maxrc.spef
 	cp $(HANDOFF_SPEF_FAST) $(HANDOFF)/eqrx_fast_minrc.spef
-	mkdir -p $(HANDOFF)/sdc/constraints
-	cp -r constraints/func constraints/shift constraints/grades.tcl $(HANDOFF)/sdc/constraints/
+	$(handoff_sdc)
 	VIEW=lef OUT=$(HANDOFF)/eqrx.lef $(views)
 	VIEW=slow SPEF=$(HANDOFF_SPEF_SLOW) OUT=$(HANDOFF)/eqrx_slow.lib $(views)
 	VIEW=fast SPEF=$(HANDOFF_SPEF_FAST) OUT=$(HANDOFF)/eqrx_fast.lib $(views)
 	for file in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$file || { echo "handoff: $$file not written"; exit 1; }; done
+	$(MAKE) --no-print-directory check-handoff-sdc
+
+check-handoff-sdc:
+	CHECK_HANDOFF=$(HANDOFF) CHECK_LAYOUT=$(HANDOFF_LAYOUT) CHECK_GRADES="$(HANDOFF_GRADES)" \
+	  CHECK_ODB=$(HANDOFF_RESULTS)/6_final.odb CHECK_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) CHECK_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
+	  openroad -no_init -no_splash -exit scripts/checks/handoff_sdc.tcl
 
 # through global placement, for CI
 flow-gpl: $(base_netlist)

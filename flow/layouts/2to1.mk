@@ -22,5 +22,6 @@ export PLACE_REPAIR_PASSES = 3
 export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
 
 # grades signed off on this layout, and the modes of the clock slew check
+export LAYOUT_GRADES = 150
 export LAYOUT_CONFIGS = eqrx_2to1_150
 export LAYOUT_CHECK_MODES = func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc

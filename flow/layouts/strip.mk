@@ -24,5 +24,6 @@ export PLACE_REPAIR_PASSES = 2
 export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
 
 # grades signed off on this layout, and the modes of the clock slew check
+export LAYOUT_GRADES = 133 150
 export LAYOUT_CONFIGS = eqrx eqrx_150
 export LAYOUT_CHECK_MODES = func constraints/func/eqrx.sdc func_150 constraints/func/eqrx_150.sdc shift constraints/shift/eqrx.sdc
