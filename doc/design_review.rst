@@ -11,6 +11,8 @@ to E5 came from the review of the plan for spare cells and the metal-only
 change AFE_CFG.IQ_SWAP, and rows C1 to C4 from the review of the layout of
 release 1.1. Rows F1 to F5 came from the review of the plan for the 150 MHz
 grade, and rows G1 to G3 from the review of the layout of release 1.2.
+Rows H1 to H3 came from the review of the plan for the derivative in a 2:1
+outline, and rows J1 to J6 from the review of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +365,85 @@ grade, and rows G1 to G3 from the review of the layout of release 1.2.
      - The ECO stage's hold repair reads the extraction of each round, and
        its margin is kept above the floor.
      - Sign-off hold at fast at both grades
+   * - H1
+     - The plan's survivor stack (banks 1 and 3 back to back between banks 0
+       and 2 at the east edge) blocks Metal1 to Metal4 over 277.6 x 784.5 um
+       under Metal5 supply straps every 10 um. The DOUT registers of one bit
+       in banks 0 and 2 are then about 2,450 um apart by the route round the
+       stack, so the 4:1 read select stands at least 1,220 um from one of
+       them, against about 675 um on the strip.
+     - serious
+     - The arrangement is chosen by the survivor read distance, computed for
+       each candidate in the floorplan notes. The stack is rejected. One
+       capture bank stands on each long edge west of the survivor banks,
+       which face each other in pairs (840 um), and the trial reports the
+       survivor read first, per bank.
+     - The trial's survivor read per bank beside the base's
+       (``scripts/flow/survivor_read.tcl``; runs, "Release 1.4", Trial at
+       150 MHz)
+   * - H2
+     - With the stack and the capture banks on the north edge, about
+       1,616,000 um2 is left for the west, equalizer, carrier and decoder
+       regions against 1,684,000 um2 on the strip, so they start near 53.9%
+       and end over 60%. A channel of the stack is smaller than the decoder's
+       room, and a decoder between the equalizer and carrier regions lies on
+       both loops' crossings.
+     - serious
+     - Every region starts at 50%, the carrier region borders the equalizer
+       region and the decoder region is in one piece. The floorplan notes
+       give the room per region for each candidate.
+     - The regions at the floorplan (FLW-0920), check-floorplan at global
+       placement and check-floorplan-final on the final layout
+   * - H3
+     - Release 1.3 is taped out and its spares serve later metal-only
+       changes. Refitting the clock wire table that the base also reads, or
+       rebuilding and signing off the base again, gives a base that passes
+       sign-off but no longer matches the masks.
+     - serious
+     - Each layout has its own settings and clock wire table
+       (``flow/layouts/``). The base built from main must equal release
+       1.3's layout, and a script change that would move it is confined to
+       the derivative's settings.
+     - The base built from main compared with release 1.3's databases by
+       checksum (runs, "Release 1.4", The base unchanged)
+   * - J1
+     - The hand-off constraints sourced the sign-off command's helper by its
+       absolute path, so chip integration could not read them.
+     - serious
+     - ``make handoff`` writes, for each layout and grade, constraints with
+       the port delays as numbers from the layout's mean clock arrival at
+       each corner, reading no other file.
+     - check-handoff-sdc on both layouts, and its self test on an altered
+       file
+   * - J2
+     - ``make -n signoff`` ran the sign-off, because its recipe line also
+       called make.
+     - minor
+     - The verdicts wait in a status file, and the line that calls make for
+       the checks holds nothing else.
+     - ``make -n signoff`` prints the commands only
+   * - J3
+     - runs/signoff.csv kept the rows of eqrx_iq_swap, a configuration that
+       had left main.
+     - minor
+     - The rows are removed. Release 1.2's commit keeps them.
+     - ``signoff run --release`` of each configuration reads its own rows
+   * - J4
+     - The comparison of the timing model with the layout for mac_valid was
+       not repeated on release 1.3's layout.
+     - minor
+     - It is repeated on both layouts.
+     - The integration notes, Port timing
+   * - J5
+     - The release run's DRC took 502 and 655 s against about 4,600 s in the
+       recorded run, with no reason given.
+     - minor
+     - The two runs' own logs are compared.
+     - runs, "Release 1.3", DRC run time
+   * - J6
+     - The sky130 reference was not synthesized with the IHP flow's
+       multiplier mapping (``-booth``).
+     - minor
+     - The reference takes the IHP flow's synthesis settings where the
+       platform allows.
+     - runs, "sky130hd reference"

@@ -317,6 +317,109 @@ more.
 clk_afe and clk_reg are built the same way, each as one branch fed from its
 pin.
 
+Derivative in a 2:1 outline
+---------------------------
+
+The derivative places the same block in a 2:1 slot, with the AFE to the west
+and the MAC's buffer memory to the east. It is laid out from the base's
+synthesized netlist, the same file, with the same macros, clocks, port
+budgets, layers and flow scripts. Only the layout's settings differ
+(``flow/layouts/2to1.mk`` against ``flow/layouts/strip.mk``): the outline,
+the SRAM rows, the region plan, the placement repair passes and the clock
+wire table. It is built in ``build/flow_2to1`` with ``LAYOUT=2to1`` and
+signed off at 150 MHz as eqrx_2to1_150. The base's strip stays release
+1.3's layout.
+
+Outline
+~~~~~~~
+
+With A the frozen netlist's instance area (867,944 um2 of cells once the
+synthesis buffers are removed, and 471,699 um2 of SRAM) divided by 0.52, a
+2:1 core is sqrt(2A) = 2,269.9 um wide and sqrt(A/2) = 1,135.0 um high. On
+the site and row grid that is 4,729 sites by 300 rows, a core of 2,269.92 x
+1,134.00 um from (2.40, 3.78) um. The die keeps the strip's margins, which
+gives 2,274.785 x 1,142.775 um (2,599,567 um2, 1.991:1). The netlist fills
+52.0% of the core before scan replacement.
+
+Macros
+~~~~~~
+
+Six SRAMs need 3,971 um of edge in one row, against 2,269.92 um on each long
+edge, so the strip's north row of four banks does not fit. Candidates were
+compared by two figures before the trial. The survivor read distance runs
+from the four DOUT registers of one bit, each beside its bank's pin, to
+their centroid, where the 4:1 read select stands ahead of the traceback's
+state select. The room per region is taken at the base's fill.
+
+=====================================  ===============  ==========================================
+Arrangement                            Read distance    Room per region
+=====================================  ===============  ==========================================
+strip, release 1.3 (reference)         678 um           50.0 to 52.4% at the floorplan
+capture banks on the north edge,       does not fit     2,462 um of north edge needed
+survivor pairs as in the strip
+survivor stack in the east, capture    about 2,450 um   west, equalizer, carrier and decoder start
+banks on the north edge                by the route     near 53.9% (1,616,000 um2 for them)
+one capture bank on each long edge,    840 um           every region at 50.0%, decoder in one
+survivor pairs facing (chosen)                          piece beside the equalizer
+=====================================  ===============  ==========================================
+
+In the chosen arrangement each long edge carries, from the east core edge,
+two survivor banks and a capture bank, two keep-outs apart. Banks 0 and 1
+and capture bank 0 stand on the north edge in R0, banks 2 and 3 and capture
+bank 1 on the south edge in MX, so every bank's pins face the band between
+the rows. A bit's registers lie within 804 x 876 um, against 804 x 551 um
+on the strip.
+
+==========================  ========  ===========  =====  ====================
+Instance                    Kit cell  Orientation  Edge   x (um)
+==========================  ========  ===========  =====  ====================
+u_capture/u_bank0/u_macro   256x32    R0           north  246.24 to 662.88
+u_survivor/u_bank0/u_macro  256x64    R0           north  683.04 to 1,467.52
+u_survivor/u_bank1/u_macro  256x64    R0           north  1,487.52 to 2,272.00
+u_capture/u_bank1/u_macro   256x32    MX           south  246.24 to 662.88
+u_survivor/u_bank2/u_macro  256x64    MX           south  683.04 to 1,467.52
+u_survivor/u_bank3/u_macro  256x64    MX           south  1,487.52 to 2,272.00
+==========================  ========  ===========  =====  ====================
+
+The rows leave a band of y = 132.56 to 1,009.00 um over the whole length,
+and the full height only west of x = 236 um.
+
+Regions
+~~~~~~~
+
+Every region lies in the band and is sized from its members' area at 50%,
+with the members of the strip's regions. The west end, the equalizer, a
+column of the carrier and decoder regions, and the port follow each other
+from west to east. In the column the decoder region is square and stands
+against the north row, and the carrier region fills the band under it, so
+both border the equalizer region. The two corners west of the capture banks
+stay outside the regions.
+
+==========  =================================  ==========  =========
+Region      Box, x y x y (um)                  Room (um2)  Floorplan
+==========  =================================  ==========  =========
+west        2.4 132.6 454.5 1,009.0            396,265     50.0%
+equalizer   454.5 132.6 1,447.2 1,009.0        870,034     50.0%
+carrier     1,447.2 132.6 1,987.7 491.7        194,144     50.0%
+decoder     1,447.2 491.7 1,964.5 1,009.0      267,562     50.0%
+port        2,134.7 132.6 2,272.3 1,009.0      120,592     50.0%
+==========  =================================  ==========  =========
+
+Two earlier plans missed at the trial (runs, "Release 1.4", Trial at
+150 MHz). With the west end also in the corners and the carrier region at
+the band's full height (221 x 876 um), the front sequencer was strung along
+the north corner and the carrier loop over the band's height.
+
+Pins and power grid
+~~~~~~~~~~~~~~~~~~~
+
+The pin rule and ``flow/pins.tcl`` are those of the strip. No bank reaches
+the west edge, and banks 1 and 3 limit the east pins to the band. On the
+trial the west pins span y = 679 to 1,031 um and the east pins y = 133 to
+874 um. The power grid is the strip's ``flow/pdn.tcl`` on the new outline,
+with 11 TopMetal2 straps of VDD and 12 of VSS from the west to the east
+die edge (8 of each on the strip).
+
 Status
 ------
 

@@ -131,8 +131,8 @@ source_list := $(WORK_HOME)/verilog_files.txt
 $(shell mkdir -p $(WORK_HOME) && echo "$(VERILOG_FILES)" | cmp -s - $(source_list) || echo "$(VERILOG_FILES)" > $(source_list))
 $(results)/1_1_yosys_canonicalize.rtlil: $(source_list)
 $(results)/1_synth.odb: $(wildcard $(root)/constraints/*/*.sdc) $(root)/constraints/grades.tcl
-$(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl $(flow)/setrc.tcl
-$(results)/2_2_floorplan_macro.odb: $(flow)/regions.tcl
+$(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl $(flow)/setrc.tcl $(flow)/layouts/$(LAYOUT).mk
+$(results)/2_2_floorplan_macro.odb: $(flow)/macros.tcl $(flow)/regions.tcl
 $(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl
 $(results)/3_2_place_iop.odb: $(flow)/pins.tcl
 $(results)/3_3_place_gp.odb: $(flow)/place.tcl

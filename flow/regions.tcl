@@ -150,10 +150,15 @@ proc strip_plan {block keepout density} {
 # column and the port follow each other from west to east. In the column
 # the decoder region is square, against the north row, and the carrier
 # region fills the band's height under it, so both border the equalizer
-# region and the decoder stays near the middle of the survivor banks. The
-# corners west of the capture banks stay free: on the first trial the west
-# end took them, and its front sequencer, strung along the north one,
-# missed by 0.84 ns.
+# region and the decoder stays near the middle of the survivor banks.
+#
+# The corners west of the capture banks are left without rows, and no other
+# cell may enter the west end's region. On the first trial the west end took the
+# corners, and its front sequencer, strung along the north one, missed by
+# 0.84 ns. With the corners free, the receive back end, which belongs to no
+# region, was split between them, the west end's region and the east band,
+# and its clock gate enables missed by 0.8 ns once the tree was built. The
+# units outside the regions serve the equalizer, the decoder and the port.
 proc band_plan {block keepout density} {
   set core [$block getCoreArea]
   set core_left [ord::dbu_to_microns [$core xMin]]
@@ -164,11 +169,13 @@ proc band_plan {block keepout density} {
   # band between the rows' keep-outs
   set band_bottom $core_bottom
   set band_top $core_top
+  set rows_west $core_right
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
+    set rows_west [expr {min($rows_west, [ord::dbu_to_microns [$box xMin]] - $keepout)}]
     if {[ord::dbu_to_microns [$box yMin]] > $core_bottom} {
       set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]] - $keepout)}]
     } else {
@@ -176,6 +183,20 @@ proc band_plan {block keepout density} {
     }
   }
   set band_height [expr {$band_top - $band_bottom}]
+
+  # Rows outside the band are removed. West of the SRAM rows they make the
+  # corners, and elsewhere the SRAMs and their keep-outs cover them. A
+  # placement blockage would not serve: global placement counts its area
+  # in every region (GPL-0301 in the port region).
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] > $band_top || [ord::dbu_to_microns [$box yMin]] < $band_bottom} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::info FLW 926 [format "%d rows outside the band removed, corners west of x = %.1f um left empty" $removed $rows_west]
 
   # west end and equalizer, over the band's height
   set edge $core_left
@@ -185,6 +206,7 @@ proc band_plan {block keepout density} {
     make_region $block $name $insts [list [list $edge $band_bottom $east $band_top]]
     set edge $east
   }
+  [$block findRegion west] setRegionType EXCLUSIVE
 
   # carrier loop and despreader, under a square decoder
   set decoder [members $block {^(u_viterbi|u_traceback)[./]}]
@@ -199,7 +221,7 @@ proc band_plan {block keepout density} {
   set port [members $block {^(u_mac_out|u_reg_port|u_reg_file)[./]}]
   set width [expr {[area_of $port] / ($density * $band_height)}]
   if {$core_right - $width < $edge} {
-    utl::error FLW 921 [format "the band ends at %.1f um, short of the regions by %.1f um" $core_right [expr {$edge + $width - $core_right}]]
+    utl::error FLW 924 [format "the band ends at %.1f um, short of the regions by %.1f um" $core_right [expr {$edge + $width - $core_right}]]
   }
   make_region $block port $port [list [list [expr {$core_right - $width}] $band_bottom $core_right $band_top]]
 }
@@ -213,6 +235,6 @@ switch $::env(REGION_PLAN) {
     band_plan $block $::env(SRAM_KEEPOUT) 0.50
   }
   default {
-    utl::error FLW 922 "unknown region plan $::env(REGION_PLAN)"
+    utl::error FLW 925 "unknown region plan $::env(REGION_PLAN)"
   }
 }

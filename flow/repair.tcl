@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] buffer_chains.tcl]
 for {set pass 1} {$pass <= $::env(PLACE_REPAIR_PASSES)} {incr pass} {
   estimate_parasitics -placement
   if {$pass > 2} {
-    utl::info FLW 923 "placement repair pass $pass: [bypass_buffer_chains 50 0 0.1] chained buffers bypassed after legalizing"
+    utl::info FLW 927 "placement repair pass $pass: [bypass_buffer_chains 50 0 0.1] chained buffers bypassed after legalizing"
     estimate_parasitics -placement
   }
   repair_timing_helper -setup
