@@ -27,7 +27,11 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# the reference's own core period, where the IHP build gives its 150 MHz one
 export ABC_CLOCK_PERIOD_IN_PS = 11111
+# REMOVE_ABC_BUFFERS of the IHP build acts in the floorplan stage, which the
+# reference never runs, so it is not set here.
 
 
 # A changed file list, source content or setting reruns synthesis.
