@@ -59,7 +59,7 @@ synth-timing: synth
 	for corner in $(CORNERS); do \
 		CORNER=$$corner NETLIST=$(RESULTS)/1_2_yosys.v \
 			sta -no_init -no_splash -threads 4 -exit flow/sky130/synth_timing.tcl > $(WORK)/timing/$$corner.log || exit 1; \
-		grep -A 7 "^corner" $(WORK)/timing/$$corner.log; \
+		grep -A 8 "^corner" $(WORK)/timing/$$corner.log; \
 	done
 
 clean:

@@ -22,6 +22,16 @@ foreach group {clk_core clk_afe clk_reg asynchronous {path delay}} {
   puts [format "%-14s %10.3f %10d  %s" $group [get_property $worst slack] [llength $failing] \
     [get_full_name [get_property $worst endpoint]]]
 }
+
+# the taps' product registers, where the multiplier mapping shows
+set products [get_pins -quiet u_equalizer/g_tap*/product*/D]
+if {[llength $products] == 0} {
+  error "no product register of the equalizer taps found"
+}
+set failing [find_timing_paths -path_delay max -to $products -group_path_count 100000 -slack_max 0]
+set worst [lindex [find_timing_paths -path_delay max -to $products] 0]
+puts [format "%-14s %10.3f %10d  %s" products [get_property $worst slack] [llength $failing] \
+  [get_full_name [get_property $worst endpoint]]]
 report_tns -digits 3
 
 report_checks -path_delay max -path_group clk_core -group_path_count 10 -format end -digits 3
