@@ -18,8 +18,9 @@ export REGION_PLAN = band
 # setup repair passes after legalizing (flow/repair.tcl)
 export PLACE_REPAIR_PASSES = 3
 
-# clock wire corrections by class
-export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
+# Clock wire corrections by class, fitted on the derivative's first route,
+# whose tree was balanced on the strip's table
+export CLOCK_WIRE_TABLE = $(flow)/layouts/2to1_clock_wire.tsv
 
 # grades signed off on this layout, and the modes of the clock slew check
 export LAYOUT_GRADES = 150
