@@ -131,7 +131,10 @@ SPARE_CELLS = {
 # of the release 1.3 layout (FLW 983 of flow/spares.tcl) with the cells and
 # area reported there. The generator stops once the mix no longer gives those
 # figures.
-SPARE_RUN = {"release": "1.3", "record": "Release 1.3", "groups": 44, "cells": 1012, "area": 15887}
+SPARE_RUNS = [
+    {"layout": "The layout of release 1.3", "record": "Release 1.3", "groups": 44, "cells": 1012, "area": 15887},
+    {"layout": "The derivative in the 2:1 outline", "record": "Release 1.4", "groups": 55, "cells": 1265, "area": 19859},
+]
 
 
 # clock tree scripts
@@ -809,18 +812,19 @@ def page(pdk):
     lines += table(["Function", "Per group", "sky130hd", "Size", "Area (um2)", "IHP SG13G2", "Size",
                     "Area (um2)", "IHP / sky130"], rows)
     lines.append("")
-    groups = SPARE_RUN["groups"]
-    if groups * totals["count"] != SPARE_RUN["cells"] or round(groups * totals["ihp"]) != SPARE_RUN["area"]:
-        raise KeyError("%d groups of the spare mix give %d cells and %.0f um2, but the base of release %s had "
-                       "%d cells and %d um2" % (groups, groups * totals["count"], groups * totals["ihp"],
-                                                SPARE_RUN["release"], SPARE_RUN["cells"], SPARE_RUN["area"]))
-    lines += paragraph(
-        "The layout of release %s (runs, \"%s\") has %d groups, %s spare cells in all. "
-        "Their area in IHP SG13G2, summed from the LEF outlines above, is %s um2, "
-        "the figure that ``flow/spares.tcl`` reports for that placement. The same "
-        "groups would take %s um2 in sky130hd."
-        % (SPARE_RUN["release"], SPARE_RUN["record"], groups, "{:,}".format(groups * totals["count"]),
-           area(groups * totals["ihp"]), area(groups * totals["sky130"])))
+    for run in SPARE_RUNS:
+        groups = run["groups"]
+        if groups * totals["count"] != run["cells"] or round(groups * totals["ihp"]) != run["area"]:
+            raise KeyError("%d groups of the spare mix give %d cells and %.0f um2, but %s had %d cells and %d um2"
+                           % (groups, groups * totals["count"], groups * totals["ihp"], run["layout"].lower(),
+                              run["cells"], run["area"]))
+        lines += paragraph(
+            "%s (runs, \"%s\") has %d groups, %s spare cells in all. "
+            "Their area in IHP SG13G2, summed from the LEF outlines above, is %s um2, "
+            "the figure that ``flow/spares.tcl`` reports for that placement. The same "
+            "groups would take %s um2 in sky130hd."
+            % (run["layout"], run["record"], groups, "{:,}".format(groups * totals["count"]),
+               area(groups * totals["ihp"]), area(groups * totals["sky130"])))
 
     macro = described[0][1]
     typical_only = all(view["role"] == "typical" for view in macro["views"])
