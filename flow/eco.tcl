@@ -782,7 +782,14 @@ for {set round 1} {1} {incr round} {
     detailed_route {*}$route_args
   }
 
-  # antennas
+  # Antennas. Diodes go in first, and the nets that get them are routed held,
+  # with jumpers. A net that the first pass left violated is routed again
+  # in the second pass with its neighbours within 2 um, up to the neighbour
+  # limit. Later passes add diodes with a growing ratio margin and route the
+  # violating nets alone: on the derivative's first ECO build, releasing
+  # neighbours in every pass broke the rule on more nets each time (1, 9,
+  # 13 and 34 nets after passes 1 to 4, with 16,220 neighbours routed in the
+  # last).
   set passes 0
   while {$passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     set report $::env(REPORTS_DIR)/eco_antennas_${round}_$passes.log
@@ -790,9 +797,17 @@ for {set round 1} {1} {incr round} {
       break
     }
     set violating [antenna_nets $report]
-    set near [expr {$held && $passes ? [nets_near $block $violating 2.0] : {}}]
+    set near [expr {$held && $passes == 1 ? [nets_near $block $violating 2.0] : {}}]
+    if {[llength $near] > [dict get $round_route_options ECO_NEIGHBOUR_LIMIT]} {
+      puts "eco round $round antenna pass $passes: [llength $near] neighbours, more than the limit, so only the violating nets are routed"
+      set near {}
+    }
     set before [net_pins $block]
-    repair_antennas
+    if {$passes > 1} {
+      repair_antennas -ratio_margin [expr {min(20 * $passes, 80)}]
+    } else {
+      repair_antennas
+    }
     if {$held} {
       set nets [remove_changed_wires $block $before $violating]
       lappend nets {*}[unwired_nets $block $nets]
