@@ -433,7 +433,8 @@ outline, and rows J1 to J6 from the review of release 1.3.
        not repeated on release 1.3's layout.
      - minor
      - It is repeated on both layouts.
-     - The integration notes, Port timing
+     - The integration notes, What was not checked, and Derivative in a
+       2:1 outline
    * - J5
      - The release run's DRC took 502 and 655 s against about 4,600 s in the
        recorded run, with no reason given.

@@ -423,6 +423,21 @@ die edge (8 of each on the strip).
 Status
 ------
 
+The derivative's release layout (runs, "Release 1.4") meets setup, hold,
+slew, capacitance and fanout in sign-off at 150 MHz, with +0.053 ns of
+setup at slow and +0.063 ns of hold at fast. clk_core spreads 0.222 ns at
+slow on sign-off's extraction with its latest register at 2.050 ns, the
+clock tree cells take
+42,807 um2, and 174 hold delay cells were added, 51 of them on scan inputs.
+With the spares counted the regions are 55.4% (port) to 59.0% (carrier)
+full: west 56.9%, equalizer 57.5%, decoder 58.9%. The 55 spare groups take
+19,859 um2 (1.86% of the standard-cell area at placement, 1.75% of the
+final layout's). Two targets are missed. The slowest clock pin reads
+179.3 ps at slow on the ECO stage's extraction, over the 150 ps bound, at
+the cluster buffers at the west end of the survivor rows: their branches
+are driven from the trunk, 438 um away in the middle of the band, across
+about 1,000 um of wire. The core is 62.4% full against 62%.
+
 The layout of release 1.3, closed at 150 MHz and signed off at 133 and
 150 MHz, meets setup, hold, slew, capacitance and fanout in sign-off at both
 grades, with +0.123 ns of setup at slow at 150 MHz (+0.957 ns at 133 MHz)

@@ -2,10 +2,13 @@ Integration
 ===========
 
 Oban-EQRX (top module ``eqrx``) is delivered as a hard block for IHP SG13G2.
-It is implemented flat as a 4:1 strip with six SRAM macros inside, one supply
-pair, three mutually asynchronous clocks and full scan. Signal pins are on the
-two short edges only, and the supply pins are TopMetal2 straps that run the
-whole length of the block. The function, the clocking and the resets are
+It is implemented flat with six SRAM macros inside, one supply pair, three
+mutually asynchronous clocks and full scan, in two layouts of the same
+netlist: the base, a 4:1 strip signed off at 133 and 150 MHz, and the
+derivative, a 2:1 outline signed off at 150 MHz (section Derivative in a
+2:1 outline). Signal pins are on the west and east edges only, and the
+supply pins are TopMetal2 straps that run from the west to the east edge.
+The sections below describe the base unless they name the derivative. The function, the clocking and the resets are
 specified in the Oban-EQRX specification, and the ports and registers in the
 Oban-EQRX interface description.
 
@@ -515,8 +518,86 @@ Setup and hold of a change can be mended only with spare buffers and delay
 cells. The base is therefore closed with at least 0.05 ns of hold slack at
 fast.
 
+Derivative in a 2:1 outline
+---------------------------
+
+The derivative (configuration eqrx_2to1_150) is the same block, the same
+netlist and the same ports in a 2:1 outline of 2,274.785 x 1,142.775 um,
+for a slot with the AFE to the west and the MAC's buffer memory to the
+east. It is signed off at 150 MHz only. ``make handoff`` writes its views
+into ``build/handoff_2to1``, with the same file names as the base's, and its
+standalone constraints are ``sdc/eqrx_2to1_func_150_CORNER.sdc`` and
+``sdc/eqrx_2to1_shift_CORNER.sdc``.
+
+Its pins follow the base's rule. The AFE pins are on the west edge (y =
+679 to 1,031 um) and every other signal pin on the east edge (y = 133 to 874 um),
+all on Metal3, and none on the north or south edge. The supply pins are 11
+TopMetal2 straps of VDD and 12 of VSS, 10 um wide at a pitch of 100 um per
+pair, from the west to the east edge, with the base's TM2.bR spacing. The
+abstract obstructs Metal1 to Metal5 and TopMetal1 over x = 0 to 2,274.785 um, y = 3.78 to 1,138.27 um. Sign-off
+reads a static drop of 0.14% at 150 MHz.
+
+The figures of its timing models, as ``scripts/flow/model_figures.py`` reads
+them from ``build/handoff_2to1`` (clock latencies, port arcs at the pin's own
+capacitance plus 20 fF, and pin capacitances), are given below.
+
+========  ================  ================
+Clock     Slow (ns)         Fast (ns)
+========  ================  ================
+clk_core  1.302 to 1.901    0.585 to 0.821
+clk_afe   0.942 to 1.115    0.405 to 0.465
+clk_reg   0.611 to 0.676    0.257 to 0.287
+========  ================  ================
+
+==========  ========  ===============  =========  =========
+Port        Clock     Arc              Slow (ns)  Fast (ns)
+==========  ========  ===============  =========  =========
+afe_valid   clk_afe   setup            -0.124     -0.077
+afe_valid   clk_afe   hold             0.255      0.125
+mac_ready   clk_core  setup            0.759      0.191
+mac_ready   clk_core  hold             0.956      0.438
+mac_valid   clk_core  clock to output  2.675      1.117
+reg_req     clk_reg   setup            0.593      0.191
+reg_req     clk_reg   hold             -0.073     -0.023
+reg_ack     clk_reg   clock to output  1.323      0.543
+==========  ========  ===============  =========  =========
+
+==========  =========  =========
+Pin         Slow (fF)  Fast (fF)
+==========  =========  =========
+afe_valid   17.7       19.8
+mac_ready   15.7       13.1
+reg_req     3.5        3.5
+clk_core    17.1       19.3
+clk_afe     17.8       19.8
+clk_reg     20.4       21.9
+test_mode   21.7       23.0
+==========  =========  =========
+
+Against timing of the layout itself with the same constraints, parasitics
+and a 20 fF load (``scripts/flow/views.tcl`` with ``PORT_PATHS``), the
+models' clock-to-output is 0.040 ns short at slow for mac_valid (2.675
+against 2.715 ns) and 0.017 ns at fast (1.117 against 1.134 ns), and for
+reg_ack 0.030 and 0.012 ns long (1.323 against 1.293 ns, 0.543 against
+0.531 ns). A chip top should keep 0.05 ns of margin on mac_valid. The port
+budgets are the base's and count from the mean clock arrival at the
+derivative's own registers (clk_core 1.842 ns at slow on sign-off's
+extraction), which its standalone constraints hold as numbers.
+
+``make check-handoff-sdc`` passed its four files on the release build's
+layout (largest difference 0.000001 ns, worst setup 0.0527 ns at slow and
+hold 0.0630 ns at fast).
+
 Sign-off status
 ---------------
+
+The derivative's release build gave SIGNOFF PASS eqrx_2to1_150 (29 checks
+passed), and its views were written from that layout (runs, "Release
+1.4"). Two of the own checks missed: its slowest clock pin reads 179.3 ps
+at slow against 150 ps, and its core is 62.4% full against 62%. Both stand
+in ``signoff/pending``. On its extracted parasitics sign-off finds +0.053 ns of setup
+slack at slow at 150 MHz and +0.063 ns of hold slack at fast. The strip
+built from main is release 1.3's layout, so the strip's figures below stand.
 
 Release 1.3 is built from a clean checkout, and the views above were
 written from the layout of that build (runs, "Release 1.3"). Its recorded
@@ -542,8 +623,11 @@ The following was not checked for the hand-off views.
   0.022 ns at fast (1.200 against 1.222 ns), where the model lumps the
   output net's 37.0 fF and leaves out its resistance; for reg_ack it is
   0.020 and 0.009 ns long (1.504 against 1.484 ns, 0.617 against
-  0.608 ns). A chip top should keep 0.06 ns of margin on mac_valid. This
-  comparison was not repeated on the release 1.3 layout.
+  0.608 ns). On the release 1.3 layout the model is 0.045 ns short at slow
+  (2.728 against 2.773 ns) and 0.018 ns at fast (1.131 against 1.149 ns),
+  and for reg_ack 0.023 and 0.010 ns long (1.472 against 1.449 ns, 0.605
+  against 0.595 ns). A chip top should keep 0.06 ns of margin on mac_valid.
+  The derivative's comparison is in its section.
 * The models' clock latencies are lower than the register arrivals that
   sign-off times with the constraints' 5% derate (clk_core 1.931 to
   2.132 ns at slow on the ECO stage's extraction of release 1.3), and they
@@ -557,7 +641,8 @@ The following was not checked for the hand-off views.
 * The standalone constraints were read back in OpenSTA only. A tool that
   times a delay against a reference pin otherwise than OpenSTA would time
   the project's constraints differently from sign-off, but not these files.
-  Those of the derivative in the 2:1 outline were not yet written.
+  They hold for their layout and corner only, and are written again after
+  any change of the layout.
 * No bump or pad map was given, so sign-off's static IR drop assumes ideal
   supplies at the TopMetal2 pins.
 * A chip router's access to the signal pins, which lie inside the Metal3

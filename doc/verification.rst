@@ -422,6 +422,11 @@ release runs alike left 63 of 25,151 points of the base and 69 of 25,154 of
 the change to random cycles. In release 1.3 the layout build t26 left 588 of
 25,244 points, the filter products of the taps among them, and the
 recorded run of the release layout left the same 588 points at both grades (runs, "Release 1.3").
+The derivative in the 2:1 outline runs the same bench at the 150 MHz
+grade (``signoff/eqrx_2to1_150.toml``), and its recorded run left the same
+588 points to random cycles, with gatesim passing 24 of 24 items on its
+final netlist and mutants catching 27 of 30 and 18 of 20 (runs, "Release
+1.4").
 On the release layout gatesim passed 24 of 24 items at 150 MHz and 24 of 24
 at 133 MHz, and the clock-slew check reads 127.6 ps at slow and 78.8 ps at
 fast on the ECO stage's extraction.

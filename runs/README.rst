@@ -436,3 +436,57 @@ Run table
      - 0 (sign-off drc, 4,603 and 4,561 s)
      - 1,131,032 (sign-off figure)
      - Release 1.3, "Release build", "Recorded run"
+   * - base from main, release 1.4
+     - 99f94bc from an empty folder; ECO stage again at 51796a2
+     - ECO layout; every stage database, the netlist, the DEF and the ECO
+       result with release 1.3's checksums; GDS identical but for its time
+       stamps
+     - +0.123 (release 1.3's record)
+     - 0.00
+     - +0.062
+     - 0
+     - 0
+     - as release 1.3
+     - Release 1.4, "The base unchanged"
+   * - 2:1 trials 1 to 4
+     - 4c41096 to 2dd880a
+     - placement at 150 MHz; trial 4 met the gate
+     - -1.099, -0.407, -0.004, 0.000 (placement)
+     - -3.45, -1.70, -0.00, 0.00
+     - n/a
+     - n/a
+     - n/a
+     - regions at most 56.6% (trial 4)
+     - Release 1.4, "Trial at 150 MHz"
+   * - 2:1 first route, for the clock wire fit
+     - 2dd880a
+     - final, strip's clock wire table; fit of the derivative's table
+     - -0.422 (global route), +0.11 (flow's final report)
+     - n/a
+     - +0.080 (tree stage)
+     - 0
+     - 0
+     - n/a
+     - Release 1.4, "Clock network"
+   * - 2:1 release build, first ECO stage
+     - d80e821
+     - stopped in round 2: antenna passes routed 16,256 nets and left 34
+       violations
+     - -0.118 (round 1), +0.010 (round 2)
+     - n/a
+     - +0.024 (round 2)
+     - 0
+     - 34 antenna nets
+     - n/a
+     - Release 1.4, "Route and ECO stage"
+   * - 2:1 release build and recorded run
+     - 51796a2 (placement of the first route's build)
+     - ECO layout; SIGNOFF PASS eqrx_2to1_150 (29 passed); own checks passed
+       but clock slew (179.3 ps) and core fill (62.4%)
+     - +0.053
+     - 0.00
+     - +0.063
+     - 0
+     - 0 (sign-off drc, 3,101 s)
+     - 1,133,536 (sign-off figure)
+     - Release 1.4, "Recorded run"
