@@ -490,3 +490,14 @@ Run table
      - 0 (sign-off drc, 3,101 s)
      - 1,133,536 (sign-off figure)
      - Release 1.4, "Recorded run"
+   * - 2:1 release run
+     - 344149e on the release build
+     - ``signoff run --release``: SIGNOFF PASS eqrx_2to1_150 (30 passed),
+       records 17 of 17; views of both layouts written
+     - +0.053
+     - 0.00
+     - +0.063
+     - 0
+     - 0 (sign-off drc, 423 s, no extra rules)
+     - 1,133,536 (sign-off figure)
+     - Release 1.4, "Release run"

@@ -444,8 +444,21 @@ The layout and its clock network:
 Release run
 ~~~~~~~~~~~
 
-``signoff run signoff/eqrx_2to1_150.toml --release`` runs in a fresh clone of
-the release commit on the release build.
+``signoff run signoff/eqrx_2to1_150.toml -j 12 --release --out
+build/signoff/release_2to1_150`` ran in a fresh clone of 344149e on the
+release build, in its own output folder so that the recorded run's logs
+stay, and took 14 min::
+
+    PASS  drc          3 of 3 items passed, 423 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eqrx_2to1_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+From 51796a2 to 344149e only documents, ``runs/signoff.csv`` and
+``signoff/pending`` changed. ``make handoff-views LAYOUT=2to1`` in the
+release build's clone wrote the derivative's views in 4.5 min, and
+``check-handoff-sdc`` passed its four files; the strip's views were written
+in the base's build from main (99f94bc) and passed its six.
 
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
