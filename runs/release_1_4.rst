@@ -45,8 +45,10 @@ its routed database, so the strip built from main must be that layout. A
 fresh clone of 99f94bc, whose flow scripts and strip settings are those of
 this release, was built from an empty build folder with ``make eco
 ECO_THREADS=8`` (base stages 49 min, ECO stage 43 min). Every stage
-database, the netlist, the DEF and the ECO stage's final database have the
-SHA-1 of the release build of release 1.3:
+database but one, the netlist, the DEF and the ECO stage's final database
+have the SHA-1 of the release build of release 1.3. The global route's
+database (5_1_grt) differs, as it did between the two builds of release
+1.3, and the detailed route read from it has the release's checksum:
 
 ===========================  ============  ============
 File                         Release 1.3   Main
