@@ -498,7 +498,8 @@ What failed or went unchecked
 * The derivative's 133 MHz grade was not signed off.
 * The RTL check leaves 588 of 25,244 compare points to random cycles, as on
   the strip.
-* CI took 26.6 min on 9388d40 with the derivative's flow added, against the
-  20 minutes that it aims at, while an ECO stage ran beside it.
+* CI took 26.6 min on 9388d40 with the derivative's flow added, while an
+  ECO stage ran beside it, against the 20 minutes that it aims at. On
+  abd7e64 on an idle machine it passed in 14.9 min.
 * The ECO stage prints "neighbours of ... routed again 0" in antenna passes
   after the second, where no neighbour is released.
