@@ -167,7 +167,9 @@ The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds all of
 them until it samples reg_ack = 1 at a rising edge of clk_reg. reg_ack is high
 for exactly one cycle, and reg_rdata is valid in that cycle (zero for a
 write). The host must then hold reg_req low for at least one clock edge before
-the next request. The port ignores reg_req in the cycle after reg_ack.
+the next request. The port ignores reg_req in the cycle of reg_ack and in the
+cycle after it, so a host that drops reg_req one edge late starts no second
+access.
 
 An access takes at most 16 clk_reg cycles from reg_req to reg_ack while the
 core runs. While the core is in reset, a request is held without reg_ack and

@@ -35,6 +35,7 @@ module reg_port (
   port_state_t port_state;
   logic        core_running;
   logic        request_accept;
+  logic        ack_last;
   logic        request_toggle;
   logic        ack_toggle;
   logic        ack_sync;
@@ -53,7 +54,9 @@ module reg_port (
   );
 
   // request capture
-  assign request_accept = reg_req && !reg_ack && port_state == PORT_IDLE;
+  // A host that drops reg_req one edge late still holds it in the cycle after
+  // reg_ack, so that cycle is ignored too.
+  assign request_accept = reg_req && !reg_ack && !ack_last && port_state == PORT_IDLE;
 
   gated_reg #(
     .WIDTH (25)
@@ -96,8 +99,10 @@ module reg_port (
       request_toggle <= 1'b0;
       ack_seen       <= 1'b0;
       reg_ack        <= 1'b0;
+      ack_last       <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
+      ack_last <= reg_ack;
       reg_ack  <= 1'b0;
 
       if (!core_running) begin
