@@ -412,8 +412,14 @@ While scan_en is 1 every scan flip-flop takes its scan input, and every
 clock gate passes its clock, because scan_en is also the gates' test enable.
 A chain shifts on the rising edge of its own clock. No chain crosses a clock
 domain, so shifting needs no lockup latch and no phase relation between the
-three clocks. Shift mode is timed with all three clocks at 40 ns and scan_en
-free, which covers capture at 40 ns as well. The tester budget is 10 ns on
+three clocks. Each capture pulse clocks one clock domain only, and the other
+two clocks stay stopped while it is applied. Shift mode is timed with all
+three clocks at 40 ns and scan_en free, which covers a capture within one
+domain at 40 ns as well. Paths between the domains are not covered, because
+the shift constraints cut hold between clk_core, clk_afe and clk_reg as the
+functional ones do, and a capture that pulsed two clocks together could
+fail hold at the register port's request synchronizer and request word and
+at the FIFO's write-pointer synchronizer. The tester budget is 10 ns on
 every port in shift mode, scan_en included. The SRAMs are not on a chain and
 have no test access at the block pins.
 

@@ -151,7 +151,10 @@ Byte   Contents
 =====  =========================================
 
 Byte 3 has mac_last = 1. A frame whose descriptor is cancelled (no SFD) has
-already left the records of its TRAIN chips up to the cancel. A traced frame
+already left the records of its TRAIN chips up to the cancel. A cancel
+inserts no pad chips, so the records of the last TRAIN chips that are still
+in the equalizer leave only when later chips arrive, ahead of whatever
+follows them on the link. A traced frame
 that is aborted simply stops sending records, without a terminating byte,
 because every record is complete in itself. While decoded bytes of an earlier
 frame are still waiting in the output FIFO, records are refused and count as
@@ -188,9 +191,11 @@ follows a change in STATUS within 6 clk_reg cycles.
 Registers
 ---------
 
-Unlisted addresses read as 0, and writes to them are ignored. Read-only fields
-ignore writes. A write of 0 to FRAME_BYTES, CONFIRM or SFD_TIMEOUT stores 1.
-TAP_SEL values of TAPS and above read 0 from TAP_I and TAP_Q.
+Unlisted addresses read as 0, and writes to them are ignored. Bits outside the
+listed fields read as 0 and are ignored on writes. Read-only fields ignore
+writes. A FRAME_BYTES, CONFIRM or SFD_TIMEOUT field written as 0 stores 1,
+whatever the bits outside it. TAP_SEL values of TAPS and above read 0 from
+TAP_I and TAP_Q.
 
 =======  ===========  ======  =======  ===========================================
 Address  Name         Access  Reset    Fields
@@ -207,10 +212,15 @@ Address  Name         Access  Reset    Fields
                                        [15:12] MU_DATA
 0x08     REF_AMP      RW      256      [10:0] decision amplitude A
 0x09     SOFT_SHIFT   RW      7        [3:0] despreader output shift
-0x0A     STATE        RO      0        [2:0] front sequencer, [5:4] back
-                                       sequencer, [9:8] queued descriptors
+0x0A     STATE        RO      0        [2:0] front sequencer (SEARCH 0,
+                                       PEAK 1, CONFIRM 2, SFD 3, COUNT 4),
+                                       [5:4] back sequencer (IDLE 0, TRAIN 1,
+                                       DATA 2), [9:8] descriptors held, the
+                                       one that the back sequencer works on
+                                       included
 0x0B     FILL         RO      0        [9:0] chips stored in the ring
-0x0C     FRAMES       RO      0        frames completed, wrapping
+0x0C     FRAMES       RO      0        frames completed (as FRAME_DONE),
+                                       wrapping
 0x0D     AFE_CFG      RW      0x0000   [0] IQ_SWAP
 0x10     SNAP         WO               any write copies the chip and cycle
                                        counters to CHIPS and CYCLES
@@ -223,8 +233,10 @@ Address  Name         Access  Reset    Fields
 0x1A     TAP_Q        RO               c_Q of the selected tap
 0x1C     CAP_ADDR     RW      0        [8:0] ring address; a write reads the
                                        ring word into CAP_LO and CAP_HI
-0x1D     CAP_LO       RO      0        ring word [15:0] (I0, Q0)
-0x1E     CAP_HI       RO      0        ring word [31:16] (I1, Q1)
+0x1D     CAP_LO       RO      0        ring word [15:0], I0 in [7:0], Q0 in
+                                       [15:8]
+0x1E     CAP_HI       RO      0        ring word [31:16], I1 in [7:0], Q1 in
+                                       [15:8]
 =======  ===========  ======  =======  ===========================================
 
 STATUS bits, each set by its event and cleared by writing 1:
@@ -235,12 +247,17 @@ Bit  Name         Event
 0    FIFO_OVF     an AFE sample pair was dropped at the FIFO
 1    RING_OVF     the capture ring overflowed, the frame was aborted
 2    OUT_OVR      the MAC held mac_ready low too long, frame aborted
-3    FRAME_DONE   a frame's last byte entered the output FIFO
+3    FRAME_DONE   a frame completed: a decoded frame when its last
+                  byte entered the output FIFO, a traced frame when
+                  byte 3 of its last payload chip's record did
 4    SFD_TIMEOUT  no SFD within SFD_TIMEOUT periods of confirmation
 5    AFE_ABORT    an AFE reset aborted a frame being received
 6    TRACE_LOSS   a trace record was dropped
 7    LAG_LATE     a descriptor reached the back sequencer too late
 ===  ===========  ==================================================
+
+Frames that end with the terminating byte, and cancelled frames, do not count
+in FRAMES and set no FRAME_DONE.
 
 The chip counter counts every chip slot of the equalizer (pad chips
 included), and the cycle counter every core cycle, both from the core's reset,
@@ -259,8 +276,21 @@ Write to FRAME_BYTES during a frame    The frame uses the value present when its
 Write to LOOP, REF_AMP, SOFT_SHIFT or  The frame uses the values present when its
 CTRL.TRACE during a frame              first TRAIN chip was tagged. A later write
                                        applies to the next frame.
-Write to DETECT or CTRL.RX_EN          Applies from the next live chip. Clearing
-                                       RX_EN lets a confirmed frame finish.
+Write to DETECT or CTRL.RX_EN          Applies from the next live chip.
+                                       Clearing RX_EN stops only a new
+                                       acquisition from SEARCH, and a frame in
+                                       PEAK, CONFIRM or later goes on. The
+                                       periods that a frame being acquired has
+                                       counted are compared with CONFIRM and
+                                       SFD_TIMEOUT for equality, so a value
+                                       lowered below that count acts only after
+                                       the 5-bit count wraps. The frame may
+                                       then be lost, or the front sequencer
+                                       held in SFD for up to 32 periods after
+                                       the write (a time-out at boundary
+                                       CONFIRM + 32 + SFD_TIMEOUT). The host
+                                       should write DETECT with RX_EN clear
+                                       while STATE[2:0] reads SEARCH.
 Write to AFE_CFG with CTRL.RX_EN set   Applies from the next chip read out of
 during a frame                         the FIFO, and every chip read out after
                                        the write's reg_ack has the new

@@ -133,7 +133,11 @@ SFD       At each chip w = t+32k that follows, D = C_I(w) C_I,ref + C_Q(w)
           FRAME_BYTES, and the state is COUNT. Otherwise C(w) becomes the
           reference, also when w is not a hit. If the boundary
           w = t+32(CONFIRM+SFD_TIMEOUT) is not the SFD either, the descriptor
-          is cancelled (STATUS.SFD_TIMEOUT) and the state is SEARCH.
+          is cancelled (STATUS.SFD_TIMEOUT) and the state is SEARCH. The
+          test of boundary w is decided in the 16th core cycle after the
+          one in which the detector delivers w, and the state is SEARCH
+          from the cycle after that. Neither w nor a chip that the detector
+          delivers up to the decision starts an acquisition.
 COUNT     When the frame's last payload chip (w = payload start + 4T - 1) has
           been stored, the capture unit is told that the frame ends there, and
           the state is SEARCH at once.
