@@ -29,6 +29,12 @@ set ::clock_wire_cap 0.000181
 set ::clock_trunk_buffer sg13g2_buf_16
 set ::clock_repeater_distance 900.0
 
+# A branch whose centre stands further from the trunk than the layout's stub
+# limit keeps its driver at the centre, fed by a tap buffer on the trunk.
+# Driven from the trunk, the 2:1 outline's survivor rows reached 179 ps of
+# transition at slow across about 1,000 um of stub and row.
+set ::clock_stub_limit [expr {[info exists ::env(CLOCK_STUB_LIMIT)] ? $::env(CLOCK_STUB_LIMIT) : 0.0}]
+
 # A bank holds its inputs up to 0.34 ns after its clock at the fast corner,
 # longer than a register and its wire take to change them (about 0.25 ns),
 # so each bank's clock pin has a buffer of its own at the pin that enters
@@ -417,8 +423,16 @@ for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
     # 128 to 104 ps at slow, and the tree's latest arrival by 90 ps).
     set driver [[lindex $point 0] getInst]
     lassign [clamp_to_core [lindex $point 1] $channel_middle] tap_x tap_y
-    $driver setLocation [expr {round($tap_x * $::microns)}] [expr {round($tap_y * $::microns)}]
-    lappend items [list [lindex $point 0] [lindex $point 1] $channel_middle 0 1]
+    set stub [expr {abs([lindex $point 2] - $channel_middle)}]
+    if {$::clock_stub_limit > 0.0 && $stub > $::clock_stub_limit} {
+      set far [list [list [lindex $point 0] [lindex $point 1] [lindex $point 2] 0 1]]
+      set tap [add_buffer branch [buffer_for $tap_x $tap_y $far $::clock_upper_load] $tap_x $tap_y $far]
+      lappend items [list [$tap findITerm A] $tap_x $tap_y 0 1]
+      utl::info FLW 928 [format "clk_core branch %s: %.0f um from the trunk, fed by a tap buffer" $name $stub]
+    } else {
+      $driver setLocation [expr {round($tap_x * $::microns)}] [expr {round($tap_y * $::microns)}]
+      lappend items [list [lindex $point 0] [lindex $point 1] $channel_middle 0 1]
+    }
     utl::info FLW 966 [format "clk_core branch %s taps trunk segment %d" $name $segment]
   }
   if {[llength $items] > 8} {

@@ -2,10 +2,11 @@
 # netlist with the same macros, clocks, budgets and layers. Its synthesis
 # results are the base's, copied by make base-netlist.
 
-# Outline: the frozen netlist's instance area at 52% in a 2:1 core, on the
-# site and row grid, with the strip's margins to the die (doc/floorplan.rst)
-export DIE_AREA = 0 0 2274.785 1142.775
-export CORE_AREA = 2.4 3.78 2272.32 1137.78
+# Outline: the strip's core area, sized at RTL freeze from the frozen
+# netlist at 52%, in a 2:1 core on the site and row grid, with the strip's
+# margins to the die (doc/floorplan.rst)
+export DIE_AREA = 0 0 2302.625 1154.115
+export CORE_AREA = 2.4 3.78 2300.16 1149.12
 
 # SRAM rows along the long edges, each listed from the east core edge
 export SRAM_ROW_NORTH = u_survivor/u_bank1 u_survivor/u_bank0 u_capture/u_bank0
@@ -21,6 +22,10 @@ export PLACE_REPAIR_PASSES = 3
 # Clock wire corrections by class, fitted on the derivative's first route,
 # whose tree was balanced on the strip's table
 export CLOCK_WIRE_TABLE = $(flow)/layouts/2to1_clock_wire.tsv
+
+# branches further than this from the trunk (um) keep their driver at their
+# centre, behind a tap buffer on the trunk (flow/clock_tree.tcl)
+export CLOCK_STUB_LIMIT = 300
 
 # grades signed off on this layout, and the modes of the clock slew check
 export LAYOUT_GRADES = 150
