@@ -215,9 +215,9 @@ Address  Name         Access  Reset    Fields
 0x0A     STATE        RO      0        [2:0] front sequencer (SEARCH 0,
                                        PEAK 1, CONFIRM 2, SFD 3, COUNT 4),
                                        [5:4] back sequencer (IDLE 0, TRAIN 1,
-                                       DATA 2), [9:8] descriptors held, the
+                                       DATA 2), [10:8] descriptors held, the
                                        one that the back sequencer works on
-                                       included
+                                       included (0 to 4)
 0x0B     FILL         RO      0        [9:0] chips stored in the ring
 0x0C     FRAMES       RO      0        frames completed (as FRAME_DONE),
                                        wrapping

@@ -144,9 +144,12 @@ COUNT     When the frame's last payload chip (w = payload start + 4T - 1) has
 ========  ===================================================================
 
 Because the pilot period starts at chip t+1 when the window ending at t matched
-it, training starts on a pilot period boundary. The queue holds two
-descriptors, so the front sequencer can confirm a second frame while the back
-sequencer is still working on the first.
+it, training starts on a pilot period boundary. The queue holds four
+descriptors, the one that the back sequencer works on included. The ring holds
+at most 512 chips and the shortest frame (one byte with CONFIRM = 1) takes 184,
+so at most three more frames are confirmed while the back sequencer works on
+one. The capture unit keeps the ends of as many frames. A descriptor that
+arrives with four queued is dropped with STATUS.LAG_LATE.
 
 An AFE reset seen in the core (see Resets) returns the front sequencer to
 SEARCH. In SFD it cancels the descriptor, and in COUNT it marks the descriptor

@@ -40,10 +40,12 @@ module capture #(
   assign fill     = write_seq[9:0] - read_seq[9:0];
 
   // read rules
+  localparam int ENDS = 4;
+
   logic        ends_pending;
-  logic [1:0]  end_count;
+  logic [2:0]  end_count;
+  logic [9:0]  end_at [ENDS];
   logic [9:0]  end_head;
-  logic [9:0]  end_tail;
   logic [2:0]  pads_left;
   logic        at_end;
   logic        stored;
@@ -55,10 +57,11 @@ module capture #(
   logic        end_push;
   logic        end_pop;
 
-  assign ends_pending = end_count != 2'd0;
+  assign end_head     = end_at[0];
+  assign ends_pending = end_count != 3'd0;
   assign at_end       = ends_pending & (read_seq[9:0] == end_head);
   assign end_distance = end_seq - read_seq;
-  assign end_push     = end_valid & (end_distance <= {6'd0, fill}) & (end_count != 2'd2);
+  assign end_push     = end_valid & (end_distance <= {6'd0, fill}) & (end_count != 3'(ENDS));
   assign end_pop      = at_end & (pads_left == 3'd0);
   assign stored       = fill > {9'd0, write_pending};
   assign lag_met      = {1'b0, fill} >= {2'b0, lag_q} + {10'd0, write_pending};
@@ -129,7 +132,7 @@ module capture #(
         end_count <= '0;
         pads_left <= '0;
       end else begin
-        end_count <= end_count + {1'b0, end_push} - {1'b0, end_pop};
+        end_count <= end_count + {2'b0, end_push} - {2'b0, end_pop};
         if (end_pop) begin
           pads_left <= PADS;
         end else if (issue_pad) begin
@@ -182,41 +185,42 @@ module capture #(
     end
   end
 
-  // pending frame ends
-  logic head_clk;
-  logic tail_clk;
+  // pending frame ends, shifted down as the head leaves
+  for (genvar entry = 0; entry < ENDS; entry++) begin : g_end
+    logic       shift;
+    logic       write;
+    logic [9:0] above;
+    logic       end_clk;
+    logic [9:0] at;
 
-  clock_gate u_end_head_gate (
-    .clk         (clk),
-    .enable      (end_push & ((end_count == 2'd0) | ((end_count == 2'd1) & end_pop))
-                  | (end_pop & (end_count == 2'd2))),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      end_head <= '0;
-    end else if (end_count == 2'd2) begin
-      end_head <= end_tail;
-    end else begin
-      end_head <= end_seq[9:0];
+    if (entry < ENDS - 1) begin : g_above
+      assign shift = end_pop & (end_count > 3'(entry + 1));
+      assign above = end_at[entry+1];
+    end else begin : g_top
+      assign shift = 1'b0;
+      assign above = '0;
     end
-  end
 
-  clock_gate u_end_tail_gate (
-    .clk         (clk),
-    .enable      (end_push & (end_count != 2'd0)),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
+    assign write = end_push & (end_count - {2'b0, end_pop} == 3'(entry));
 
-  always_ff @(posedge tail_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      end_tail <= '0;
-    end else begin
-      end_tail <= end_seq[9:0];
+    clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (write | shift),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge end_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        at <= '0;
+      end else if (write) begin
+        at <= end_seq[9:0];
+      end else begin
+        at <= above;
+      end
     end
+
+    assign end_at[entry] = at;
   end
 
   // write buffer

@@ -346,7 +346,7 @@ module eqrx #(
   logic        frame_abort_id;
   logic        evt_lag_late;
   logic [1:0]  back_state;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
 
   rx_back u_rx_back (
     .clk              (clk_core),

@@ -42,7 +42,7 @@ module reg_file
   input  logic        eq_slot,
   input  logic [2:0]  front_state,
   input  logic [1:0]  back_state,
-  input  logic [1:0]  queue_count,
+  input  logic [2:0]  queue_count,
   input  logic [9:0]  ring_fill,
   input  logic [15:0] tap_i,
   input  logic [15:0] tap_q,
@@ -309,7 +309,7 @@ module reg_file
       ADDR_LOOP:        read_value = {cfg_mu_data, cfg_mu_train, cfg_ki, cfg_kp};
       ADDR_REF_AMP:     read_value[10:0] = cfg_ref_amp;
       ADDR_SOFT_SHIFT:  read_value[3:0] = cfg_soft_shift;
-      ADDR_STATE:       read_value = {6'b000000, queue_count, 2'b00, back_state, 1'b0, front_state};
+      ADDR_STATE:       read_value = {5'b00000, queue_count, 2'b00, back_state, 1'b0, front_state};
       ADDR_FILL:        read_value[9:0] = ring_fill;
       ADDR_FRAMES:      read_value = frames;
       ADDR_AFE_CFG:     read_value[0] = cfg_iq_swap;

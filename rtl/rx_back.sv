@@ -37,53 +37,49 @@ module rx_back (
   output logic                 frame_abort_id,
   output logic                 evt_lag_late,
   output logic [1:0]           state,
-  output logic [1:0]           queue_count
+  output logic [2:0]           queue_count
 );
 
   import eqrx_pkg::*;
 
-  // descriptor queue, two entries used as a ring
-  logic             entry_valid   [2];
-  logic             entry_has_sfd [2];
-  logic [1:0][15:0] entry_start;
-  logic [1:0][15:0] entry_payload;
-  logic [1:0][11:0] entry_bytes;
-  logic             head;
-  logic             tail_open;
-  logic [11:0]      frame_bytes;
+  // Descriptor queue, shifted down as the head leaves, so entry 0 is always the head and the
+  // chip compares need no multiplexer. Four entries cover the frames that can lie between
+  // the reader and the live side with the shortest frame.
+  localparam int DEPTH = 4;
 
-  assign queue_count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
-  assign frame_bytes = entry_bytes[head];
-  assign recentre_ok = (state == MODE_IDLE) & (queue_count == 2'd0);
+  logic [2:0]  count;
+  logic        has_sfd [DEPTH];
+  logic [15:0] start   [DEPTH];
+  logic [15:0] payload [DEPTH];
+  logic [11:0] bytes   [DEPTH];
+  logic        tail_open;
 
-  // chip a against both entries, the head selecting only the results
+  assign queue_count = count;
+
+  assign recentre_ok = (state == MODE_IDLE) & (count == 3'd0);
+
+  // chip a against the head
   logic        chip;
-  logic [15:0] from_start   [2];
-  logic [15:0] from_payload [2];
-  logic        entry_at_start     [2];
-  logic        entry_past_start   [2];
-  logic        entry_at_payload   [2];
-  logic        entry_past_payload [2];
-  logic        entry_sfd_period   [2];
+  logic [15:0] from_start;
+  logic [15:0] from_payload;
+  logic        at_start;
+  logic        past_start;
+  logic        at_payload;
+  logic        past_payload;
+  logic        sfd_period;
+  logic [7:0]  chip_index;
+  logic [1:0]  chip_pos;
 
-  assign chip = ref_valid & ~ref_pad;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_compare
-    assign from_start[entry]         = ref_seq - entry_start[entry];
-    assign from_payload[entry]       = ref_seq - entry_payload[entry];
-    assign entry_at_start[entry]     = entry_valid[entry] & (ref_seq == entry_start[entry]);
-    assign entry_past_start[entry]   = entry_valid[entry] & ~from_start[entry][15] & (ref_seq != entry_start[entry]);
-    assign entry_at_payload[entry]   = entry_has_sfd[entry] & (ref_seq == entry_payload[entry]);
-    assign entry_past_payload[entry] = entry_has_sfd[entry] & ~from_payload[entry][15]
-                                     & (ref_seq != entry_payload[entry]);
-    assign entry_sfd_period[entry]   = entry_has_sfd[entry] & (from_payload[entry][15:5] == 11'h7FF);
-  end
-
-  logic [7:0] chip_index;
-  logic [1:0] chip_pos;
-
-  assign chip_index = head ? from_start[1][7:0] : from_start[0][7:0];
-  assign chip_pos   = head ? from_payload[1][1:0] : from_payload[0][1:0];
+  assign chip         = ref_valid & ~ref_pad;
+  assign from_start   = ref_seq - start[0];
+  assign from_payload = ref_seq - payload[0];
+  assign at_start     = (count != 3'd0) & (ref_seq == start[0]);
+  assign past_start   = (count != 3'd0) & ~from_start[15] & (ref_seq != start[0]);
+  assign at_payload   = has_sfd[0] & (ref_seq == payload[0]);
+  assign past_payload = has_sfd[0] & ~from_payload[15] & (ref_seq != payload[0]);
+  assign sfd_period   = has_sfd[0] & (from_payload[15:5] == 11'h7FF);
+  assign chip_index   = from_start[7:0];
+  assign chip_pos     = from_payload[1:0];
 
   // chip step on the head descriptor
   logic [16:0] chips_left;
@@ -109,11 +105,11 @@ module rx_back (
     if (chip) begin
       case (state)
         MODE_IDLE: begin
-          if (entry_at_start[head]) begin
+          if (at_start) begin
             chip_state = MODE_TRAIN;
             chip_mode  = MODE_TRAIN;
             start_tag  = 1'b1;
-          end else if (entry_past_start[head]) begin
+          end else if (past_start) begin
             pop        = 1'b1;
             late_start = 1'b1;
           end
@@ -121,11 +117,11 @@ module rx_back (
 
         MODE_TRAIN: begin
           chip_mode = MODE_TRAIN;
-          if (entry_at_payload[head]) begin
+          if (at_payload) begin
             chip_state  = MODE_DATA;
             chip_mode   = MODE_DATA;
             payload_tag = 1'b1;
-          end else if (entry_past_payload[head]) begin
+          end else if (past_payload) begin
             chip_state   = MODE_IDLE;
             chip_mode    = MODE_IDLE;
             pop          = 1'b1;
@@ -149,50 +145,44 @@ module rx_back (
     end
   end
 
-  // descriptor events act on the newest entry, judged on the queue before the chip step
-  // A new descriptor goes behind the head, or into the head's slot when the head leaves
-  // in the same cycle.
-  logic full;
-  logic tail;
-  logic start_slot;
-  logic start_taken;
-  logic start_lost;
-  logic drop_tail;
-  logic write_start [2];
-  logic write_sfd   [2];
+  // Descriptor events act on the newest entry, judged on the queue before the chip step.
+  // When the head leaves in the same cycle, every index below is one lower.
+  logic       remove_head;
+  logic       drop_tail;
+  logic       head_dropped;
+  logic       full;
+  logic       start_taken;
+  logic       start_lost;
+  logic       sfd_taken;
+  logic [2:0] kept;
+  logic [2:0] start_slot;
+  logic [2:0] sfd_slot;
 
-  assign full           = entry_valid[0] & entry_valid[1];
-  assign tail           = full ? ~head : head;
-  assign start_slot     = (entry_valid[head] & ~full) ? ~head : head;
-  assign start_taken    = desc_start & ~ring_abort & (~full | pop);
-  assign start_lost     = desc_start & ~ring_abort & full & ~pop;
-  assign drop_tail      = (desc_cancel | desc_abort) & tail_open & ~ring_abort;
-  assign write_start[0] = start_taken & ~start_slot;
-  assign write_start[1] = start_taken & start_slot;
-  assign write_sfd[0]   = desc_sfd & tail_open & ~ring_abort & ~tail;
-  assign write_sfd[1]   = desc_sfd & tail_open & ~ring_abort & tail;
+  assign drop_tail    = (desc_cancel | desc_abort) & tail_open & ~ring_abort;
+  assign head_dropped = drop_tail & (count == 3'd1);
+  assign remove_head  = pop | head_dropped;
+  assign full         = count == 3'(DEPTH);
+  assign start_taken  = desc_start & ~ring_abort & (~full | remove_head);
+  assign start_lost   = desc_start & ~ring_abort & full & ~remove_head;
+  assign kept         = count - 3'(remove_head);
+  assign start_slot   = kept;
+  assign sfd_slot     = kept - 3'd1;
+  assign sfd_taken    = desc_sfd & tail_open & ~ring_abort & (kept != 3'd0);
 
   // queue and state update
   logic [1:0] state_next;
-  logic       head_next;
-  logic       valid_next [2];
+  logic [2:0] count_next;
   logic       open_next;
   logic       abort_now;
   logic       late;
-  logic       head_dropped;
 
-  assign head_dropped = drop_tail & ~full;
-  assign late         = late_start | late_payload | start_lost;
+  assign late = late_start | late_payload | start_lost;
 
   always_comb begin
-    state_next    = chip_state;
-    head_next     = head ^ (pop | (head_dropped & entry_valid[head]));
-    valid_next[0] = entry_valid[0] & ~((pop | head_dropped) & ~head) & ~(drop_tail & full & ~tail)
-                  | write_start[0];
-    valid_next[1] = entry_valid[1] & ~((pop | head_dropped) & head) & ~(drop_tail & full & tail)
-                  | write_start[1];
-    open_next     = desc_start ? start_taken : tail_open & ~drop_tail & ~(pop & ~full);
-    abort_now     = late_payload;
+    state_next = chip_state;
+    count_next = kept - 3'(drop_tail & ~head_dropped) + 3'(start_taken);
+    open_next  = desc_start ? start_taken : tail_open & ~drop_tail & ~(remove_head & (count == 3'd1));
+    abort_now  = late_payload;
 
     if (head_dropped & (chip_state != MODE_IDLE)) begin
       state_next = MODE_IDLE;
@@ -200,85 +190,113 @@ module rx_back (
     end
 
     if (ring_abort) begin
-      state_next    = MODE_IDLE;
-      valid_next[0] = 1'b0;
-      valid_next[1] = 1'b0;
-      open_next     = 1'b0;
-      abort_now     = abort_now | (chip_state != MODE_IDLE);
+      state_next = MODE_IDLE;
+      count_next = '0;
+      open_next  = 1'b0;
+      abort_now  = abort_now | (chip_state != MODE_IDLE);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= MODE_IDLE;
-      head           <= 1'b0;
-      entry_valid[0] <= 1'b0;
-      entry_valid[1] <= 1'b0;
-      tail_open      <= 1'b0;
-      frame_abort    <= 1'b0;
-      evt_lag_late   <= 1'b0;
+      state        <= MODE_IDLE;
+      count        <= '0;
+      tail_open    <= 1'b0;
+      frame_abort  <= 1'b0;
+      evt_lag_late <= 1'b0;
     end else begin
-      state          <= state_next;
-      head           <= head_next;
-      entry_valid[0] <= valid_next[0];
-      entry_valid[1] <= valid_next[1];
-      tail_open      <= open_next;
-      frame_abort    <= abort_now;
-      evt_lag_late   <= late;
+      state        <= state_next;
+      count        <= count_next;
+      tail_open    <= open_next;
+      frame_abort  <= abort_now;
+      evt_lag_late <= late;
     end
   end
 
   // entries
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        shift;
+    logic        write_start;
+    logic        write_sfd;
+    logic        above_sfd;
+    logic [15:0] above_start;
+    logic [15:0] above_payload;
+    logic [11:0] above_bytes;
     logic        start_clk;
     logic        sfd_clk;
-    logic [15:0] start;
-    logic [15:0] payload;
-    logic [11:0] bytes;
+    logic        sfd_q;
+    logic [15:0] start_q;
+    logic [15:0] payload_q;
+    logic [11:0] bytes_q;
+
+    if (entry < DEPTH - 1) begin : g_above
+      assign shift         = remove_head & (count > 3'(entry + 1));
+      assign above_sfd     = has_sfd[entry+1];
+      assign above_start   = start[entry+1];
+      assign above_payload = payload[entry+1];
+      assign above_bytes   = bytes[entry+1];
+    end else begin : g_top
+      assign shift         = 1'b0;
+      assign above_sfd     = 1'b0;
+      assign above_start   = '0;
+      assign above_payload = '0;
+      assign above_bytes   = '0;
+    end
+
+    assign write_start = start_taken & (start_slot == 3'(entry));
+    assign write_sfd   = sfd_taken & (sfd_slot == 3'(entry));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_has_sfd[entry] <= 1'b0;
-      end else if (write_start[entry] | write_sfd[entry]) begin
-        entry_has_sfd[entry] <= write_sfd[entry];
+        sfd_q <= 1'b0;
+      end else if (write_start | write_sfd) begin
+        sfd_q <= write_sfd;
+      end else if (remove_head) begin
+        sfd_q <= above_sfd;
       end
     end
 
     clock_gate u_start_gate (
       .clk         (clk),
-      .enable      (write_start[entry]),
+      .enable      (write_start | shift),
       .test_enable (scan_en),
       .gated_clk   (start_clk)
     );
 
     always_ff @(posedge start_clk or negedge rst_n) begin
       if (!rst_n) begin
-        start <= '0;
+        start_q <= '0;
+      end else if (write_start) begin
+        start_q <= desc_start_seq;
       end else begin
-        start <= desc_start_seq;
+        start_q <= above_start;
       end
     end
 
     clock_gate u_sfd_gate (
       .clk         (clk),
-      .enable      (write_sfd[entry]),
+      .enable      (write_sfd | shift),
       .test_enable (scan_en),
       .gated_clk   (sfd_clk)
     );
 
     always_ff @(posedge sfd_clk or negedge rst_n) begin
       if (!rst_n) begin
-        payload <= '0;
-        bytes   <= '0;
+        payload_q <= '0;
+        bytes_q   <= '0;
+      end else if (write_sfd) begin
+        payload_q <= desc_payload_seq;
+        bytes_q   <= desc_bytes;
       end else begin
-        payload <= desc_payload_seq;
-        bytes   <= desc_bytes;
+        payload_q <= above_payload;
+        bytes_q   <= above_bytes;
       end
     end
 
-    assign entry_start[entry]   = start;
-    assign entry_payload[entry] = payload;
-    assign entry_bytes[entry]   = bytes;
+    assign has_sfd[entry] = sfd_q;
+    assign start[entry]   = start_q;
+    assign payload[entry] = payload_q;
+    assign bytes[entry]   = bytes_q;
   end
 
   // payload countdown from 4T - 1 after the first payload chip
@@ -295,7 +313,7 @@ module rx_back (
     if (!rst_n) begin
       chips_left <= '0;
     end else if (payload_tag) begin
-      chips_left <= {frame_bytes, 5'd0} + 17'd23;
+      chips_left <= {bytes[0], 5'd0} + 17'd23;
     end else begin
       chips_left <= chips_left - 17'd1;
     end
@@ -326,8 +344,8 @@ module rx_back (
     tag_next.payload_first = payload_tag;
     tag_next.last          = last_tag;
     tag_next.frame_id      = start_tag ? ~frame_id : frame_id;
-    tag_next.ref_i         = PILOT_I[chip_index[4:0]] ^ entry_sfd_period[head];
-    tag_next.ref_q         = PILOT_Q[chip_index[4:0]] ^ entry_sfd_period[head];
+    tag_next.ref_i         = PILOT_I[chip_index[4:0]] ^ sfd_period;
+    tag_next.ref_q         = PILOT_Q[chip_index[4:0]] ^ sfd_period;
     tag_next.chip_pos      = chip_pos;
     tag_next.index         = chip_index;
   end

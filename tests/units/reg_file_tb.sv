@@ -52,7 +52,7 @@ module reg_file_tb;
     .eq_slot         (1'b1),
     .front_state     (3'h5),
     .back_state      (2'h2),
-    .queue_count     (2'h1),
+    .queue_count     (3'h1),
     .ring_fill       (10'h2AB),
     .tap_i           (16'h1234),
     .tap_q           (16'h5678),
