@@ -218,7 +218,8 @@ Address  Name         Access  Reset    Fields
                                        DATA 2), [10:8] descriptors held, the
                                        one that the back sequencer works on
                                        included (0 to 4)
-0x0B     FILL         RO      0        [9:0] chips stored in the ring
+0x0B     FILL         RO      0        [9:0] chips stored that the reader has
+                                       neither read nor skipped
 0x0C     FRAMES       RO      0        frames completed (as FRAME_DONE),
                                        wrapping
 0x0D     AFE_CFG      RW      0x0000   [0] IQ_SWAP
@@ -304,8 +305,8 @@ during a frame                         the FIFO, and every chip read out after
                                        orientation. The host should change
                                        IQ_SWAP with CTRL.RX_EN clear.
 Write to CTRL during a frame           IQ_SWAP is unchanged.
-Write to LAG                           Applies at once to the read rule and to
-                                       re-centring.
+Write to LAG                           Applies at once to the read rules, the
+                                       skip between frames included.
 TAP_I or TAP_Q read while training     Returns the holding copy of the chip being
                                        filtered when the read reaches the core.
                                        TAP_I and TAP_Q are separate accesses and

@@ -26,6 +26,8 @@ TAPS                  8          complex taps of the equalizer, a multiple of 4
 CENTER                TAPS/2     tap that starts at unity
 DC                    TAPS/4     decision delay of the equalizer, in chips
 PAD_CHIPS             DC + 2     zero chips inserted after each frame
+LEAD_CHIPS            DC - 1     chips before a frame's start that the equalizer
+                                 must read
 RING_CHIPS            512        chips held by the capture ring
 FIFO_PAIRS            16         sample pairs held by the AFE FIFO
 OUT_ENTRIES           32         bytes held by the output FIFO
@@ -180,24 +182,63 @@ chip every four core cycles, under these rules:
    bring the last chip to the centre tap, and two more carry its output
    through the filter and the rotator, which advance only in slots that carry
    a chip. The pad chips are part of the bit-true model.
-4. With the back sequencer idle and no descriptor queued, a fill above LAG
-   moves the reader forward so that exactly LAG chips are stored
-   (re-centring).
+4. Between frames, a fill above LAG moves the reader forward to the nearer
+   of two chips: the one that leaves exactly LAG chips stored, and chip
+   s - LEAD_CHIPS of the next frame. The next frame is the oldest queued
+   descriptor whose TRAIN has not begun, and s is its start. The reader is
+   between frames after reset, from the moment it has read a frame's last
+   chip, and while the back sequencer is idle, each time until it reaches
+   chip s - LEAD_CHIPS of the next frame. The move is made in any cycle, also
+   while pad chips are inserted. A stored frame end that the reader passes
+   this way belongs to a descriptor dropped with STATUS.LAG_LATE, and it is
+   forgotten without pad chips.
 5. A chip that arrives with 512 chips stored would overwrite an unread chip.
-   This is a ring overflow: the chip is written, the reader is re-centred, both
-   sequencers return to idle, every queued descriptor is dropped, a frame in
-   progress is aborted, and STATUS.RING_OVF is set.
+   This is a ring overflow: the chip is written, the reader is moved so that
+   exactly LAG chips are stored, both sequencers return to idle, every queued
+   descriptor is dropped, a frame in progress is aborted, and STATUS.RING_OVF
+   is set.
+
+The chips that rule 4 skips reach no output tagged TRAIN or DATA, so these
+outputs are those of the bit-true model, which reads every chip. A frame's
+first TRAIN output is formed when chip s + DC enters the delay line, which then
+holds chips s - DC + 1 to s + DC. The taps and the carrier loop restart with
+that output, and the updates of earlier chips still in flight are dropped.
+Chips s - LEAD_CHIPS to s - 1 are therefore the only chips before the start
+that a tagged output needs. The pads of each frame are taken back as they are
+inserted, so with the AFE clock nominal or slow the fill never exceeds LAG by
+more than a chip or two, at any LAG.
 
 LAG must exceed the acquisition latency, about 32 x (CONFIRM + 1) + 8 chips, or
-the reader passes a frame's start before its descriptor arrives. It must also
-be at least 32 x CONFIRM + DC, so that a re-centring never skips a chip that is
-still in the delay line when training starts. A descriptor
-whose start the reader has already passed is dropped with STATUS.LAG_LATE.
+the reader passes a frame's start before its descriptor arrives. The
+descriptor reaches the capture unit when the live side is 32 x CONFIRM + 2
+chips past the start at the nominal rate, a few more while the FIFO drains a
+backlog. Until then the reader may skip to LAG chips behind the live side, so
+the same bound keeps it from skipping chips s - LEAD_CHIPS to s - 1. A
+descriptor whose start the reader has already passed is dropped with
+STATUS.LAG_LATE.
 
 With the AFE clock fast by a fraction f of its nominal rate, the fill grows by
-f chips per chip during a frame. The headroom is 512 - LAG chips, so the
-longest frame is (512 - LAG)/f chips: 2,560,000 chips at 100 ppm and 256,000
-at 0.1% with the default LAG of 256. With the AFE clock slow, the reader
+f chips per chip read. A frame of L chips, from its start to its last payload
+chip, that the reader reaches with LAG chips stored is read from chip
+s - LEAD_CHIPS at one chip per slot, so the fill rises to
+LAG + f (L + LEAD_CHIPS) at its last chip. The headroom is 512 - LAG chips,
+and the longest such frame is (512 - LAG)/f - LEAD_CHIPS chips, about
+2,560,000 chips at 100 ppm and 256,000 at 0.1% with the default LAG of 256.
+
+In a train of frames the excess over LAG must also be taken back between
+frames. When G chips lie between a frame's last chip and the next start, the
+reader can skip G - LEAD_CHIPS chips while PAD_CHIPS pads are inserted and
+(1 + f) PAD_CHIPS chips arrive. An excess E at the last chip therefore leaves
+E + (1 + f) PAD_CHIPS - (G - LEAD_CHIPS) chips over LAG at the next frame's
+chip s - LEAD_CHIPS, or none when that is negative. The shortest preamble
+gives G = 32, and every further pilot period adds 32. In a train at that gap
+the fill returns to LAG before every frame of up to
+(32 - LEAD_CHIPS - PAD_CHIPS)/f - LEAD_CHIPS - PAD_CHIPS chips, about 270,000
+chips at 100 ppm and 27,000 at 0.1%, for LAG up to 484. Above that LAG the
+single-frame limit is the smaller. Each longer frame in such a train adds
+f (L + LEAD_CHIPS) + (1 + f) PAD_CHIPS - (32 - LEAD_CHIPS) chips to the excess
+carried into the next frame, and the ring overflows when the carried excess
+plus f (L + LEAD_CHIPS) reaches 512 - LAG. With the AFE clock slow, the reader
 simply waits (empty slots change no state).
 
 Back sequencer

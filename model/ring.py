@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from params import DC, RING_CHIPS
+from params import DC, LEAD_CHIPS, PAD_CHIPS, RING_CHIPS
 
 CORE_PERIOD_NS = 7.5
 AFE_PERIOD_NS = 15.0
@@ -30,36 +30,54 @@ def chip_arrivals(words, afe_scale=1.0):
 def find_overflow(arrivals, descriptors, lag):
     """First ring overflow, with the chip that the reader was about to read.
 
-    The reader takes at most one chip per four core cycles. Pad chips and the
-    pipeline latency between the AFE pins and the ring are left out, so the
-    result is good to a few chips.
+    The reader takes at most one chip per four core cycles, and gives the
+    PAD_CHIPS slots after a frame's last chip to pad chips. Between frames it
+    skips forward to LAG chips behind the writer, but never past LEAD_CHIPS
+    chips before the start of a queued frame. The pipeline latency between the
+    AFE pins and the ring is left out, so the result is good to a few chips.
     """
-    frames = []
-    for desc in descriptors:
-        last = desc.end if desc.end is not None else desc.cancelled_at
-        frames.append((desc.queued_at, last))
-
     slot = SLOT_CYCLES * CORE_PERIOD_NS
     clock = 0.0
     written = 0
     reader = 0
+    pads = 0
+
+    def pending():
+        for desc in descriptors:
+            if desc.queued_at < written and (desc.cancelled_at is None or desc.cancelled_at >= written):
+                yield desc
+
+    def skip():
+        nonlocal reader
+        if written - reader <= lag:
+            return
+        target = written - lag
+        for desc in pending():
+            first = desc.start - LEAD_CHIPS
+            if first <= reader and (desc.end is None or reader <= desc.end):
+                return
+            if first > reader:
+                target = min(target, first)
+        reader = max(reader, target)
+
     for chip, arrival in enumerate(arrivals):
         while clock + slot <= arrival:
             clock += slot
+            skip()
+            if pads:
+                pads -= 1
+                continue
             fill = written - reader
-            through = any(last is not None and last < written and reader <= last
-                          for _, last in frames)
-            if fill >= lag or (through and fill > 0):
+            through = any(desc.end is not None and reader <= desc.end < written for desc in pending())
+            if fill > 0 and (fill >= lag or through):
+                if any(desc.end == reader for desc in pending()):
+                    pads = PAD_CHIPS
                 reader += 1
 
         if written - reader >= RING_CHIPS:
             return Overflow(chip, reader, arrival)
         written += 1
-
-        engaged = any(queued < written and (last is None or reader <= last)
-                      for queued, last in frames)
-        if not engaged and written - reader > lag:
-            reader = written - lag
+        skip()
     return None
 
 

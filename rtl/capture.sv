@@ -1,5 +1,6 @@
 module capture #(
-  parameter int PAD_CHIPS = 4
+  parameter int PAD_CHIPS  = 4,
+  parameter int LEAD_CHIPS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +19,9 @@ module capture #(
   input  logic [8:0]  lag,
   input  logic        end_valid,
   input  logic [15:0] end_seq,
-  input  logic        recentre_ok,
+  input  logic        back_idle,
+  input  logic        next_valid,
+  input  logic [15:0] next_start,
   output logic        ring_overflow,
   output logic [9:0]  fill,
 
@@ -46,28 +49,66 @@ module capture #(
   logic [2:0]  end_count;
   logic [9:0]  end_at [ENDS];
   logic [9:0]  end_head;
+  logic [9:0]  end_behind;
   logic [2:0]  pads_left;
   logic        at_end;
+  logic        end_passed;
   logic        stored;
   logic        lag_met;
   logic        overflow;
-  logic        recentre;
+  logic        skip;
   logic        jump;
+  logic [15:0] lag_target;
   logic [15:0] end_distance;
   logic        end_push;
   logic        end_pop;
 
   assign end_head     = end_at[0];
+  assign end_behind   = read_seq[9:0] - end_head;
   assign ends_pending = end_count != 3'd0;
-  assign at_end       = ends_pending & (read_seq[9:0] == end_head);
+  assign at_end       = ends_pending & (end_behind == 10'd0);
+  assign end_passed   = ends_pending & ~end_behind[9] & (end_behind != 10'd0);
   assign end_distance = end_seq - read_seq;
   assign end_push     = end_valid & (end_distance <= {6'd0, fill}) & (end_count != 3'(ENDS));
-  assign end_pop      = at_end & (pads_left == 3'd0);
+  assign end_pop      = at_end & (pads_left == 3'd0) | end_passed;
   assign stored       = fill > {9'd0, write_pending};
   assign lag_met      = {1'b0, fill} >= {2'b0, lag_q} + {10'd0, write_pending};
   assign overflow     = chip_valid & (fill == RING_CHIPS);
-  assign recentre     = recentre_ok & (fill > {1'b0, lag_q});
-  assign jump         = overflow | recentre;
+  assign lag_target   = write_seq + {15'd0, chip_valid} - {7'd0, lag_q};
+  assign jump         = overflow | skip;
+
+  // Between frames the reader skips chips that no frame needs, but never the LEAD_CHIPS
+  // chips before the next frame's start, which its first TRAIN output finds in the delay
+  // line. The end of a frame whose descriptor was dropped late may be skipped too, and is
+  // then taken off the list without pads.
+  logic        between;
+  logic        idle_q;
+  logic        next_valid_q;
+  logic [15:0] bound;
+  logic [15:0] to_bound;
+  logic [15:0] past_bound;
+  logic        bound_reached;
+  logic        bound_first;
+
+  assign to_bound      = bound - read_seq;
+  assign past_bound    = lag_target - bound;
+  assign bound_reached = next_valid_q & (to_bound[15] | (to_bound == 16'd0));
+  assign bound_first   = next_valid_q & ~past_bound[15];
+  assign skip          = between & (fill > {1'b0, lag_q}) & ~bound_reached & ~at_end & ~overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      between      <= 1'b1;
+      idle_q       <= 1'b1;
+      next_valid_q <= 1'b0;
+      bound        <= '0;
+    end else begin
+      between      <= (between | at_end | idle_q | overflow) & ~bound_reached;
+      idle_q       <= back_idle;
+      next_valid_q <= next_valid;
+      bound        <= next_start - 16'(LEAD_CHIPS);
+    end
+  end
 
   // equalizer slot and fetch pipeline
   logic out_valid;
@@ -80,7 +121,7 @@ module capture #(
   logic issue;
 
   assign slot_free  = ~out_valid | eq_chip_take;
-  assign issue_pad  = slot_free & ~fetch_sent & ~fetch_ready & ~jump & (pads_left != 3'd0);
+  assign issue_pad  = slot_free & ~fetch_sent & ~fetch_ready & ~overflow & (pads_left != 3'd0);
   assign issue_chip = slot_free & ~fetch_sent & ~fetch_ready & ~jump & (pads_left == 3'd0)
                     & ~at_end & stored & (lag_met | ends_pending);
   assign issue      = issue_pad | issue_chip;
@@ -128,12 +169,12 @@ module capture #(
         out_valid <= 1'b0;
       end
 
-      if (jump) begin
+      if (overflow) begin
         end_count <= '0;
         pads_left <= '0;
       end else begin
         end_count <= end_count + {2'b0, end_push} - {2'b0, end_pop};
-        if (end_pop) begin
+        if (at_end & (pads_left == 3'd0)) begin
           pads_left <= PADS;
         end else if (issue_pad) begin
           pads_left <= pads_left - 3'd1;
@@ -178,8 +219,10 @@ module capture #(
   always_ff @(posedge read_seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_seq <= '0;
+    end else if (skip & bound_first) begin
+      read_seq <= bound;
     end else if (jump) begin
-      read_seq <= write_seq + {15'd0, chip_valid} - {7'd0, lag_q};
+      read_seq <= lag_target;
     end else begin
       read_seq <= read_seq + 16'd1;
     end

@@ -40,6 +40,7 @@ module eqrx #(
 
   localparam int DC = TAPS / 4;
   localparam int PAD_CHIPS = DC + 2;
+  localparam int LEAD_CHIPS = DC - 1;
 
   // resets
   logic core_rst_n;
@@ -242,13 +243,16 @@ module eqrx #(
   logic        eq_chip_take;
   logic        end_valid;
   logic [15:0] end_seq;
-  logic        recentre_ok;
+  logic        back_idle;
+  logic        next_valid;
+  logic [15:0] next_start;
   logic        ring_overflow;
   logic [9:0]  ring_fill;
   logic [31:0] cap_data;
 
   capture #(
-    .PAD_CHIPS (PAD_CHIPS)
+    .PAD_CHIPS  (PAD_CHIPS),
+    .LEAD_CHIPS (LEAD_CHIPS)
   ) u_capture (
     .clk           (clk_core),
     .rst_n         (capture_rst_n),
@@ -264,7 +268,9 @@ module eqrx #(
     .lag           (cfg_lag),
     .end_valid     (end_valid),
     .end_seq       (end_seq),
-    .recentre_ok   (recentre_ok),
+    .back_idle     (back_idle),
+    .next_valid    (next_valid),
+    .next_start    (next_start),
     .ring_overflow (ring_overflow),
     .fill          (ring_fill),
     .cap_read      (cfg_cap_read),
@@ -378,7 +384,9 @@ module eqrx #(
     .frame_mu_data    (frame_mu_data),
     .frame_ref_amp    (frame_ref_amp),
     .frame_soft_shift (frame_soft_shift),
-    .recentre_ok      (recentre_ok),
+    .idle             (back_idle),
+    .next_valid       (next_valid),
+    .next_start       (next_start),
     .frame_abort      (frame_abort),
     .frame_abort_id   (frame_abort_id),
     .evt_lag_late     (evt_lag_late),

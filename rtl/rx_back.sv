@@ -32,7 +32,9 @@ module rx_back (
   output logic [10:0]          frame_ref_amp,
   output logic [3:0]           frame_soft_shift,
 
-  output logic                 recentre_ok,
+  output logic                 idle,
+  output logic                 next_valid,
+  output logic [15:0]          next_start,
   output logic                 frame_abort,
   output logic                 frame_abort_id,
   output logic                 evt_lag_late,
@@ -56,7 +58,10 @@ module rx_back (
 
   assign queue_count = count;
 
-  assign recentre_ok = (state == MODE_IDLE) & (count == 3'd0);
+  // the next frame for the capture unit, the oldest one whose TRAIN has not begun
+  assign idle       = state == MODE_IDLE;
+  assign next_valid = idle ? (count != 3'd0) : (count > 3'd1);
+  assign next_start = idle ? start[0] : start[1];
 
   // chip a against the head
   logic        chip;
