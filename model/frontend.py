@@ -55,15 +55,21 @@ def detect(afe_i, afe_q):
     return Metrics(c_i, c_q, energy, c_i ** 2 + c_q ** 2)
 
 
-def front_sequencer(metrics, cfg, aborts=()):
-    """Descriptors of every frame confirmed in the live chip stream."""
+def front_sequencer(metrics, cfg, aborts=(), lengths=None):
+    """Descriptors of every frame confirmed in the live chip stream.
+
+    lengths maps a live chip to a FRAME_BYTES value written from that chip on.
+    """
     descriptors = []
     state = SEARCH
     current = None
     aborts = set(aborts)
+    lengths = lengths or {}
+    frame_bytes = cfg.frame_bytes
     hits = metrics.metric > 4 * cfg.thresh * metrics.energy
 
     for n in range(len(hits)):
+        frame_bytes = lengths.get(n, frame_bytes)
         if n in aborts:
             if current is not None and state in (SFD, COUNT):
                 current.aborted_at = n
@@ -104,7 +110,7 @@ def front_sequencer(metrics, cfg, aborts=()):
                 c_q = int(metrics.c_q[n])
                 if hit and c_i * reference[0] + c_q * reference[1] < 0:
                     current.payload_start = n + 1
-                    current.frame_bytes = cfg.frame_bytes
+                    current.frame_bytes = frame_bytes
                     current.end = n + 4 * current.steps
                     state = COUNT
                 else:

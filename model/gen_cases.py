@@ -12,7 +12,7 @@ import receiver
 from channel import THREE_PATH, Channel
 from equalizer import IDLE, Equalizer
 from frontend import detect
-from params import RESET
+from params import PAD_CHIPS, PERIOD, RESET, TAIL_BITS
 from receiver import mac_words, receive
 from ring import chip_arrivals, decoded_before, find_overflow
 from stimulus import afe_words, build, quiet_stream, threshold_stream
@@ -46,6 +46,7 @@ class Case:
     frames: int = 0
     prefix: int = None
     taps: list = field(default_factory=list)
+    marks: list = field(default_factory=list)
     extra: dict = field(default_factory=dict)
     summary: str = ""
 
@@ -73,9 +74,9 @@ def evm(frame, cfg):
     return float(np.sqrt(np.mean(np.abs(z - ideal) ** 2)) / (amplitude * np.sqrt(2)))
 
 
-def run(name, segments, cfg, link, gaps=None):
+def run(name, segments, cfg, link, gaps=None, lengths=None):
     stream = build(segments, link)
-    reception = receive(stream.afe_i, stream.afe_q, cfg)
+    reception = receive(stream.afe_i, stream.afe_q, cfg, lengths=lengths)
     sent = [data for _, data in stream.frames]
     got = [frame.data for frame in reception.frames]
     if got != sent:
@@ -191,6 +192,81 @@ def mac_stall():
     return case
 
 
+# stimulus word of a chip's second sample, in a stream without gaps
+def chip_word(chip):
+    return 16 + 2 * chip + 1
+
+
+def train(seed, lengths, periods, lead=40, tail=64):
+    """Segments of back-to-back frames of the given lengths, and the middle chip of the first payload."""
+    segments = [("idle", lead)]
+    segments += [("frame", payload(seed + k, length), periods) for k, length in enumerate(lengths)]
+    segments.append(("idle", tail))
+    first = lead + PERIOD * (periods + 1)
+    return segments, first + 2 * (8 * lengths[0] + TAIL_BITS)
+
+
+def most_held(descriptors, lag):
+    """Most descriptors held when one is queued, with the reader LAG chips behind."""
+    most = 0
+    for desc in descriptors:
+        reader = desc.queued_at - lag
+        held = sum(other.queued_at <= desc.queued_at and other.end + PAD_CHIPS >= reader
+                   for other in descriptors)
+        most = max(most, held)
+    return most
+
+
+def queue():
+    cfg = RESET.but(frame_bytes=35, confirm=1)
+    lengths = (35, 1, 1, 1, 1)
+    segments, write = train(40, lengths, cfg.confirm + 2)
+    case, _, reception = run("queue", segments, cfg, channel(9, 1e-4), lengths={write: lengths[1]})
+    first, second = reception.descriptors[:2]
+    if not first.payload_start + 256 < write < second.payload_start - PERIOD - 256:
+        raise SystemExit("queue: FRAME_BYTES is not written between the first two SFDs")
+    held = {lag: most_held(reception.descriptors, lag) for lag in (cfg.lag, 511)}
+    if held != {cfg.lag: 3, 511: 4}:
+        raise SystemExit("queue: the frames do not fill the descriptor queue")
+    case.marks = [chip_word(write)]
+    case.summary += (f", FRAME_BYTES {lengths[1]} written at chip {write}, up to {held[cfg.lag]} descriptors "
+                     f"held at LAG {cfg.lag} and {held[511]} at LAG 511")
+    return case
+
+
+# mac_ready falls this many core cycles before the reader takes the first
+# frame's last payload chip
+STALL_LEAD_CYCLES = 444
+
+
+def stall_end():
+    cfg = RESET.but(frame_bytes=64, lag=113, confirm=1)
+    lengths = (64, 40, 40, 40)
+    segments, write = train(50, lengths, cfg.confirm + 2)
+    case, _, reception = run("stall_end", segments, cfg, channel(10, -1e-4), lengths={write: lengths[1]})
+    first, second = reception.descriptors[:2]
+    if not first.payload_start + 256 < write < second.payload_start - PERIOD - 256:
+        raise SystemExit("stall_end: FRAME_BYTES is not written between the first two SFDs")
+
+    # at the nominal rate the reader takes a chip about LAG chips after it
+    # arrives, and one chip slot is four core cycles
+    fall = first.end + cfg.lag - STALL_LEAD_CYCLES // 4
+    case.marks = [chip_word(write), chip_word(fall)]
+    banks = [(desc.steps + 255) // 256 for desc in reception.descriptors]
+    case.summary += (f", FRAME_BYTES {lengths[1]} written at chip {write}, payloads end at "
+                     f"{[desc.end for desc in reception.descriptors]} over {banks} banks, "
+                     f"mac_ready falls at chip {fall}")
+    return case
+
+
+def full_lag():
+    cfg = RESET.but(frame_bytes=8, lag=511)
+    segments, _ = train(60, (8, 8), cfg.confirm + 2, tail=cfg.lag + 64)
+    case, _, reception = run("full_lag", segments, cfg, channel(11, 1e-4))
+    case.summary += f", payloads end at {[desc.end for desc in reception.descriptors]}"
+    return case
+
+
 class Watched(Equalizer):
     """Equalizer that counts the tracked chips with y, z, eps, W or freq at a limit."""
 
@@ -263,7 +339,7 @@ def quiet():
 
 
 GENERATORS = (workload, trace, two_frames, offset, abrupt_end, overflow, mac_stall, quiet, threshold,
-              saturation, handover)
+              saturation, handover, queue, stall_end, full_lag)
 
 
 def write_hex(path, words, digits):
@@ -286,6 +362,8 @@ def write_case(case, directory):
         write_hex(directory / f"{case.name}.trace.hex", case.trace, 3)
     if case.taps:
         write_hex(directory / f"{case.name}.taps.hex", case.taps, 8)
+    if case.marks:
+        write_hex(directory / f"{case.name}.marks.hex", case.marks, 8)
     for suffix, words in case.extra.items():
         write_hex(directory / f"{case.name}.{suffix}.hex", words, 3)
 

@@ -72,13 +72,13 @@ def mac_words(frames, trace):
     return words
 
 
-def receive(afe_i, afe_q, cfg, aborts=()):
+def receive(afe_i, afe_q, cfg, aborts=(), lengths=None):
     # AFE_CFG.IQ_SWAP acts at the FIFO's read register, ahead of the detector
     # and the ring
     if cfg.iq_swap:
         afe_i, afe_q = afe_q, afe_i
 
-    descriptors = front_sequencer(detect(afe_i, afe_q), cfg, aborts)
+    descriptors = front_sequencer(detect(afe_i, afe_q), cfg, aborts, lengths)
     chip_count = len(afe_i) // 2
     finished = [desc for desc in descriptors if desc.complete and desc.end < chip_count]
     tags = chip_tags(finished)
