@@ -38,10 +38,12 @@ mac_monitor     compares every MAC byte with the expected list, drives
                 mac_ready and checks that mac_valid stays low in reset, does
                 not follow mac_ready within a cycle, and holds with its data
                 until the transfer
-reg_host        carries out register accesses and checks that reg_ack is one
-                cycle long, comes within 16 clk_reg cycles while clk_core
-                runs, never comes while the core is in reset or without a
-                request, and returns zero data for a write
+reg_host        carries out register accesses, dropping reg_req after the
+                reg_ack edge or, in one test, one edge later, and checks
+                that reg_ack is one cycle long, comes within 16 clk_reg
+                cycles while clk_core runs, never comes while the core is
+                in reset or without a request, and returns zero data for a
+                write
 ==============  ==============================================================
 
 The seed sets the phases of the three clocks and every random instant. Each
@@ -126,7 +128,11 @@ The last column gives the rows of the Design review document.
        through CAP_ADDR idle and during traffic, taps readable while training
        and equal to the model's final taps after the frame, TAP_SEL of TAPS
        and above, reg_irq against IRQ_EN, at most one chip every four cycles,
-       and LAG 16 losing the frame with STATUS.LAG_LATE.
+       and LAG 16 losing the frame with STATUS.LAG_LATE. With reg_req
+       dropped one edge after each reg_ack, reads of ID, LAG and SOFT_SHIFT
+       after a write of LAG return their own registers, and a SNAP write
+       copies CYCLES between its request and its reg_ack, so no write is
+       carried out twice.
      - S2
    * - ``test=abrupt_end``
      - Samples end with the frame's last chip and the frame still completes.

@@ -1284,6 +1284,24 @@ module eqrx_tb;
       expect_reg(read_write[k].addr, 16'hFFFF, read_write[k].reset, "value after the access tests");
     end
 
+    // a host that drops reg_req one edge after reg_ack; no access may start
+    // on that edge, so each read returns its own register and the SNAP write
+    // copies the counters once, before its reg_ack
+    u_reg.late_drop = 1'b1;
+    reg_write(LAG, 16'd287);
+    expect_reg(ID, 16'hFFFF, 16'hE512, "reg_req dropped one edge late: ID after a write of LAG");
+    expect_reg(LAG, 16'hFFFF, 16'd287, "reg_req dropped one edge late: LAG");
+    expect_reg(SOFT_SHIFT, 16'hFFFF, 16'd7, "reg_req dropped one edge late: SOFT_SHIFT");
+    requested = $realtime;
+    reg_write(SNAP, 16'h0001);
+    low = longint'((requested - core_release) / core_period) - 4;
+    high = longint'((u_reg.ack_time - core_release) / core_period) + 1;
+    read_counters(chips[0], cycles[0]);
+    check(cycles[0] >= low && cycles[0] <= high,
+          $sformatf("reg_req dropped one edge late: SNAP once, CYCLES %0d, expected %0d to %0d", cycles[0], low, high));
+    u_reg.late_drop = 1'b0;
+    reg_write(LAG, 16'd256);
+
     // counters while idle
     requested = $realtime;
     snapshot(chips[0], cycles[0]);

@@ -28,6 +28,9 @@ module reg_host (
   // clk_core stopped by the bench
   bit core_paused;
 
+  // reg_req dropped one edge after reg_ack instead of at once
+  bit late_drop;
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -41,6 +44,7 @@ module reg_host (
     last_edges = 0;
     ack_time = 0;
     core_paused = 1'b0;
+    late_drop = 1'b0;
   end
 
   task automatic fail(input string text);
@@ -125,6 +129,9 @@ module reg_host (
         reg_req <= 1'b0;
         return;
       end
+    end
+    if (late_drop) begin
+      @(posedge clk_reg);
     end
     @(negedge clk_reg);
     reg_req <= 1'b0;
