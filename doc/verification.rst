@@ -21,7 +21,7 @@ The cases are written by ``python3 model/gen_cases.py``. Each frame is sent
 through a three-path channel with a carrier offset, noise at 20 dB SNR and
 8-bit quantization, and the generator stops unless the model recovers every
 payload with no bit error. The model tests fail when a committed case differs
-from what the generator writes. The file formats and the seven cases are
+from what the generator writes. The file formats and the cases are
 described in the Testbench cases document.
 
 Testbench
@@ -81,7 +81,10 @@ The last column gives the rows of the Design review document.
    * - ``test=offset``
      - One frame with clk_afe 0.1% fast and again 0.1% slow, with afe_valid
        gaps between chips and one inside a chip, decoded bytes against the
-       model.
+       model. Two 8-byte frames with no gap at LAG 511, with clk_afe nominal
+       and 50 ppm slow, must both decode, with STATUS.FRAME_DONE alone (no
+       RING_OVF), although the reader meets each frame's pad chips while
+       chips arrive.
      - DR1, R3
    * - ``test=overflow``
      - LAG 448 and clk_afe 5% fast. The ring overflows in the payload, the
@@ -114,13 +117,21 @@ The last column gives the rows of the Design review document.
      - Two frames with the shortest preamble and no gap, 20 pilot periods
        without an SFD, then a good frame. Three frames decoded,
        STATUS.SFD_TIMEOUT and FRAME_DONE set, reg_irq raised by
-       IRQ_EN.SFD_TIMEOUT.
+       IRQ_EN.SFD_TIMEOUT. At CONFIRM 1, a 35-byte frame and four 1-byte
+       frames with the shortest preamble and no gap, which hold three
+       descriptors at once at LAG 256 and four at LAG 511. At both LAGs all
+       five frames decode, FRAMES counts five, and STATUS reads FRAME_DONE
+       alone (no LAG_LATE).
      - DR3, R2, S3
    * - ``test=mac_stall``
      - mac_ready low one bank (4,096 cycles) past the limit ends the frame
        with the terminating byte and STATUS.OUT_OVR. Low for exactly 7,783
        cycles across a bank boundary, and across a frame end with the next
-       frame right behind it, loses nothing.
+       frame right behind it, loses nothing. The same holds when a 64-byte
+       frame is followed with no gap by three 40-byte frames of two banks
+       each, at CONFIRM 1 and LAG 113, and mac_ready falls 444 cycles before
+       the reader takes the first frame's last chip: all four frames decode,
+       FRAMES counts four, and STATUS reads FRAME_DONE alone (no OUT_OVR).
      - DR4
    * - ``test=regs``
      - Reset values, read-write patterns, the stored 1 for a written 0,

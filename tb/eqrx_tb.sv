@@ -134,6 +134,7 @@ module eqrx_tb;
   logic [9:0] trace_words [8192];
   logic [9:0] frame_words [4096];
   logic [31:0] tap_words [TAPS];
+  logic [31:0] marks [2];
   int stim_words;
   int mac_count;
   int trace_count;
@@ -353,6 +354,12 @@ module eqrx_tb;
     if (name == "trace" || name == "saturation") begin
       $readmemh({base, ".taps.hex"}, tap_words);
     end
+    if (name == "queue") begin
+      $readmemh({base, ".marks.hex"}, marks, 0, 0);
+    end
+    if (name == "stall_end") begin
+      $readmemh({base, ".marks.hex"}, marks, 0, 1);
+    end
     $display("case %s: %0d stimulus words, %0d MAC words, %0d trace words, FRAME_BYTES %0d",
              name, stim_words, mac_count, trace_count, head[3]);
   endtask
@@ -378,6 +385,19 @@ module eqrx_tb;
       u_mac.expect_word(trace_words[k]);
     end
   endtask
+
+  // length of the case's second frame, from its expected MAC words
+  function automatic int second_frame_bytes();
+    int ends;
+    int count;
+    ends = 0;
+    count = 0;
+    for (int k = 0; k < mac_count && ends < 2; k++) begin
+      count += int'(ends == 1);
+      ends += int'(mac_words[k][8]);
+    end
+    return count;
+  endfunction
 
   task automatic expect_frame();
     for (int k = 0; k < int'(head[3]); k++) begin
@@ -698,6 +718,25 @@ module eqrx_tb;
     play_case(30000, "clk_afe 0.1% slow with afe_valid gaps");
     check_frames(frames_expected, "offset slow");
     check_status(16'(1 << FRAME_DONE), "offset slow");
+
+    full_lag(0);
+    full_lag(-50);
+  endtask
+
+  // two 8-byte frames back to back at LAG 511, and LAG + 64 chips after
+  // them, so the reader meets each frame's pad chips while chips still
+  // arrive; a clk_afe that is not fast must never fill the ring
+  task automatic full_lag(input int ppm);
+    string label;
+    label = $sformatf("LAG 511, frames back to back, clk_afe %0d ppm", ppm);
+    load_case("full_lag");
+    configure(head[9][15:0]);
+    set_afe_offset(ppm);
+    u_mac.clear();
+    expect_mac();
+    play_case(30000, label);
+    check_frames(frames_expected, label);
+    check_status(16'(1 << FRAME_DONE), label);
   endtask
 
   task automatic run_overflow();
@@ -1016,6 +1055,28 @@ module eqrx_tb;
     check_irq(1'b0, 6, "two_frames: reg_irq after STATUS is cleared");
     reg_write(IRQ_EN, 16'h0000);
     handover();
+    load_case("queue");
+    queue_depth(int'(head[4]));
+    queue_depth(511);
+  endtask
+
+  // a 35-byte frame and four 1-byte frames back to back at CONFIRM 1; the
+  // third frame is confirmed while the reader is still in the first, so
+  // three descriptors are held at LAG 256 and four at LAG 511
+  task automatic queue_depth(input int lag);
+    string label;
+    label = $sformatf("five frames back to back at LAG %0d", lag);
+    configure(head[9][15:0]);
+    reg_write(LAG, 16'(lag));
+    u_mac.clear();
+    expect_mac();
+    start_stimulus();
+    wait (u_afe.position >= int'(marks[0]));
+    reg_write(FRAME_BYTES, 16'(second_frame_bytes()));
+    wait (u_afe.position == stim_words);
+    wait_mac(30000, label);
+    check_frames(frames_expected, label);
+    check_status(16'(1 << FRAME_DONE), label);
   endtask
 
   // a decoded frame and a traced one right after it; CTRL.TRACE is set half
@@ -1118,6 +1179,31 @@ module eqrx_tb;
     check(u_mac.terminations == 0, "mac_ready low across a frame end: no terminating byte");
     check_frames(2 * frames_expected, "mac_ready low across a frame end");
     check_status(16'(1 << FRAME_DONE), "mac_stall");
+
+    short_frames_stall();
+  endtask
+
+  // a 64-byte frame in three banks, then three 40-byte frames of two banks
+  // each with no gap, and mac_ready low for the limit from 444 cycles before
+  // the reader takes the first frame's last chip
+  task automatic short_frames_stall();
+    string label;
+    label = "mac_ready low at the limit across a frame end, shorter frames behind it";
+    load_case("stall_end");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    start_stimulus();
+    wait (u_afe.position >= int'(marks[0]));
+    reg_write(FRAME_BYTES, 16'(second_frame_bytes()));
+    wait (u_afe.position >= int'(marks[1]));
+    $display("%s: mac_ready low for %0d cycles from byte %0d", label, STALL_LIMIT, u_mac.received);
+    u_mac.stall(STALL_LIMIT);
+    wait (u_afe.position == stim_words);
+    wait_mac(40000, label);
+    check(u_mac.terminations == 0, {label, ": no terminating byte"});
+    check_frames(frames_expected, label);
+    check_status(16'(1 << FRAME_DONE), label);
   endtask
 
   task automatic run_abrupt_end();
