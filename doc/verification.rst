@@ -128,10 +128,11 @@ The last column gives the rows of the Design review document.
        with the terminating byte and STATUS.OUT_OVR. Low for exactly 7,783
        cycles across a bank boundary, and across a frame end with the next
        frame right behind it, loses nothing. The same holds when a 64-byte
-       frame is followed with no gap by three 40-byte frames of two banks
-       each, at CONFIRM 1 and LAG 113, and mac_ready falls 444 cycles before
-       the reader takes the first frame's last chip: all four frames decode,
-       FRAMES counts four, and STATUS reads FRAME_DONE alone (no OUT_OVR).
+       frame is followed with no gap by three 40-byte frames of less than
+       two banks each, at CONFIRM 1 and LAG 113, and mac_ready falls 444
+       cycles before the reader takes the first frame's last chip: all four
+       frames decode, FRAMES counts four, and STATUS reads FRAME_DONE alone
+       (no OUT_OVR).
      - DR4
    * - ``test=regs``
      - Reset values, read-write patterns, the stored 1 for a written 0,

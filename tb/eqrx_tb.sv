@@ -1183,9 +1183,9 @@ module eqrx_tb;
     short_frames_stall();
   endtask
 
-  // a 64-byte frame in three banks, then three 40-byte frames of two banks
-  // each with no gap, and mac_ready low for the limit from 444 cycles before
-  // the reader takes the first frame's last chip
+  // a 64-byte frame, then three 40-byte frames of less than two banks each
+  // with no gap, and mac_ready low for the limit from 444 cycles before the
+  // reader takes the first frame's last chip
   task automatic short_frames_stall();
     string label;
     label = "mac_ready low at the limit across a frame end, shorter frames behind it";
