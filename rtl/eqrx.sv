@@ -505,16 +505,17 @@ module eqrx #(
   logic [1:0]  dec_bank;
   logic [7:0]  dec_addr;
   logic [63:0] dec_word;
+  logic        dec_next;
+  logic [1:0]  dec_next_bank;
   logic        job_push;
   logic        job_final;
   logic        job_term;
-  logic [1:0]  job_bank;
+  logic [10:0] job_pos;
   logic [5:0]  job_state;
   logic [7:0]  job_top;
   logic        job_prev;
-  logic [3:0]  job_mask;
-  logic [2:0]  job_free;
-  logic [3:0]  bank_release;
+  logic [4:0]  job_free;
+  logic [10:0] free_pos;
   logic        viterbi_busy;
 
   viterbi u_viterbi (
@@ -531,16 +532,17 @@ module eqrx #(
     .dec_bank        (dec_bank),
     .dec_addr        (dec_addr),
     .dec_word        (dec_word),
+    .dec_next        (dec_next),
+    .dec_next_bank   (dec_next_bank),
     .job_push        (job_push),
     .job_final       (job_final),
     .job_term        (job_term),
-    .job_bank        (job_bank),
+    .job_pos         (job_pos),
     .job_state       (job_state),
     .job_top         (job_top),
     .job_prev        (job_prev),
-    .job_mask        (job_mask),
     .job_free        (job_free),
-    .bank_release    (bank_release),
+    .free_pos        (free_pos),
     .evt_out_overrun (evt_out_overrun),
     .busy            (viterbi_busy)
   );
@@ -572,29 +574,30 @@ module eqrx #(
   logic        traceback_busy;
 
   traceback u_traceback (
-    .clk          (clk_core),
-    .rst_n        (traceback_rst_n),
-    .scan_en      (scan_en),
-    .job_push     (job_push),
-    .job_final    (job_final),
-    .job_term     (job_term),
-    .job_bank     (job_bank),
-    .job_state    (job_state),
-    .job_top      (job_top),
-    .job_prev     (job_prev),
-    .job_mask     (job_mask),
-    .job_free     (job_free),
-    .bank_release (bank_release),
-    .rd_valid     (survivor_rd_valid),
-    .rd_bank      (survivor_rd_bank),
-    .rd_addr      (survivor_rd_addr),
-    .rd_data      (survivor_rd_data),
-    .byte_valid   (byte_valid),
-    .byte_data    (byte_data),
-    .byte_last    (byte_last),
-    .byte_error   (byte_error),
-    .byte_ready   (byte_ready),
-    .busy         (traceback_busy)
+    .clk           (clk_core),
+    .rst_n         (traceback_rst_n),
+    .scan_en       (scan_en),
+    .job_push      (job_push),
+    .job_final     (job_final),
+    .job_term      (job_term),
+    .job_pos       (job_pos),
+    .job_state     (job_state),
+    .job_top       (job_top),
+    .job_prev      (job_prev),
+    .job_free      (job_free),
+    .free_pos      (free_pos),
+    .dec_next      (dec_next),
+    .dec_next_bank (dec_next_bank),
+    .rd_valid      (survivor_rd_valid),
+    .rd_bank       (survivor_rd_bank),
+    .rd_addr       (survivor_rd_addr),
+    .rd_data       (survivor_rd_data),
+    .byte_valid    (byte_valid),
+    .byte_data     (byte_data),
+    .byte_last     (byte_last),
+    .byte_error    (byte_error),
+    .byte_ready    (byte_ready),
+    .busy          (traceback_busy)
   );
 
   mac_out u_mac_out (

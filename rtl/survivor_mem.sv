@@ -64,7 +64,7 @@ module survivor_mem (
       enable    <= 4'b0000;
       read_done <= 4'b0000;
     end else begin
-      a_bank_apart : assert (!(wr_valid && rd_valid && wr_bank == rd_bank));
+      a_read_yields : assert (!(wr_valid && rd_valid && wr_bank == rd_bank));
       enable    <= access;
       read_done <= enable & ~write;
     end

@@ -14,17 +14,18 @@ module viterbi (
   output logic [1:0]  dec_bank,
   output logic [7:0]  dec_addr,
   output logic [63:0] dec_word,
+  output logic        dec_next,
+  output logic [1:0]  dec_next_bank,
 
   output logic        job_push,
   output logic        job_final,
   output logic        job_term,
-  output logic [1:0]  job_bank,
+  output logic [10:0] job_pos,
   output logic [5:0]  job_state,
   output logic [7:0]  job_top,
   output logic        job_prev,
-  output logic [3:0]  job_mask,
-  input  logic [2:0]  job_free,
-  input  logic [3:0]  bank_release,
+  input  logic [4:0]  job_free,
+  input  logic [10:0] free_pos,
 
   output logic        evt_out_overrun,
   output logic        busy
@@ -363,7 +364,7 @@ module viterbi (
     end
   end
 
-  // frame and bank bookkeeping at the end of each step
+  // frame bookkeeping at the end of each step
   typedef enum logic [1:0] {
     FRAME_IDLE,
     FRAME_OPEN,
@@ -371,34 +372,29 @@ module viterbi (
   } frame_state_t;
 
   frame_state_t frame_state;
-  logic [1:0]   bank;
+  logic [10:0]  write_pos;
   logic [7:0]   addr;
-  logic         first_bank;
-  logic [3:0]   held;
-  logic [1:0]   ring_next;
-  logic [3:0]   busy_banks;
+  logic         first_block;
 
   logic       step_end;
   logic       in_frame;
-  logic [1:0] step_bank;
   logic [7:0] step_addr;
-  logic       step_first_bank;
-  logic [3:0] step_held;
+  logic       step_first_block;
   logic       entering;
+  logic       ring_full;
   logic       overrun;
   logic       write;
-  logic [3:0] held_entered;
 
-  assign step_end        = acs_valid && acs_end;
-  assign in_frame        = acs_first || frame_state == FRAME_OPEN;
-  assign step_bank       = acs_first ? ring_next : bank;
-  assign step_addr       = acs_first ? 8'd0 : addr;
-  assign step_first_bank = acs_first || first_bank;
-  assign step_held       = acs_first ? 4'b0000 : held;
-  assign entering        = step_addr == 8'd0;
-  assign overrun         = in_frame && entering && (busy_banks[step_bank] || job_free < 3'd2);
-  assign write           = in_frame && !overrun;
-  assign held_entered    = entering ? step_held | (4'b0001 << step_bank) : step_held;
+  // The ring is full when the next word would land on the oldest word that
+  // the traceback still holds (write_pos = free_pos + 1024).
+  assign step_end         = acs_valid && acs_end;
+  assign in_frame         = acs_first || frame_state == FRAME_OPEN;
+  assign step_addr        = acs_first ? 8'd0 : addr;
+  assign step_first_block = acs_first || first_block;
+  assign entering         = step_addr == 8'd0;
+  assign ring_full        = write_pos[9:0] == free_pos[9:0] && write_pos[10] != free_pos[10];
+  assign overrun          = in_frame && (ring_full || (entering && job_free < 5'd2));
+  assign write            = in_frame && !overrun;
 
   // abort markers wait until every step before them has been booked
   logic marker_pending;
@@ -409,10 +405,8 @@ module viterbi (
   logic       pend_wait;
   logic       pend_final;
   logic       pend_term;
-  logic [1:0] pend_bank;
   logic [7:0] pend_top;
   logic       pend_prev;
-  logic [3:0] pend_mask;
 
   assign quiet     = !symbol_take && !run && !acs_valid && !pick_valid && !half_valid &&
                      !top_valid && !best_done && !pend_valid;
@@ -421,12 +415,9 @@ module viterbi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state     <= FRAME_IDLE;
-      bank            <= 2'd0;
+      write_pos       <= 11'd0;
       addr            <= 8'd0;
-      first_bank      <= 1'b0;
-      held            <= 4'b0000;
-      ring_next       <= 2'd0;
-      busy_banks      <= 4'b0000;
+      first_block     <= 1'b0;
       marker_pending  <= 1'b0;
       dec_valid       <= 1'b0;
       dec_bank        <= 2'd0;
@@ -436,19 +427,12 @@ module viterbi (
       pend_wait       <= 1'b0;
       pend_final      <= 1'b0;
       pend_term       <= 1'b0;
-      pend_bank       <= 2'd0;
       pend_top        <= 8'd0;
       pend_prev       <= 1'b0;
-      pend_mask       <= 4'b0000;
     end else begin
       a_marker_order : assert (!(symbol_take && marker_pending));
       dec_valid       <= step_end && write;
       evt_out_overrun <= step_end && overrun;
-
-      busy_banks <= busy_banks & ~bank_release;
-      if (step_end && write && entering) begin
-        busy_banks[step_bank] <= 1'b1;
-      end
 
       if (job_push) begin
         pend_valid <= 1'b0;
@@ -461,56 +445,37 @@ module viterbi (
       end
 
       if (step_end) begin
-        dec_bank <= step_bank;
-        dec_addr <= step_addr;
+        dec_bank <= write_pos[9:8];
+        dec_addr <= write_pos[7:0];
 
         if (write) begin
           frame_state <= FRAME_OPEN;
-          if (entering) begin
-            ring_next <= step_bank + 2'd1;
-          end
+          write_pos   <= write_pos + 11'd1;
 
           if (acs_last) begin
             frame_state <= FRAME_IDLE;
-            held        <= 4'b0000;
             pend_valid  <= 1'b1;
             pend_wait   <= 1'b1;
             pend_final  <= 1'b1;
             pend_term   <= 1'b0;
-            pend_bank   <= step_bank;
             pend_top    <= step_addr;
-            pend_prev   <= !step_first_bank;
-            pend_mask   <= 4'b0000;
-          end else if (step_addr == 8'd255) begin
-            bank       <= step_bank + 2'd1;
-            addr       <= 8'd0;
-            first_bank <= 1'b0;
-            held       <= held_entered;
-            if (!step_first_bank) begin
-              held       <= held_entered & ~(4'b0001 << (step_bank - 2'd1));
+            pend_prev   <= !step_first_block;
+          end else begin
+            addr        <= step_addr + 8'd1;
+            first_block <= step_first_block && step_addr != 8'd255;
+            if (step_addr == 8'd255 && !step_first_block) begin
               pend_valid <= 1'b1;
               pend_wait  <= 1'b1;
               pend_final <= 1'b0;
               pend_term  <= 1'b0;
-              pend_bank  <= step_bank;
-              pend_top   <= 8'd255;
-              pend_prev  <= 1'b1;
-              pend_mask  <= 4'b0000;
             end
-          end else begin
-            bank       <= step_bank;
-            addr       <= step_addr + 8'd1;
-            first_bank <= step_first_bank;
-            held       <= held_entered;
           end
         end else if (overrun) begin
           frame_state <= acs_last ? FRAME_IDLE : FRAME_DROP;
-          held        <= 4'b0000;
           pend_valid  <= 1'b1;
           pend_wait   <= 1'b1;
           pend_final  <= 1'b0;
           pend_term   <= 1'b1;
-          pend_mask   <= step_held;
         end else if (acs_last) begin
           frame_state <= FRAME_IDLE;
         end
@@ -518,26 +483,30 @@ module viterbi (
 
       if (marker_go) begin
         frame_state <= FRAME_IDLE;
-        held        <= 4'b0000;
         if (frame_state != FRAME_DROP) begin
           pend_valid <= 1'b1;
           pend_wait  <= 1'b0;
           pend_final <= 1'b0;
           pend_term  <= 1'b1;
-          pend_mask  <= frame_state == FRAME_OPEN ? held : 4'b0000;
         end
       end
     end
   end
 
+  // A job is pushed after the write of its last step, so write_pos is the
+  // position after that step, and for a termination the position after the
+  // frame's last written step.
   assign job_push  = pend_valid && (!pend_wait || best_done);
   assign job_final = pend_final;
   assign job_term  = pend_term;
-  assign job_bank  = pend_bank;
+  assign job_pos   = write_pos;
   assign job_state = best_state;
   assign job_top   = pend_top;
   assign job_prev  = pend_prev;
-  assign job_mask  = pend_mask;
+
+  // the traceback leaves the next cycle free on the bank that this step writes
+  assign dec_next      = step_end;
+  assign dec_next_bank = write_pos[9:8];
 
   assign busy = frame_state != FRAME_IDLE || marker_pending || !quiet;
 
