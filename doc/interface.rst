@@ -106,33 +106,47 @@ aborted after it entered DATA ends with one extra byte 0x00 with mac_last = 1
 and mac_error = 1. The bytes before it are valid decoded bytes.
 
 The decoder does not wait for the MAC. With mac_ready low the output FIFO,
-the reversal buffer and the survivor ring fill. mac_ready may stay low for up
-to 7,783 core cycles at any moment without loss, which is 58.4 us at 133 MHz
-and 51.9 us at 150 MHz. Past that limit the rest of the frame is dropped,
+the reversal buffer, the survivor ring and the traceback's job queue fill.
+mac_ready may stay low for up to 10,220 core cycles at any moment without
+loss, whatever the lengths of the frames, which is 76.6 us at 133 MHz and
+68.1 us at 150 MHz. Past that limit the rest of the frame is dropped,
 STATUS.OUT_OVR is set, and the frame ends with the terminating byte after the
 bytes that were already decoded.
 
 The limit follows from the decoder's structure and is the same number of
-cycles in both grades. One trellis step takes 16 cycles, so a bank of 256
-steps takes P = 4,096 cycles, and the traceback makes one read per cycle:
+cycles in both grades. One trellis step takes 16 cycles, so a block of 256
+steps takes P = 4,096 cycles. The traceback makes one read per cycle, except
+that a read waits in a cycle in which the decoder writes the same bank. The
+decoder writes one word per step, so n reads take at most n + n/16 + 1
+cycles.
 
 * The output FIFO holds 31 data bytes and keeps its last entry for the
   terminating byte. The reversal buffer holds one traceback pass (32 bytes).
-* The pass that starts when bank c fills frees bank c-1, which the writer
-  needs again when it enters bank c+3. The worst moment for the stall to begin
-  is just after a pass has filled the reversal buffer with the FIFO empty.
-  Within a frame this gives 3P - 773 = 11,515 cycles. The 773 cycles are the
-  512 reads of that pass, the 256 output reads of the blocked pass and 5
-  cycles of pipeline and handshake.
-* At a frame's end the next frame starts at the bank after the last one, so it
-  re-enters the last-but-two bank one P after its own start. The limit is then
-  2P + 16 top + G - 773, where top (at least 5) is the address of the frame's
-  last step in its last bank and G (at least 284 cycles with CONFIRM = 1) the
-  gap from its last symbol to the next frame's first symbol. The worst case is
-  7,783 cycles.
+  The worst moment for the stall to begin is just after a pass has filled the
+  reversal buffer with the FIFO empty.
+* The pass that starts when block c fills frees block c-1, which the writer
+  needs again when it reaches the start of block c+3, 1,024 words later. The
+  writer advances one word per step, and frames that follow only delay it,
+  so this holds across frame ends for any frame lengths. It gives
+  3P - 823 = 11,465 cycles. The 823 cycles are 545 for the 512 reads of the
+  pass that filled the buffer, 273 for the 256 output reads of the blocked
+  pass and 5 of pipeline and handshake. The first of two final passes frees
+  the block before the last in the same way, and a frame's last pass holds
+  only its last block.
+* Each frame end adds a job to the traceback's queue of 16, and a frame's
+  first step needs two free entries. One-byte frames with the shortest
+  preamble (184 chips at CONFIRM = 1) start every 736 cycles, faster than
+  jobs come in any other way, and their jobs wait behind the blocked one. The
+  16th of these frames to start after the stall's start, counting one under
+  way, finds the queue full unless the blocked job has ended. A frame under
+  way began at most 240 cycles before the stall. The blocked job needs at
+  most 580 cycles after the stall: 273 for the 256 output reads of a final
+  traceback's first pass, 32 to move its bytes to the FIFO, 265 for the 248
+  reads of the second pass and 10 of pipeline and handshake. This gives
+  15 x 736 - 240 - 580 = 10,220 cycles, the limit above.
 
-A stall that begins elsewhere in a frame can last longer without loss (up to
-15,579 cycles), so only the limit above is guaranteed.
+A stall that begins at another moment can last longer without loss (up to
+15,579 cycles within a frame), so only the limit above is guaranteed.
 
 Trace mode
 ~~~~~~~~~~

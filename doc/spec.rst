@@ -443,19 +443,39 @@ state 0 starts at 0 and every other state at -128.
 Survivor banks and traceback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame's steps are written to the four survivor banks as a ring, one bank per
-256 steps (word address = step mod 256). Each frame starts at the bank after
-the previous frame's last bank, so the ring runs on across frames.
+The four survivor banks form one ring of 1,024 words, addressed by a 10-bit
+position whose upper two bits select the bank and whose lower eight bits the
+word. Each step's survivor word is written at the position after the previous
+step's, and a frame's first step follows the previous frame's last step, so
+frames are packed into the ring whatever their lengths.
 
-When bank b of a frame fills and is not the frame's last, the traceback starts
-at the state with the largest metric at the bank's last step (found by a scan
-from state 0 that moves only on a strictly larger metric), traces back through
-bank b, and then through bank b-1 of the same frame, producing its 256 decoded
-bits. The frame's first bank produces nothing when it fills. At the frame's last step the traceback starts
-at state 0 (the tail forces it), traces back through the last bank and the one
-before it if that has not been decoded, and produces every remaining bit. A
+The traceback works on blocks of 256 steps counted from the frame's first
+step. When block b of a frame fills and is not the frame's last, the
+traceback starts at the state with the largest metric at the block's last step
+(found by a scan from state 0 that moves only on a strictly larger metric),
+traces back through block b, and then through block b-1 of the same frame,
+producing its 256 decoded bits. The frame's first block produces nothing when
+it fills. At the frame's last step the traceback starts at state 0 (the tail
+forces it), traces back through the last block and the one before it if that
+has not been decoded, and produces every remaining bit. When the block before
+the last is still undecoded, a first pass decodes it and a second pass from
+the last step decodes the rest, because the reversal buffer holds one block. A
 step's decoded bit is bit 5 of its state. Bits of the six tail steps are
-dropped. The traceback never reads a bank that is being written.
+dropped.
+
+A traceback read may fall on the bank that the decoder writes in the same
+cycle. The write takes the bank, and the read waits one cycle.
+
+Words are released through a free pointer, an 11-bit position (the 10-bit
+position and a wrap bit) below which every word has been released. A block
+pass, and the first of two final passes, releases up to the start of the block
+that it converged on. The last pass of a frame and a termination (section
+Aborted frames) release up to the frame's last written step plus one. The
+traceback completes its jobs in order. Its queue holds 16 jobs, one entry for
+each filled block after a frame's first, each frame end and each termination.
+The decoder overruns at a step whose position would reach the free pointer
+plus 1,024, and at the first step of a block when fewer than two entries are
+free, so that a termination always finds one.
 
 Tracing back from state s' at step k, the predecessor at step k-1 is
 {s'[4:0], D_k[s']}.
@@ -467,9 +487,12 @@ Output flow control
 ~~~~~~~~~~~~~~~~~~~
 
 The decoder never stalls the receive path. The output FIFO, the reversal
-buffer and the bank ring absorb mac_ready low for a bounded time, given with
-its derivation in the interface description. Beyond it the rest of the frame
-is dropped, STATUS.OUT_OVR is set, and the frame ends with a terminating byte.
+buffer, the survivor ring and the traceback's job queue absorb mac_ready low
+for a bounded time, given with its derivation in the interface description.
+Beyond it the decoder overruns (section Survivor banks and traceback). The
+rest of the frame is dropped, STATUS.OUT_OVR is set, and the frame ends with a
+terminating byte. The terminations of frames that overrun one after another
+share one queue entry, which counts their terminating bytes.
 
 Aborted frames
 ~~~~~~~~~~~~~~
