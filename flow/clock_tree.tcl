@@ -29,9 +29,9 @@ set ::clock_wire_cap 0.000181
 set ::clock_trunk_buffer sg13g2_buf_16
 set ::clock_repeater_distance 900.0
 
-# A branch whose centre stands further from the trunk than the layout's stub
-# limit keeps its driver at the centre, fed by a tap buffer on the trunk.
-# Driven from the trunk, the 2:1 outline's survivor rows reached 179 ps of
+# A branch with a load further from the trunk than the layout's stub limit
+# keeps its driver at its centre, fed by a tap buffer on the trunk. Driven
+# from the trunk, the 2:1 outline's survivor rows reached 179 ps of
 # transition at slow across about 1,000 um of stub and row.
 set ::clock_stub_limit [expr {[info exists ::env(CLOCK_STUB_LIMIT)] ? $::env(CLOCK_STUB_LIMIT) : 0.0}]
 
@@ -423,12 +423,19 @@ for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
     # 128 to 104 ps at slow, and the tree's latest arrival by 90 ps).
     set driver [[lindex $point 0] getInst]
     lassign [clamp_to_core [lindex $point 1] $channel_middle] tap_x tap_y
-    set stub [expr {abs([lindex $point 2] - $channel_middle)}]
-    if {$::clock_stub_limit > 0.0 && $stub > $::clock_stub_limit} {
-      set far [list [list [lindex $point 0] [lindex $point 1] [lindex $point 2] 0 1]]
-      set tap [add_buffer branch [buffer_for $tap_x $tap_y $far $::clock_upper_load] $tap_x $tap_y $far]
+    set reach 0.0
+    foreach load [[[$driver findITerm X] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [location_of $load] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $tap_x) + abs($load_y - $tap_y))}]
+      }
+    }
+    if {$::clock_stub_limit > 0.0 && $reach > $::clock_stub_limit} {
+      set stub [list [list [lindex $point 0] [lindex $point 1] [lindex $point 2] 0 1]]
+      set tap [add_buffer branch [buffer_for $tap_x $tap_y $stub $::clock_upper_load] $tap_x $tap_y $stub]
       lappend items [list [$tap findITerm A] $tap_x $tap_y 0 1]
-      utl::info FLW 928 [format "clk_core branch %s: %.0f um from the trunk, fed by a tap buffer" $name $stub]
+      utl::info FLW 928 [format "clk_core branch %s reaches %.0f um from the trunk: driver kept at (%.0f, %.0f) behind a tap buffer" \
+        $name $reach [lindex $point 1] [lindex $point 2]]
     } else {
       $driver setLocation [expr {round($tap_x * $::microns)}] [expr {round($tap_y * $::microns)}]
       lappend items [list [lindex $point 0] [lindex $point 1] $channel_middle 0 1]

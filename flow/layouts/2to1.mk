@@ -23,9 +23,9 @@ export PLACE_REPAIR_PASSES = 3
 # whose tree was balanced on the strip's table
 export CLOCK_WIRE_TABLE = $(flow)/layouts/2to1_clock_wire.tsv
 
-# branches further than this from the trunk (um) keep their driver at their
-# centre, behind a tap buffer on the trunk (flow/clock_tree.tcl)
-export CLOCK_STUB_LIMIT = 300
+# branches with a load further than this from the trunk (um) keep their
+# driver at their centre, behind a tap buffer on the trunk
+export CLOCK_STUB_LIMIT = 700
 
 # grades signed off on this layout, and the modes of the clock slew check
 export LAYOUT_GRADES = 150

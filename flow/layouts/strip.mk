@@ -1,5 +1,6 @@
-# The 4:1 strip of releases 1.0 to 1.3, as taped out. Metal-only changes are
-# mapped onto its routed database, so nothing here may change.
+# The 4:1 strip of releases 1.0 to 1.4. Metal-only changes are mapped onto
+# the routed database of a released layout, so a change here makes a new
+# full-layer layout.
 
 # Outline, fixed at RTL freeze from 52% utilization of the frozen netlist
 # (doc/floorplan.rst) and set on the site grid so that a later netlist
