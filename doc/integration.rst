@@ -470,8 +470,9 @@ interface description, section Register port.
 
 The MAC link is a valid and ready transfer in clk_core. mac_valid does not
 depend on mac_ready within a cycle, and the decoder does not wait for the
-MAC. mac_ready may stay low for up to 7,783 core cycles (58.4 us at
-133 MHz, 51.9 us at 150 MHz) without loss. The derivation of that limit and the framing of decoded bytes, aborted
+MAC. mac_ready may stay low for up to 8,600 core cycles (64.5 us at
+133 MHz, 57.3 us at 150 MHz) without loss, whatever the lengths of the
+frames. The derivation of that limit and the framing of decoded bytes, aborted
 frames and trace records are in the Oban-EQRX interface description, section
 MAC link.
 

@@ -107,9 +107,9 @@ and mac_error = 1. The bytes before it are valid decoded bytes.
 
 The decoder does not wait for the MAC. With mac_ready low the output FIFO,
 the reversal buffer, the survivor ring and the traceback's job queue fill.
-mac_ready may stay low for up to 10,220 core cycles at any moment without
-loss, whatever the lengths of the frames, which is 76.6 us at 133 MHz and
-68.1 us at 150 MHz. Past that limit the rest of the frame is dropped,
+mac_ready may stay low for up to 8,600 core cycles at any moment without
+loss, whatever the lengths of the frames, which is 64.5 us at 133 MHz and
+57.3 us at 150 MHz. Past that limit the rest of the frame is dropped,
 STATUS.OUT_OVR is set, and the frame ends with the terminating byte after the
 bytes that were already decoded.
 
@@ -133,17 +133,22 @@ cycles.
   pass and 5 of pipeline and handshake. The first of two final passes frees
   the block before the last in the same way, and a frame's last pass holds
   only its last block.
-* Each frame end adds a job to the traceback's queue of 16, and a frame's
-  first step needs two free entries. One-byte frames with the shortest
-  preamble (184 chips at CONFIRM = 1) start every 736 cycles, faster than
-  jobs come in any other way, and their jobs wait behind the blocked one. The
-  16th of these frames to start after the stall's start, counting one under
-  way, finds the queue full unless the blocked job has ended. A frame under
+* Each frame end adds a job to the traceback's queue of 16, which the job in
+  progress has already left, and a frame's first step needs two free
+  entries. One-byte frames with the shortest preamble (184 chips at
+  CONFIRM = 1) bring jobs faster than anything else, and their jobs wait
+  behind the blocked one. They arrive every 736 cycles, but while the fill
+  stands above LAG (a fast AFE clock's carried excess, or LAG lowered) the
+  reader skips the 31 chips of each gap, and such a frame then takes only
+  153 reads and 4 pad chips, 628 cycles. The 16th of these frames to start
+  after the stall's start, counting one under way, finds fewer than two
+  entries free unless the blocked job has ended. A frame under
   way began at most 240 cycles before the stall. The blocked job needs at
   most 580 cycles after the stall: 273 for the 256 output reads of a final
   traceback's first pass, 32 to move its bytes to the FIFO, 265 for the 248
   reads of the second pass and 10 of pipeline and handshake. This gives
-  15 x 736 - 240 - 580 = 10,220 cycles, the limit above.
+  15 x 628 - 240 - 580 = 8,600 cycles, the limit above, and
+  15 x 736 - 240 - 580 = 10,220 cycles while the fill stays at LAG.
 
 A stall that begins at another moment can last longer without loss (up to
 15,579 cycles within a frame), so only the limit above is guaranteed.
@@ -219,7 +224,8 @@ Address  Name         Access  Reset    Fields
 0x02     STATUS       RW1C    0x0000   sticky events, see below
 0x03     IRQ_EN       RW      0x0000   [7:0] one enable for each STATUS bit
 0x04     FRAME_BYTES  RW      64       [11:0] payload bytes, 1 to 4095
-0x05     LAG          RW      256      [8:0] ring read lag in chips
+0x05     LAG          RW      256      [8:0] ring read lag in chips, above
+                                       509 taken as 509
 0x06     DETECT       RW      0x1028   [3:0] THRESH, [6:4] CONFIRM (1 to 7),
                                        [12:8] SFD_TIMEOUT in periods (1 to 31)
 0x07     LOOP         RW      0x5339   [3:0] KP, [7:4] KI, [11:8] MU_TRAIN,

@@ -155,7 +155,8 @@ arrives with four queued is dropped with STATUS.LAG_LATE.
 
 An AFE reset seen in the core (see Resets) returns the front sequencer to
 SEARCH. In SFD it cancels the descriptor, and in COUNT it marks the descriptor
-aborted (STATUS.AFE_ABORT).
+aborted (STATUS.AFE_ABORT). A cancelled or aborted descriptor leaves the queue
+at once, so it holds no entry against the frames that follow.
 
 Shortest preamble and gap
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +209,11 @@ that a tagged output needs. The pads of each frame are taken back as they are
 inserted, so with the AFE clock nominal or slow the fill never exceeds LAG by
 more than a chip or two, at any LAG.
 
+A LAG above 509 acts as 509. Chips reach the ring through the FIFO's pointer
+crossing, which moves each arrival by up to a cycle against the reader's
+slots, so with a nominal AFE clock the fill can stand two chips above LAG
+before a read, and 512 would leave no room for them.
+
 LAG must exceed the acquisition latency, about 32 x (CONFIRM + 1) + 8 chips, or
 the reader passes a frame's start before its descriptor arrives. The
 descriptor reaches the capture unit when the live side is 32 x CONFIRM + 2
@@ -234,7 +240,7 @@ chip s - LEAD_CHIPS, or none when that is negative. The shortest preamble
 gives G = 32, and every further pilot period adds 32. In a train at that gap
 the fill returns to LAG before every frame of up to
 (32 - LEAD_CHIPS - PAD_CHIPS)/f - LEAD_CHIPS - PAD_CHIPS chips, about 270,000
-chips at 100 ppm and 27,000 at 0.1%, for LAG up to 484. Above that LAG the
+chips at 100 ppm and 27,000 at 0.1%, for LAG up to 485. Above that LAG the
 single-frame limit is the smaller. Each longer frame in such a train adds
 f (L + LEAD_CHIPS) + (1 + f) PAD_CHIPS - (32 - LEAD_CHIPS) chips to the excess
 carried into the next frame, and the ring overflows when the carried excess
@@ -492,7 +498,9 @@ for a bounded time, given with its derivation in the interface description.
 Beyond it the decoder overruns (section Survivor banks and traceback). The
 rest of the frame is dropped, STATUS.OUT_OVR is set, and the frame ends with a
 terminating byte. The terminations of frames that overrun one after another
-share one queue entry, which counts their terminating bytes.
+share one queue entry, which counts their terminating bytes up to 255. Past
+255 such frames the count stays at 255, and the further frames end without a
+terminating byte, with STATUS.OUT_OVR set as for the others.
 
 Aborted frames
 ~~~~~~~~~~~~~~
@@ -500,9 +508,11 @@ Aborted frames
 A frame that has entered DATA and is then aborted (ring overflow, AFE reset
 during COUNT, output overrun) ends on the MAC link with one extra byte 0x00
 carrying mac_last and mac_error. One output FIFO entry is kept free for it.
-A frame that is aborted before DATA sends nothing. A traceback in progress at
-the abort is stopped, and bytes that were already in the output FIFO leave
-before the terminating byte.
+A frame that is aborted before DATA sends nothing. The frame's termination is
+queued behind the traceback jobs already queued, which complete, so the
+passes of earlier frames and the aborted frame's own queued passes emit their
+bytes first. The terminating byte follows them, and the frame's undecoded
+survivor words are released.
 
 Clocks
 ------

@@ -126,7 +126,8 @@ The last column gives the rows of the Design review document.
    * - ``test=mac_stall``
      - mac_ready low one bank (4,096 cycles) past the limit ends the frame
        with the terminating byte and STATUS.OUT_OVR. Low for exactly 7,783
-       cycles across a bank boundary, and across a frame end with the next
+       cycles (below the interface's limit of 8,600) across a bank boundary,
+       and across a frame end with the next
        frame right behind it, loses nothing. The same holds when a 64-byte
        frame is followed with no gap by three 40-byte frames of less than
        two banks each, at CONFIRM 1 and LAG 113, and mac_ready falls 444
@@ -175,8 +176,10 @@ The specification's bounds for this figure are 3,960 to 4,000.
 RTL assertions
 --------------
 
-The assertions are immediate assertions in clocked processes, checked in
-every testbench run. The loop latencies count from the cycle in which y(n) is
+The assertions are immediate assertions in clocked processes. Sign-off's
+bench builds the RTL without Verilator's ``--assert``, so they are evaluated
+by ``make check-assertions`` (``scripts/checks/assertions.py``), which builds
+the same bench with it and plays the same twelve runs. The loop latencies count from the cycle in which y(n) is
 registered, and only in slots that carry a chip, as the specification counts
 them. The copy in a_tap_before_copy is the holding copy that the filter reads.
 
@@ -189,7 +192,7 @@ a_phase_loop       carrier_loop  NCO phase of chip n written within 6 cycles
 a_y_phase          carrier_loop  y(n) arrives in phase 0 of its slot
 a_step_spacing     viterbi       trellis steps 16 cycles apart
 a_marker_order     viterbi       no symbol taken while a frame marker waits
-a_bank_apart       survivor_mem  no bank written and read in one cycle
+a_read_yields      survivor_mem  no bank written and read in one cycle
 a_queue_room       traceback     no job added to a full queue
 a_one_event        despreader    no symbol ends with an abort or early end
 a_record_spacing   mac_out       a traced chip finds at most one byte left

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from params import DC, LEAD_CHIPS, PAD_CHIPS, RING_CHIPS
+from params import DC, LAG_MAX, LEAD_CHIPS, PAD_CHIPS, RING_CHIPS
 
 CORE_PERIOD_NS = 7.5
 AFE_PERIOD_NS = 15.0
@@ -36,6 +36,7 @@ def find_overflow(arrivals, descriptors, lag):
     chips before the start of a queued frame. The pipeline latency between the
     AFE pins and the ring is left out, so the result is good to a few chips.
     """
+    lag = min(lag, LAG_MAX)
     slot = SLOT_CYCLES * CORE_PERIOD_NS
     clock = 0.0
     written = 0

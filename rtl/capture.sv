@@ -31,6 +31,11 @@ module capture #(
 );
 
   localparam logic [9:0] RING_CHIPS = 10'd512;
+
+  // Chips reach the ring up to two ahead of the reader's slots, because the
+  // FIFO's pointer crossing moves each arrival by a cycle, so a larger LAG
+  // would let a nominal AFE clock overflow the ring.
+  localparam logic [8:0] LAG_MAX = 9'd509;
   localparam logic [2:0] PADS       = 3'(PAD_CHIPS);
 
   logic [15:0] write_seq;
@@ -154,7 +159,7 @@ module capture #(
       lag_q         <= '0;
       ring_overflow <= 1'b0;
     end else begin
-      lag_q         <= lag;
+      lag_q         <= (lag > LAG_MAX) ? LAG_MAX : lag;
       write_pending <= chip_valid | (write_pending & ~write_go);
       ring_overflow <= overflow;
       fetch_sent    <= issue;
