@@ -240,11 +240,14 @@ signoff-status:
 
 CHECK_MODES = $(call layout_setting,LAYOUT_CHECK_MODES)
 
-CHECKS = check-xprop check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final
+CHECKS = check-assertions check-xprop check-xprop-final check-scan check-clock-slew check-tm2 check-floorplan-final
 .PHONY: $(CHECKS)
 
 # every check runs, and any failure fails the target
 checks: $(CHECKS)
+
+check-assertions:
+	python3 scripts/checks/assertions.py
 
 check-xprop:
 	python3 scripts/checks/xprop_reset.py

@@ -204,5 +204,9 @@ sed 's/"period_ns": 6.666/"period_ns": 7.5/' designs/eqrx_150.json > "$out/eqrx_
 expect grade_design_stale fail "differs from design.json" \
   python3 scripts/flow/grade_design.py --check --out "$out/eqrx_150_stale.json"
 
+# RTL assertions, evaluated where the sign-off bench leaves them out
+expect assertions_failing fail "Assertion failed" \
+  python3 scripts/checks/assertions.py --design tests/cases/checks/assert_bad/design.json --work "$out/assertions" --jobs 1
+
 echo "checks selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
