@@ -12,7 +12,9 @@ change AFE_CFG.IQ_SWAP, and rows C1 to C4 from the review of the layout of
 release 1.1. Rows F1 to F5 came from the review of the plan for the 150 MHz
 grade, and rows G1 to G3 from the review of the layout of release 1.2.
 Rows H1 to H3 came from the review of the plan for the derivative in a 2:1
-outline, and rows J1 to J6 from the review of release 1.3.
+outline, and rows J1 to J6 from the review of release 1.3. Rows K1 to K4 are
+defects of release 1.4 that lost data with inputs the documents allow, and
+rows M1 to M6 came from the review of their mends.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +450,81 @@ outline, and rows J1 to J6 from the review of release 1.3.
      - The reference takes the IHP flow's synthesis settings where the
        platform allows.
      - runs, "sky130hd reference"
+   * - K1
+     - A 35-byte frame and four 1-byte frames at CONFIRM 1 with no gap, LAG
+       256: the third frame is confirmed while the back sequencer still works
+       on the first and the second is queued, and the queue of two drops it
+       with STATUS.LAG_LATE.
+     - serious
+     - The descriptor queue and the capture unit's list of frame ends hold
+       four frames, as many as 512 chips of ring can hold with the shortest
+       frame.
+     - ``test=two_frames`` (case queue, at LAG 256 and 511)
+   * - K2
+     - A 64-byte frame followed by three 40-byte frames, mac_ready low for
+       7,783 cycles: short frames took a whole bank each, so the third
+       entered a bank that the first frame's final traceback still needed,
+       and was dropped with STATUS.OUT_OVR.
+     - serious
+     - The survivor ring is packed by step, with a free pointer and a job
+       queue of 16, and the stall limit is derived again.
+     - ``test=mac_stall`` (case stall_end)
+   * - K3
+     - Back-to-back frames at the nominal or a slow AFE clock: every frame's
+       pad chips raised the fill by four, re-centring never acted in a train,
+       and the ring overflowed after some tens of frames (one frame at LAG
+       511).
+     - serious
+     - Between frames the reader skips the chips that no frame needs, bounded
+       by LAG and by LEAD_CHIPS before the next start, in any cycle.
+     - ``test=offset`` (case full_lag, at the nominal clock and 50 ppm slow)
+   * - K4
+     - A host that drops reg_req one edge after reg_ack started a second
+       access with the old address and data, and every read answered the
+       access before it.
+     - serious
+     - The port ignores reg_req in the cycle of reg_ack and in the cycle
+       after it.
+     - ``test=regs`` (a host in reg_host's late_drop mode)
+   * - M1
+     - While the fill stands above LAG (a fast AFE's carried excess, or LAG
+       lowered), the reader skips each gap, so one-byte frames bring a job
+       every 628 cycles, not 736, and a stall of 10,220 cycles overran the
+       job queue.
+     - serious
+     - The stall limit is 8,600 cycles, derived with the 628-cycle spacing.
+     - ``test=mac_stall``
+   * - M2
+     - At LAG 511 the fill can stand two chips above LAG before a read,
+       because the FIFO's pointer crossing moves each arrival by a cycle, and
+       a nominal AFE clock overflowed the ring.
+     - serious
+     - A LAG above 509 acts as 509.
+     - No bench run: the bench's clocks drift too little within a frame to
+       show the crossing's spread
+   * - M3
+     - The specification stopped a traceback in progress at an abort, while
+       the job queue lets earlier frames' passes complete.
+     - minor
+     - A termination is queued behind the jobs already queued, which
+       complete.
+     - The specification, Aborted frames
+   * - M4
+     - Whether a cancelled or aborted descriptor keeps its queue entry was not
+       stated.
+     - minor
+     - It leaves the queue at once.
+     - The specification, Front sequencer
+   * - M5
+     - The shared count of terminating bytes had no stated bound.
+     - minor
+     - It stops at 255, and further overrun frames end without a
+       terminating byte.
+     - The specification, Output flow control
+   * - M6
+     - The job in progress was not said to have left the queue, and the train
+       headroom's LAG bound read 484 for 485.
+     - minor
+     - Both are stated.
+     - The interface description, MAC link, and the specification, Elastic
+       ring
