@@ -134,6 +134,13 @@ The last column gives the rows of the Design review document.
        cycles before the reader takes the first frame's last chip: all four
        frames decode, FRAMES counts four, and STATUS reads FRAME_DONE alone
        (no OUT_OVR).
+       At the limit of the interface description, 10,220 cycles, a 64-byte
+       frame is followed with no gap by sixteen 1-byte frames with the
+       shortest preamble at CONFIRM 1, and mac_ready falls just before the
+       first frame's first byte leaves (452 cycles after the reader takes
+       its last chip), so that the frame's final traceback is blocked and
+       the jobs of the 1-byte frames queue behind it. All seventeen frames
+       decode, FRAMES counts seventeen, and STATUS reads FRAME_DONE alone.
      - DR4
    * - ``test=regs``
      - Reset values, read-write patterns, the stored 1 for a written 0,

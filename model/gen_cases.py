@@ -259,6 +259,35 @@ def stall_end():
     return case
 
 
+# mac_ready falls this many core cycles after the reader takes the first
+# frame's last payload chip. Step 511 (last chip 2,047, 96 cycles earlier) is
+# written about 36 cycles after the reader takes its last chip, and the pass
+# that it starts needs at least 512 cycles to fill the reversal buffer. The
+# stall must begin before that pass's first byte leaves, or the buffer drains
+# into the FIFO and the frame's final traceback is no longer blocked.
+JOBS_STALL_CYCLES = 36 - 96 + 512
+
+
+def stall_jobs():
+    cfg = RESET.but(frame_bytes=64, lag=113, confirm=1)
+    lengths = (64,) + (1,) * 16
+    segments, write = train(70, lengths, cfg.confirm + 2)
+    case, _, reception = run("stall_jobs", segments, cfg, channel(12, 1e-4), lengths={write: lengths[1]})
+    first, second = reception.descriptors[:2]
+    if not first.payload_start + 256 < write < second.payload_start - PERIOD - 256:
+        raise SystemExit("stall_jobs: FRAME_BYTES is not written between the first two SFDs")
+    starts = [desc.start for desc in reception.descriptors[1:]]
+    if len(starts) != len(lengths) - 1 or {later - earlier for earlier, later in zip(starts, starts[1:])} != {184}:
+        raise SystemExit("stall_jobs: the one-byte frames do not follow each other every 184 chips")
+
+    fall = first.end + cfg.lag + JOBS_STALL_CYCLES // 4
+    case.marks = [chip_word(write), chip_word(fall)]
+    case.summary += (f", FRAME_BYTES {lengths[1]} written at chip {write}, first payload ends at "
+                     f"{first.end}, next payload starts at {second.payload_start}, "
+                     f"mac_ready falls at chip {fall}")
+    return case
+
+
 def full_lag():
     cfg = RESET.but(frame_bytes=8, lag=511)
     segments, _ = train(60, (8, 8), cfg.confirm + 2, tail=cfg.lag + 64)
@@ -339,7 +368,7 @@ def quiet():
 
 
 GENERATORS = (workload, trace, two_frames, offset, abrupt_end, overflow, mac_stall, quiet, threshold,
-              saturation, handover, queue, stall_end, full_lag)
+              saturation, handover, queue, stall_end, stall_jobs, full_lag)
 
 
 def write_hex(path, words, digits):

@@ -107,6 +107,7 @@ module eqrx_tb;
   localparam int FIFO_PAIRS = 16;
   localparam int BANK_CYCLES = 4096;
   localparam int STALL_LIMIT = 7783;
+  localparam int QUEUE_STALL_LIMIT = 10220;
   localparam realtime RESET_NS = 100.0;
 
   // ramp chips of the IQ_SWAP switch test, and the chip of two_frames at
@@ -358,6 +359,9 @@ module eqrx_tb;
       $readmemh({base, ".marks.hex"}, marks, 0, 0);
     end
     if (name == "stall_end") begin
+      $readmemh({base, ".marks.hex"}, marks, 0, 1);
+    end
+    if (name == "stall_jobs") begin
       $readmemh({base, ".marks.hex"}, marks, 0, 1);
     end
     $display("case %s: %0d stimulus words, %0d MAC words, %0d trace words, FRAME_BYTES %0d",
@@ -1181,6 +1185,7 @@ module eqrx_tb;
     check_status(16'(1 << FRAME_DONE), "mac_stall");
 
     short_frames_stall();
+    one_byte_train_stall();
   endtask
 
   // a 64-byte frame, then three 40-byte frames of less than two banks each
@@ -1199,6 +1204,32 @@ module eqrx_tb;
     wait (u_afe.position >= int'(marks[1]));
     $display("%s: mac_ready low for %0d cycles from byte %0d", label, STALL_LIMIT, u_mac.received);
     u_mac.stall(STALL_LIMIT);
+    wait (u_afe.position == stim_words);
+    wait_mac(40000, label);
+    check(u_mac.terminations == 0, {label, ": no terminating byte"});
+    check_frames(frames_expected, label);
+    check_status(16'(1 << FRAME_DONE), label);
+  endtask
+
+  // a 64-byte frame, then sixteen 1-byte frames with no gap, and mac_ready
+  // low for the limit of the interface description from just before the
+  // first frame's first byte leaves; the frame's final traceback waits
+  // behind the full reversal buffer, and the jobs of the 1-byte frames
+  // queue behind it
+  task automatic one_byte_train_stall();
+    string label;
+    label = "mac_ready low at the queue limit across a frame end, 1-byte frames behind it";
+    load_case("stall_jobs");
+    configure(head[9][15:0]);
+    u_mac.clear();
+    expect_mac();
+    start_stimulus();
+    wait (u_afe.position >= int'(marks[0]));
+    reg_write(FRAME_BYTES, 16'(second_frame_bytes()));
+    wait (u_afe.position >= int'(marks[1]));
+    $display("%s: mac_ready low for %0d cycles from byte %0d", label, QUEUE_STALL_LIMIT, u_mac.received);
+    u_mac.stall(QUEUE_STALL_LIMIT);
+    check(u_mac.received == 0, {label, ": mac_ready falls before the first byte leaves"});
     wait (u_afe.position == stim_words);
     wait_mac(40000, label);
     check(u_mac.terminations == 0, {label, ": no terminating byte"});
