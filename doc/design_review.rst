@@ -315,7 +315,7 @@ rows M1 to M6 came from the review of their mends.
      - serious
      - The traceback keeps one read per cycle and its pass its cycle count.
        The interface gives the limit in cycles and in microseconds at each
-       grade (58.4 and 51.9 us).
+       grade.
      - ``test=mac_stall`` at both grades
    * - F3
      - The outline is fixed, and release 1.2 fills the core to 59.6% with
@@ -493,7 +493,8 @@ rows M1 to M6 came from the review of their mends.
        job queue.
      - serious
      - The stall limit is 8,600 cycles, derived with the 628-cycle spacing.
-     - ``test=mac_stall``
+     - ``test=mac_stall`` (case stall_jobs at 10,220 cycles with the fill at
+       LAG; the 8,600-cycle bound with the fill above LAG is not run)
    * - M2
      - At LAG 511 the fill can stand two chips above LAG before a read,
        because the FIFO's pointer crossing moves each arrival by a cycle, and

@@ -134,14 +134,16 @@ The last column gives the rows of the Design review document.
        cycles before the reader takes the first frame's last chip: all four
        frames decode, FRAMES counts four, and STATUS reads FRAME_DONE alone
        (no OUT_OVR).
-       At the limit of the interface description, 10,220 cycles, a 64-byte
-       frame is followed with no gap by sixteen 1-byte frames with the
+       At the interface's limit for a fill that stays at LAG, 10,220
+       cycles, a 64-byte frame is followed with no gap by sixteen 1-byte frames with the
        shortest preamble at CONFIRM 1, and mac_ready falls just before the
        first frame's first byte leaves (452 cycles after the reader takes
        its last chip), so that the frame's final traceback is blocked and
        the jobs of the 1-byte frames queue behind it. All seventeen frames
        decode, FRAMES counts seventeen, and STATUS reads FRAME_DONE alone.
-     - DR4
+       No run stalls for the 8,600 cycles that the interface guarantees
+       while the fill stands above LAG and the reader skips the gaps.
+     - DR4, K2, M1
    * - ``test=regs``
      - Reset values, read-write patterns, the stored 1 for a written 0,
        read-only and unlisted addresses, W1C, SNAP counters, ring words
