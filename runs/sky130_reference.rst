@@ -145,6 +145,31 @@ nanoseconds at every corner (-106 ns slow) because each unit's reset is still
 a single unbuffered net, up to 2,276 loads on the equalizer's. These figures
 carry no information until a flow buffers the nets.
 
+The receive mends
+-----------------
+
+The RTL with the receive mends (runs, "Receive mends after release 1.4") was
+synthesized by the same ``make -f flow/sky130/Makefile reference`` at ae69ad1,
+4 threads. All twelve runs of the testbench passed on its synthesized netlist
+(``signoff run signoff/eqrx_sky130.toml --only design,gatesim``: 12 of 13
+items, the final netlist's item open as before). The setup estimate is
+``make -f flow/sky130/Makefile synth-timing``.
+
+=========================================  ==================  ==================
+Figure (estimate)                          168bf30 (Booth)     ae69ad1 (Booth)
+=========================================  ==================  ==================
+standard cells                             70,399              72,249
+logic cells, buffers and ties aside        68,445              70,192
+registers                                  8,216               8,594
+total cell area with SRAMs (um2)           2,414,985           2,431,428
+clk_core setup slack, ss_100C_1v60 (ns)    3.156               3.296
+clk_core setup slack, tt_025C_1v80 (ns)    4.738               4.738
+=========================================  ==================  ==================
+
+The worst clk_core path at ss_100C_1v60 is now the preamble detector's
+``square_v[18]``. The reset nets are unbuffered as before, so the recovery
+rows still fail by tens of nanoseconds.
+
 Not run
 -------
 
