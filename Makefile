@@ -139,7 +139,7 @@ ci-flow:
 	scripts/flow/ci_flow.sh
 
 # the test command of CI
-test: model-test unit-tests function ci-flow checks-selftest
+test: model-test unit-tests function check-assertions ci-flow checks-selftest
 
 model-test:
 	python3 -m pytest -q model
