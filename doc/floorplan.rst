@@ -29,9 +29,9 @@ grid that gave a core of 3,253.92 x 808.92 um (6,779 sites by 214 rows of
 (2,664,692 um2, 3.99:1). The margin keeps the rails and Metal5 straps off the
 outline, so only the TopMetal2 straps reach it.
 
-The build starts from 875,718 um2 of cells, once the synthesis buffers are
-removed, and 471,699 um2 of SRAM (51.2% of the core). Scan replacement brings
-the core to 55.5% before placement.
+The build starts from 897,252 um2 of cells, once the synthesis buffers are
+removed, and 471,699 um2 of SRAM (52.0% of the core). Scan replacement brings
+the core to 56.6% before placement.
 
 Macros
 ------
@@ -333,18 +333,18 @@ signed off at 150 MHz as eqrx_2to1_150. The base's strip stays release
 Outline
 ~~~~~~~
 
-With A the frozen netlist's instance area (867,944 um2 of cells once the
-synthesis buffers are removed, and 471,699 um2 of SRAM) divided by 0.52, a
-2:1 core is sqrt(2A) = 2,269.9 um wide and sqrt(A/2) = 1,135.0 um high. On
-the site and row grid that is 4,729 sites by 300 rows, a core of 2,269.92 x
-1,134.00 um from (2.40, 3.78) um. The die keeps the strip's margins, which
-gives 2,274.785 x 1,142.775 um (2,599,567 um2, 1.991:1). The netlist fills
-52.0% of the core before scan replacement.
+The derivative's core has the strip's core area, which was sized at RTL
+freeze from the frozen netlist at 52% (section Outline), in a 2:1 shape: 4,787
+sites by 303 rows, a core of 2,297.76 x 1,145.34 um from (2.40, 3.78) um. The
+die keeps the strip's margins, which gives 2,302.625 x 1,154.115 um
+(2,657,494 um2, 1.995:1). The netlist, 897,252 um2 of cells once the
+synthesis buffers are removed and 471,699 um2 of SRAM, fills 52.0% of either
+core before scan replacement.
 
 Macros
 ~~~~~~
 
-Six SRAMs need 3,971 um of edge in one row, against 2,269.92 um on each long
+Six SRAMs need 3,971 um of edge in one row, against 2,297.76 um on each long
 edge, so the strip's north row of four banks does not fit. Candidates were
 compared by two figures before the trial. The survivor read distance runs
 from the four DOUT registers of one bit, each beside its bank's pin, to
