@@ -73,6 +73,58 @@ After the clock tree stage the strip's worst path was the same loop at
 Route
 ~~~~~
 
-Global routing left no overflow in either layout. Detailed routing ran with
-both builds side by side and the machine loaded to about 20 threads, about
-20 minutes an iteration.
+Global routing left no overflow in either layout, and detailed routing
+ended with no violation. The derivative's ECO stage met on its third
+extraction::
+
+    eco round 3 met 1: setup slow 1, hold slow 1, setup fast 1, hold fast 1, slew violations 0, capacitance violations 0, fanout violations 0, drivers over 1.00 ns 0
+
+Sign-off
+~~~~~~~~
+
+The recorded sign-off runs had not ended when this record was written. The
+checks that had ended, from each configuration's log:
+
+=================  ==============================  ==============================
+Configuration      Passed                          Failed
+=================  ==============================  ==============================
+eqrx_2to1_150      lock, design, size, structure,  none so far (DRC, rtl and the
+                   placement, bench, antenna,      record group not ended)
+                   equiv, coverage, crossings,
+                   grid, parasitics, electrical,
+                   slack, corners, exceptions,
+                   clocks, sdc, constrained,
+                   macros, power, routing, lvs,
+                   ir, gatesim (24 of 24)
+eqrx_150 (strip)   lock, design, size, structure,  slack, crossings
+                   equiv, placement, grid,
+                   antenna, parasitics,
+                   electrical, corners, bench,
+                   coverage, exceptions, clocks,
+                   constrained, sdc, power,
+                   macros
+eqrx (strip)       lock, design, size, structure,  crossings
+                   bench, equiv, placement,
+                   antenna, coverage,
+                   electrical, parasitics, grid,
+                   slack, corners, exceptions,
+                   clocks, constrained, sdc,
+                   macros
+=================  ==============================  ==============================
+
+The strip misses setup at 150 MHz::
+
+    fail setup/func/slow_1p08V_125C: -0.056045 ns (at least 0), u_carrier_loop/z_tag[15]$_DFF_PN0_/Q to u_carrier_loop/freq[17]$_DFF_PN0_/D; 8 of 17212 endpoints miss, by 0.4199 ns in all
+
+This is the carrier loop path on which placement had strung 40 buffers.
+The strip keeps two placement repair passes; the derivative's third pass,
+which bypasses such strings after legalizing, is the next attempt. Both
+strip grades also fail the crossing check on a spare flip-flop::
+
+    fail reset/rst_core_n: rst_core_n to spare_13_2_sdfrbpq_1_2: stage 1 of 2 (spare_13_2_sdfrbpq_1_2) must feed one flip-flop of its own clock and nothing else, and feeds nothing
+
+Spare flip-flops keep their reset pins on the local clk_core reset, and this
+one stands where the check takes it for a synchronizer's first stage. It
+was not examined further. The own checks (clock slew, core fill and the
+others) had not run on either layout. Both misses stand in
+``signoff/pending``.
