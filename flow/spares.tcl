@@ -140,6 +140,27 @@ proc region_of {boxes survivor_west x y} {
 # Ungated clk_core registers lend their reset and scan enable nets. Both
 # are buffer trees by now, so a spare joins the branch of its neighbour
 # rather than the root, which would carry every spare's wire.
+# A reset synchronizer's own stages are no donors: their reset comes from
+# the port through buffers alone, and a spare on it is an unsynchronized
+# reset crossing.
+proc reset_from_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![spare_is_buffer $inst] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[lindex [signal_inputs $inst] 0] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set core_clock [[$block findBTerm clk_core] getNet]
 set donors {}
 foreach iterm [$core_clock getITerms] {
@@ -152,6 +173,9 @@ foreach iterm [$core_clock getITerms] {
   }
   set driver [[$reset getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[reset_from_port [$reset getNet]]} {
     continue
   }
   lappend donors [list {*}[$inst getLocation] [$reset getNet] [$enable getNet]]

@@ -18,8 +18,12 @@ export SRAM_ROW_SOUTH = u_survivor/u_bank3 u_survivor/u_bank2
 # banks and the decoder region is centred on them.
 export REGION_PLAN = strip
 
-# setup repair passes after legalizing (flow/repair.tcl)
-export PLACE_REPAIR_PASSES = 2
+# Setup repair passes after legalizing (flow/repair.tcl). With two, the
+# mended netlist's carrier loop stood at -0.385 ns after the second pass and
+# the clock tree stage found 44 chained single buffers left on failing
+# paths, so a third pass bypasses chains after legalizing and repairs again,
+# as on the derivative.
+export PLACE_REPAIR_PASSES = 3
 
 # clock wire corrections by class, fitted on this layout
 export CLOCK_WIRE_TABLE = $(flow)/layouts/strip_clock_wire.tsv
