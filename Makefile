@@ -62,7 +62,15 @@ final: $(base_netlist)
 # thread count, so 8 is the default.
 ECO_THREADS ?= 8
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
-eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+
+# Shortest run of rebuffer cells on a failing path that a round bypasses
+# before its repair. On the strip's first build of the mended netlist the
+# carrier loop's eight failing paths kept five single and paired rebuffer
+# cells each, so its rounds take runs of one. The derivative keeps three.
+# It is set here, not in flow/layouts/, whose files are inputs of the
+# floorplan stage.
+ECO_CHAIN_SHORTEST = $(if $(filter strip,$(LAYOUT)),1,3)
+eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

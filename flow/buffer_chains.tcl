@@ -10,6 +10,7 @@ proc failing_setup_paths {{slack 0}} {
 # ECO stage, which times on an extraction, passes estimate 0: there the
 # per-net estimate crashed OpenROAD (computeAverageCutResistance), and the
 # merged nets are routed and extracted again in the same round anyway.
+# Shorter runs than three are bypassed only where a caller asks (shortest).
 proc chain_span {insts} {
   set xs {}
   set ys {}
@@ -21,7 +22,7 @@ proc chain_span {insts} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc bypass_buffer_chains {{span {}} {estimate 1} {slack 0}} {
+proc bypass_buffer_chains {{span {}} {estimate 1} {slack 0} {shortest 3}} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers {}
   foreach end [failing_setup_paths $slack] {
@@ -35,7 +36,7 @@ proc bypass_buffer_chains {{span {}} {estimate 1} {slack 0}} {
         lappend chain $inst
         continue
       }
-      if {[llength $chain] >= 3 && ($span eq "" || [chain_span $chain] <= $span * $microns)} {
+      if {[llength $chain] >= $shortest && ($span eq "" || [chain_span $chain] <= $span * $microns)} {
         lappend buffers {*}$chain
       }
       set chain {}

@@ -700,7 +700,10 @@ for {set round 1} {1} {incr round} {
   if {$round > $rounds + 1} {
     utl::error FLW 990 "nets still open after the last round: $opens"
   }
-  puts "eco round $round chained buffers bypassed before repair [bypass_buffer_chains {} 0]"
+  # The repair below neither removes nor inserts buffers, so rebuffer cells
+  # left on failing paths stay unless they are bypassed here. ECO_CHAIN_SHORTEST
+  # sets the shortest run taken (flow/buffer_chains.tcl).
+  puts "eco round $round chained buffers bypassed before repair [bypass_buffer_chains {} 0 0 $::env(ECO_CHAIN_SHORTEST)]"
 
   set masters [dict create]
   foreach inst [$block getInsts] {
