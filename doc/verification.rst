@@ -160,6 +160,10 @@ The last column gives the rows of the Design review document.
      - Samples end with the frame's last chip and the frame still completes.
        rst_afe_n in the middle of the payload ends the frame with the
        terminating byte and STATUS.AFE_ABORT, and the next frame is decoded.
+       The samples of the mac_stall frame are then stopped at payload chip
+       LAG + 2,048 and rst_afe_n follows 64 cycles later. The frame has taken
+       511 trellis steps, so no block after its first has filled, and the
+       terminating byte must be its only byte.
      - R4, R5
 
 The review rows DR5 to DR8 are covered by sign-off checks on the layout and

@@ -1291,6 +1291,36 @@ module eqrx_tb;
     check_status(16'(1 << FRAME_DONE), "frame after the AFE reset");
     expect_reg(FRAME_BYTES, 16'h0FFF, head[3][15:0] / 2, "FRAME_BYTES keeps the write made during the frame");
     reg_write(FRAME_BYTES, head[3][15:0]);
+
+    abort_before_block();
+  endtask
+
+  // rst_afe_n with the samples stopped in a frame's second block of 256
+  // steps. The reader stops about LAG chips behind the last sample, near
+  // payload chip 2048, so step 510 is taken and step 511, whose output needs
+  // chips up to 2051, is not. No block after the first has filled, and the
+  // terminating byte must leave alone.
+  task automatic abort_before_block();
+    int stop_word;
+    string label;
+    label = "rst_afe_n after step 510 of a frame";
+    load_case("mac_stall");
+    configure(head[9][15:0]);
+    stop_word = payload_word(2048 + int'(head[4]), 64);
+    u_mac.clear();
+    u_mac.collect = 1'b1;
+    start_stimulus();
+    wait (u_afe.position >= stop_word);
+    u_afe.stop = 1'b1;
+    core_cycles(64);
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+    wait_frame_end(1, 20000);
+    u_mac.collect = 1'b0;
+    check(u_mac.collected.size() == 1 && u_mac.collected[0] == 10'h300,
+          $sformatf("%s: %0d words, the terminating byte alone", label, u_mac.collected.size()));
+    check_frames(0, label);
+    expect_reg(STATUS, NOT_DONE, 16'(1 << AFE_ABORT), {label, ": STATUS.AFE_ABORT alone"});
+    clear_status();
   endtask
 
   // ring word at an address, read through CAP_ADDR, as {Q1, I1, Q0, I0}
