@@ -384,28 +384,37 @@ signoff/eqrx.toml -j 6 --only design,bench``, 17 of 17 items). The whole
 sign-off runs of the closure build (runs, "Closure build"), of release 1.0
 (runs, "Release 1.0") and of release 1.1 (runs, "Release 1.1") ran coverage
 and mutants on that RTL with the same draw and the same results, and all
-pass.
+pass, with 27 of 30 and 18 of 20 mutants caught. The present RTL, which
+carries the receive mends, has a draw of its own. With the bench as it
+stands, ``signoff run signoff/eqrx.toml --only
+design,bench,coverage,mutants -j 3`` gives:
 
 =======================  ======================  =====
 Item                     Result                  Bar
 =======================  ======================  =====
-coverage, lines          98.9% (1,719 of 1,738)  90%
-coverage, branches       98.2% (653 of 665)      90%
+coverage, lines          99.0% (1,693 of 1,710)  90%
+coverage, branches       98.3% (653 of 664)      90%
 mutants, all modules     27 of 30 caught (90%)   85%
-mutants, control logic   18 of 20 caught (90%)   70%
+mutants, control logic   16 of 20 caught (80%)   70%
 =======================  ======================  =====
 
-The five survivors of that draw are five of the six below: the tap sample
+The survivors of this draw are five of the older ones below (the tap sample
 and output FIFO slot that are never reset, the AFE reset synchronizer's
 first stage stuck at 1, the record write ignored in byte_ready and the AFE
-FIFO accept without core_up.
+FIFO accept without core_up) and two that are new to the present RTL: the
+capture unit's third pending frame end overwritten by the fourth, and bit
+13 of the FRAMES counter held at 0. A third new one, the Viterbi decoder
+taking an abort marker as a symbol, is caught by the abort after 511
+trellis steps in ``test=abrupt_end``.
 
-Every survivor of the a608713 draw was applied by hand and traced with
-probe assertions in all twelve runs. None can be caught by a check that
-follows from the specification:
+Each survivor was applied by hand to a copy of the RTL and traced with
+probes in the twelve runs. Only the abort marker taken as a symbol is
+caught by a check that follows from the specification and fits the bench's
+time:
 
 ==================================  =========================================
-Survivor                            Reason no port check catches it
+Survivor                            Reason no port check catches it, or the
+                                    check that does
 ==================================  =========================================
 equalizer tap sample never reset    the coefficient it multiplies is reset to
                                     zero and loaded on the same clock, so the
@@ -424,6 +433,20 @@ AFE FIFO accept without core_up     differs only on the clk_afe edge after a
                                     core reset starts, while the FIFO words
                                     are still held in reset for at least
                                     100 ns
+capture unit writes a new frame     the fourth end is written only while
+end into entry 2 whatever the       three are pending, and the oldest of them
+count                               and the fourth lie within the 512 stored
+                                    chips, while three frames take at least
+                                    552 (184 chips each)
+FRAMES counter bit 13 held at 0     differs from the 8,192nd completed frame
+                                    on, at least 5.1 million core cycles
+                                    (628 for each frame, 38.6 ms at
+                                    133 MHz), which is minutes of simulation
+                                    against the 40 s of all runs
+Viterbi decoder takes an abort      caught by ``test=abrupt_end``: after 511
+marker as a symbol                  steps the marker adds step 511 from the
+                                    held symbol, the second block fills, and
+                                    32 bytes lead the terminating byte
 ==================================  =========================================
 
 The draw of the frozen RTL (clean build of 651015d) added a seventh: the
@@ -436,10 +459,20 @@ STATUS and STATE must then read their reset values. With rx_front's reset
 tied high the four resets runs fail on that check (STATUS reads 0x0020) and
 the real design passes all 17 bench items.
 
-The third is the only one visible at a port. A narrower window for the AFE
-release alone (5 to 6 edges) in the interface would expose it. The others
-were not proved equivalent: a SymbiYosys run on the output FIFO did not
-converge, so they rest on the reasoning above and on the probes.
+Of the first six, the third is the only one visible at a port. A narrower
+window for the AFE release alone (5 to 6 edges) in the interface would
+expose it. The others were not proved equivalent: a SymbiYosys run on the
+output FIFO did not converge, so they rest on the reasoning above and on the
+probes.
+
+The FRAMES survivor is visible in the register, but only after 8,192
+frames. The capture unit's survivor becomes visible with preambles of
+CONFIRM + 1 periods, shorter than the specification allows. In a train of
+152-chip frames at CONFIRM 1 and LAG 509, with the ring filled to LAG before
+the first frame, four ends are pending at once, the third frame gets no pad
+chips, and the trace records of its last two chips differ from the model's
+while its decoded bytes do not. In the twelve runs at most three ends are
+pending.
 
 In the closure build and in releases 1.0 and 1.1 all twelve runs pass on
 the synthesized and on the final netlist (gatesim, 24 of 24 items), and the
