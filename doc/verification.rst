@@ -189,10 +189,12 @@ The specification's bounds for this figure are 3,960 to 4,000.
 RTL assertions
 --------------
 
-The assertions are immediate assertions in clocked processes. Sign-off's
-bench builds the RTL without Verilator's ``--assert``, so they are evaluated
-by ``make check-assertions`` (``scripts/checks/assertions.py``), which builds
-the same bench with it and plays the same twelve runs. The loop latencies count from the cycle in which y(n) is
+The assertions are immediate assertions in clocked processes. The installed
+Verilator (5.046) evaluates them in every build, with or without
+``--assert``, so a failing assertion stops a sign-off bench run. ``make
+check-assertions`` (``scripts/checks/assertions.py``) also plays the twelve
+runs with ``--assert`` and the kit's SRAM functional views, and fails on any
+assertion message. The loop latencies count from the cycle in which y(n) is
 registered, and only in slots that carry a chip, as the specification counts
 them. The copy in a_tap_before_copy is the holding copy that the filter reads.
 

@@ -54,8 +54,7 @@ if design.get("macros"):
         fail(f"missing {core}")
     models.append(core)
 
-# The sign-off bench is built without --assert, so the RTL's immediate
-# assertions are evaluated here, in every run of the same bench.
+# every run of the bench, with assertions on
 sources = [str(path) for path in models] + [str(base / name) for name in design["files"] + bench["files"]]
 includes = [f"-I{base / name}" for name in design.get("inc", []) + bench.get("inc", [])]
 command = ["verilator", "--binary", "--timing", "--assert", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
