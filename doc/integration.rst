@@ -529,7 +529,7 @@ Derivative in a 2:1 outline
 ---------------------------
 
 The derivative (configuration eqrx_2to1_150) is the same block, the same
-netlist and the same ports in a 2:1 outline of 2,274.785 x 1,142.775 um,
+netlist and the same ports in a 2:1 outline of 2,302.625 x 1,154.115 um,
 for a slot with the AFE to the west and the MAC's buffer memory to the
 east. It is signed off at 150 MHz only. ``make handoff`` writes its views
 into ``build/handoff_2to1``, with the same file names as the base's, and its
@@ -537,12 +537,12 @@ standalone constraints are ``sdc/eqrx_2to1_func_150_CORNER.sdc`` and
 ``sdc/eqrx_2to1_shift_CORNER.sdc``.
 
 Its pins follow the base's rule. The AFE pins are on the west edge (y =
-679 to 1,031 um) and every other signal pin on the east edge (y = 133 to 874 um),
+720 to 1,012 um) and every other signal pin on the east edge (y = 133 to 842 um),
 all on Metal3, and none on the north or south edge. The supply pins are 11
 TopMetal2 straps of VDD and 12 of VSS, 10 um wide at a pitch of 100 um per
 pair, from the west to the east edge, with the base's TM2.bR spacing. The
-abstract obstructs Metal1 to Metal5 and TopMetal1 over x = 0 to 2,274.785 um, y = 3.78 to 1,138.27 um. Sign-off
-reads a static drop of 0.14% at 150 MHz.
+abstract obstructs Metal1 to Metal5 and TopMetal1 over x = 0 to 2,302.625 um, y = 3.78 to 1,149.12 um. Sign-off
+reads a static drop of 0.10% at 150 MHz.
 
 The figures of its timing models, as ``scripts/flow/model_figures.py`` reads
 them from ``build/handoff_2to1`` (clock latencies, port arcs at the pin's own
@@ -551,60 +551,63 @@ capacitance plus 20 fF, and pin capacitances), are given below.
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
 ========  ================  ================
-clk_core  1.302 to 1.901    0.585 to 0.821
-clk_afe   0.942 to 1.115    0.405 to 0.465
-clk_reg   0.611 to 0.676    0.257 to 0.287
+clk_core  1.328 to 1.947    0.615 to 0.858
+clk_afe   0.937 to 1.086    0.401 to 0.455
+clk_reg   0.546 to 0.676    0.236 to 0.287
 ========  ================  ================
 
 ==========  ========  ===============  =========  =========
 Port        Clock     Arc              Slow (ns)  Fast (ns)
 ==========  ========  ===============  =========  =========
-afe_valid   clk_afe   setup            -0.124     -0.077
-afe_valid   clk_afe   hold             0.255      0.125
-mac_ready   clk_core  setup            0.759      0.191
-mac_ready   clk_core  hold             0.956      0.438
-mac_valid   clk_core  clock to output  2.675      1.117
-reg_req     clk_reg   setup            0.593      0.191
-reg_req     clk_reg   hold             -0.073     -0.023
-reg_ack     clk_reg   clock to output  1.323      0.543
+afe_valid   clk_afe   setup            -0.158     -0.091
+afe_valid   clk_afe   hold             0.284      0.136
+mac_ready   clk_core  setup            0.639      0.153
+mac_ready   clk_core  hold             1.323      0.587
+mac_valid   clk_core  clock to output  2.716      1.143
+reg_req     clk_reg   setup            0.641      0.217
+reg_req     clk_reg   hold             -0.099     -0.031
+reg_ack     clk_reg   clock to output  1.310      0.543
 ==========  ========  ===============  =========  =========
 
 ==========  =========  =========
 Pin         Slow (fF)  Fast (fF)
 ==========  =========  =========
-afe_valid   17.7       19.8
-mac_ready   15.7       13.1
-reg_req     3.5        3.5
-clk_core    17.1       19.3
-clk_afe     17.8       19.8
-clk_reg     20.4       21.9
-test_mode   21.7       23.0
+afe_valid   17.4       19.5
+mac_ready   16.9       14.1
+reg_req     7.5        6.7
+clk_core    17.5       19.6
+clk_afe     17.7       19.8
+clk_reg     17.2       19.4
+test_mode   19.0       20.8
 ==========  =========  =========
 
 Against timing of the layout itself with the same constraints, parasitics
 and a 20 fF load (``scripts/flow/views.tcl`` with ``PORT_PATHS``), the
-models' clock-to-output is 0.040 ns short at slow for mac_valid (2.675
-against 2.715 ns) and 0.017 ns at fast (1.117 against 1.134 ns), and for
-reg_ack 0.030 and 0.012 ns long (1.323 against 1.293 ns, 0.543 against
-0.531 ns). A chip top should keep 0.05 ns of margin on mac_valid. The port
+models' clock-to-output is 0.039 ns short at slow for mac_valid (2.716
+against 2.755 ns) and 0.017 ns at fast (1.143 against 1.160 ns), and for
+reg_ack 0.031 and 0.013 ns long (1.310 against 1.279 ns, 0.543 against
+0.530 ns). A chip top should keep 0.05 ns of margin on mac_valid. The port
 budgets are the base's and count from the mean clock arrival at the
-derivative's own registers (clk_core 1.842 ns at slow on sign-off's
+derivative's own registers (clk_core 1.988 ns at slow on sign-off's
 extraction), which its standalone constraints hold as numbers.
 
-``make check-handoff-sdc`` passed its four files on the release build's
-layout (largest difference 0.000001 ns, worst setup 0.0527 ns at slow and
-hold 0.0630 ns at fast).
+``make check-handoff-sdc`` passed its four files on the release 1.5 build's
+layout (largest difference 0.000002 ns, worst setup 0.0141 ns at slow and
+hold 0.0607 ns at fast, on the ECO stage's extraction).
 
 Sign-off status
 ---------------
 
-The derivative's release build gave SIGNOFF PASS eqrx_2to1_150 (29 checks
-passed), and its views were written from that layout (runs, "Release
-1.4"). Two of the own checks missed: its slowest clock pin reads 179.3 ps
-at slow against 150 ps, and its core is 62.4% full against 62%. Both stand
-in ``signoff/pending``. On its extracted parasitics sign-off finds +0.053 ns of setup
-slack at slow at 150 MHz and +0.063 ns of hold slack at fast. The strip
-built from main is release 1.3's layout, so the strip's figures below stand.
+The derivative's views above are those of its release 1.5 build, the
+layout of the mended RTL, whose recorded run gave SIGNOFF PASS
+eqrx_2to1_150 (29 checks passed; runs, "Release 1.5"). On its extracted
+parasitics sign-off finds +0.014 ns of setup slack at slow at 150 MHz and
++0.061 ns of hold slack at fast. Of the own checks only the core fill
+missed (62.6% against 62%), and it stands in ``signoff/pending``.
+
+The strip's figures below are those of release 1.3, whose RTL predates the
+receive mends. The strip of the mended RTL is not yet signed off (runs,
+"Release 1.5").
 
 Release 1.3 is built from a clean checkout, and the views above were
 written from the layout of that build (runs, "Release 1.3"). Its recorded

@@ -501,3 +501,25 @@ Run table
      - 0 (sign-off drc, 423 s, no extra rules)
      - 1,133,536 (sign-off figure)
      - Release 1.4, "Release run"
+   * - 1.5 strip, first build
+     - ae69ad1 (ff2dd21 at sign-off)
+     - ECO layout; sign-off failed setup at 150 MHz and crossings at both
+       grades; stopped before DRC ended
+     - -0.056 (eqrx_150)
+     - -0.42
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.5, "Strip, first build"
+   * - 1.5 derivative build and recorded run
+     - ae69ad1 (05544cf at sign-off)
+     - ECO layout; SIGNOFF PASS eqrx_2to1_150 (29 passed); own checks passed
+       but core fill (62.6%)
+     - +0.014
+     - 0.00
+     - +0.061
+     - 0
+     - 0 (sign-off drc, 10,369 s)
+     - 1,176,243 (sign-off figure)
+     - Release 1.5, "Derivative sign-off"

@@ -6,15 +6,15 @@ the mended RTL (runs, "Receive mends after release 1.4"). The new queue, the
 read rules and the survivor ring add about 29,300 um2 of cells (867,944 to
 897,252 um2), which no spare group could take, so neither layout could follow by a
 metal-only change, and both were built from an empty folder by a new run.
-The strip keeps its outline, settings and clock wire table. The derivative
-keeps its settings but for two changes that answer the misses of release
-1.4.
+The strip keeps its outline, region plan and clock wire table, and takes
+a third placement repair pass. The derivative keeps its settings but for two
+changes that answer the misses of release 1.4.
 
 Builds
 ~~~~~~
 
-Both layouts were built side by side from an empty build folder, in fresh
-clones of ae69ad1, 8 threads each::
+Both layouts were first built side by side from an empty build folder, in
+fresh clones of ae69ad1, 8 threads each::
 
     make signoff SIGNOFF_ARGS=--record ECO_THREADS=8
     make signoff LAYOUT=2to1 SIGNOFF_ARGS=--record ECO_THREADS=8 SIGNOFF_CORES=12
@@ -22,7 +22,10 @@ clones of ae69ad1, 8 threads each::
 The clones were brought forward to ff2dd21 before the sign-off stage, which
 changes only documents, bench tests and their cases; the RTL, flow,
 constraints and design files are those of ae69ad1. The synthesized netlist
-is the same file in both builds.
+is the same file in both builds. The derivative's layout is that first
+build. The strip missed (Strip, first build) and was built again in its
+clone from the floorplan stage on, with the synthesis of the first build
+(Strip, second build).
 
 Derivative outline
 ~~~~~~~~~~~~~~~~~~
@@ -54,77 +57,189 @@ south row in that trial and the north row in the release build::
 
     [INFO FLW-0928] clk_core branch north reaches 993 um from the trunk: driver kept at (2054, 814) behind a tap buffer
 
-Strip placement
-~~~~~~~~~~~~~~~
+Strip, first build
+~~~~~~~~~~~~~~~~~~
 
 After the placement stage the strip missed by 1.039 ns inside the carrier
 loop (``u_carrier_loop/z_tag[15]`` to ``freq[5]``, 57 levels). Setup repair
 had left a string of 40 single buffers (``rebuffer8919`` to
-``rebuffer8959``) within 35 um, 3.5 ns of the path. The strip keeps two
+``rebuffer8959``) within 35 um, 3.5 ns of the path. The strip kept two
 placement repair passes, which do not bypass such strings after legalizing,
 and the clock tree stage's bypass took them out::
 
     [INFO FLW-0923] clock tree repair: 44 chained buffers bypassed
 
-After the clock tree stage the strip's worst path was the same loop at
--0.102 ns (placement wires, ideal data paths), and the derivative's
--0.414 ns in the preamble detector (``stage[2]`` to ``part[26]``).
+Global routing left no overflow, and detailed routing ended with no
+violation. Sign-off then failed at both grades:
 
-Route
-~~~~~
+=================  ================================================
+Configuration      Failed
+=================  ================================================
+eqrx_150           slack (setup at slow), crossings
+eqrx               crossings
+=================  ================================================
 
-Global routing left no overflow in either layout, and detailed routing
-ended with no violation. The derivative's ECO stage met on its third
-extraction::
-
-    eco round 3 met 1: setup slow 1, hold slow 1, setup fast 1, hold fast 1, slew violations 0, capacitance violations 0, fanout violations 0, drivers over 1.00 ns 0
-
-Sign-off
-~~~~~~~~
-
-The recorded sign-off runs had not ended when this record was written. The
-checks that had ended, from each configuration's log:
-
-=================  ==============================  ==============================
-Configuration      Passed                          Failed
-=================  ==============================  ==============================
-eqrx_2to1_150      lock, design, size, structure,  none so far (DRC, rtl and the
-                   placement, bench, antenna,      record group not ended)
-                   equiv, coverage, crossings,
-                   grid, parasitics, electrical,
-                   slack, corners, exceptions,
-                   clocks, sdc, constrained,
-                   macros, power, routing, lvs,
-                   ir, gatesim (24 of 24)
-eqrx_150 (strip)   lock, design, size, structure,  slack, crossings
-                   equiv, placement, grid,
-                   antenna, parasitics,
-                   electrical, corners, bench,
-                   coverage, exceptions, clocks,
-                   constrained, sdc, power,
-                   macros
-eqrx (strip)       lock, design, size, structure,  crossings
-                   bench, equiv, placement,
-                   antenna, coverage,
-                   electrical, parasitics, grid,
-                   slack, corners, exceptions,
-                   clocks, constrained, sdc,
-                   macros
-=================  ==============================  ==============================
-
-The strip misses setup at 150 MHz::
+::
 
     fail setup/func/slow_1p08V_125C: -0.056045 ns (at least 0), u_carrier_loop/z_tag[15]$_DFF_PN0_/Q to u_carrier_loop/freq[17]$_DFF_PN0_/D; 8 of 17212 endpoints miss, by 0.4199 ns in all
-
-This is the carrier loop path on which placement had strung 40 buffers.
-The strip keeps two placement repair passes; the derivative's third pass,
-which bypasses such strings after legalizing, is the next attempt. Both
-strip grades also fail the crossing check on a spare flip-flop::
-
     fail reset/rst_core_n: rst_core_n to spare_13_2_sdfrbpq_1_2: stage 1 of 2 (spare_13_2_sdfrbpq_1_2) must feed one flip-flop of its own clock and nothing else, and feeds nothing
 
-Spare flip-flops keep their reset pins on the local clk_core reset, and this
-one stands where the check takes it for a synchronizer's first stage. It
-was not examined further. The own checks (clock slew, core fill and the
-others) had not run on either layout. Both misses stand in
-``signoff/pending``.
+The failing paths each kept five ``rebuffer`` cells, alone or in pairs,
+0.8 ns of the path. The ECO stage's repair neither removes nor inserts
+buffers, and its bypass took only runs of three or more, so its three
+rounds read -0.297, -0.028 and -0.056 ns on their extractions and the
+repair made no progress after the first.
+
+The spare flip-flop had taken its reset from its nearest ungated clk_core
+register, which was a stage of the rst_core_n synchronizer (u_core_reset),
+whose reset pin is the port's reset through buffers. The crossing check
+then sees an unsynchronized reset crossing into a flop that feeds nothing.
+On that placement the synchronizer's two stages and this spare were the
+only registers whose reset reached a port through buffers alone.
+
+Strip, second build
+~~~~~~~~~~~~~~~~~~~
+
+Three changes, each confined so that the derivative's layout stays as built:
+
+* The strip takes a third placement repair pass (``PLACE_REPAIR_PASSES`` in
+  its settings), which first bypasses the chains that legalizing left
+  within the setup margin, as on the derivative.
+* A spare flip-flop takes no reset donor whose reset reaches a port
+  through buffers and inverters alone (``flow/spares.tcl``). On the
+  derivative's placement no spare had such a donor, so its choice of donor
+  is the same under the rule (checked on its placement database).
+* The strip's ECO rounds bypass runs of one or more rebuffer cells on
+  failing paths before their repair (``ECO_CHAIN_SHORTEST`` in the
+  Makefile). The derivative keeps runs of three, so its stage is unchanged.
+
+The build restarted at the floorplan stage, since the strip's settings file
+is an input of it, and ran on 8 threads beside the derivative's sign-off.
+The third pass bypassed chains after legalizing, but the placement still
+left the carrier loop at -0.334 ns after the clock tree stage, and a run of
+37 single buffers across 1,800 um on a rx_back path::
+
+    [INFO FLW-0927] placement repair pass 3: 37 chained buffers bypassed after legalizing
+    [INFO FLW-0923] clock tree repair: 19 chained buffers bypassed
+
+Global routing left no overflow (setup -0.410 ns on the global route's
+estimate, 67 endpoints, against -0.470 ns and 86 in the first build), and
+detailed routing ended with no violation. The ECO stage's first round
+bypassed 46 rebuffer cells and repaired the extracted -0.233 ns to +0.109
+on its estimate (the first build's round reached +0.005)::
+
+    eco round 1 extracted slow setup wns -0.233 tns -1.916 hold wns 0.201 tns 0.000
+    eco round 1 chained buffers bypassed before repair 46
+    eco round 1 repaired slow setup wns 0.109 tns 0.000 hold wns 0.266 tns 0.000
+
+Derivative route and ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's global route left no overflow (setup -0.328 ns on the
+global route's estimate, in the preamble detector), and detailed routing
+ended with no violation. The ECO stage bypassed 20 chained buffers in its
+first round and met on its third extraction::
+
+    eco round 1 extracted slow setup wns -0.166 tns -0.253 hold wns 0.246 tns 0.000
+    eco round 2 extracted slow setup wns -0.033 tns -0.033 hold wns 0.246 tns 0.000
+    eco round 3 extracted slow setup wns 0.014 tns 0.000 hold wns 0.246 tns 0.000
+    eco round 3 met 1: setup slow 1, hold slow 1, setup fast 1, hold fast 1, slew violations 0, capacitance violations 0, fanout violations 0, drivers over 1.00 ns 0
+
+Derivative sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/eqrx_2to1_150.toml -j 6 --record`` ran on the first
+build's layout in its clone at 05544cf, where the flow differs from the
+build's only by the spare donor rule and the strip's settings, and then
+``make -k checks LAYOUT=2to1``. A first start at 8005ec4 was stopped after
+its crossing check failed on a pending row (``eqrx*:crossings``) under which
+nothing failed on the derivative. The run gave::
+
+    PASS  drc          3 of 3 items passed, 10369 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eqrx_2to1_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC item, with the kit's extra rules, took 2.9 h on a machine that also
+ran the strip's routing (3,101 s in release 1.4). Of the own checks the
+assertions, the four-state reset checks on the RTL and the final netlist,
+scan shift (10 chains), clock slew and TopMetal2 spacing passed, and the
+floorplan check passed everything but the core fill::
+
+    clock_slew mode func_150 slow: slowest clock pin 146.7 ps (limit 150.0 ps) at clock_branch_1513/A
+    FAIL  utilization 62.6% of the core (cells and SRAMs; 50 to 62%)
+
+The clock stub rule answered release 1.4's clock slew miss (179.3 to
+146.7 ps). The core fill missed again with the larger core: the mended
+netlist is 29,300 um2 larger, and the die (2,657,494 um2) stands within
+0.3% of its 2,665,000 um2 limit, so the core cannot grow further. The miss
+stays in ``signoff/pending`` after two attempts.
+
+=====================================  ==============  ==============
+Figure (sign-off's extraction)         Release 1.5     Release 1.4
+=====================================  ==============  ==============
+setup at slow (ns)                     +0.014          +0.053
+hold at fast (ns)                      +0.061          +0.063
+power on the workload, typical (mW)    60.84           59.60
+clock_power_mw (mW)                    15.22           14.76
+static IR drop                         0.10%           0.14%
+clk_core spread, slow (ns)             0.228           0.222
+clk_core latest register, slow (ns)    2.099           2.050
+slowest clock pin, slow (ps)           146.7           179.3
+clock tree cells (um2)                 44,061          42,807
+hold delay cells (on scan inputs)      136 (50)        174 (51)
+largest region fill, final             59.0%           59.0%
+core fill, final                       62.6%           62.4%
+spares, final standard-cell area       1.69%           1.75%
+=====================================  ==============  ==============
+
+The clock and hold figures are ``scripts/flow/clock_table.py`` on
+sign-off's extraction and per-instance power. The spares are 880 cells of
+55 groups (19,859 um2 with their tie cells, FLW-0983). The region fills of
+the final layout, from the floorplan check: west 57.6%, equalizer 57.5%,
+carrier 59.0%, decoder 59.0%, port 55.0%.
+
+The worst setup path at slow is the carrier loop's frequency update::
+
+        Startpoint: u_carrier_loop/z_tag[15]$_DFF_PN0_
+        Endpoint: u_carrier_loop/freq[16]$_DFF_PN0_
+                            0.0613    0.0021    2.0458 ^ u_carrier_loop/z_tag[15]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+             2   37.2193    0.1408    0.4697    2.5155 v u_carrier_loop/z_tag[15]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+            ...
+             2   15.4085    0.2765    0.2796    3.9960 ^ u_carrier_loop/_07853_/Y (sg13g2_o21ai_1)
+             1    8.3840    0.0736    0.2204    4.2164 ^ u_carrier_loop/rebuffer9275/X (sg13g2_buf_1)
+            ...
+             1    6.4813    0.0556    0.0855    8.0231 v u_carrier_loop/_08075_/Y (sg13g2_nand2_2)
+                            0.0556    0.0004    8.0235 v u_carrier_loop/freq[16]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                     -0.2250    8.2638   clock uncertainty
+                                      0.1169    8.3807   clock reconvergence pessimism
+                                     -0.3431    8.0376   library setup time
+                                                0.0141   slack (MET)
+
+The worst hold path at fast is a survivor bank's write data::
+
+        Startpoint: u_survivor/u_write23/q[21]$_DFF_PN0_
+        Endpoint: u_survivor/u_bank3/u_macro
+                            0.0284    0.0043    0.7833 ^ u_survivor/u_write23/q[21]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+             2   41.3421    0.1141    0.1918    0.9751 ^ u_survivor/u_write23/q[21]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+             2  194.4215    0.0386    0.0904    1.0655 ^ u_survivor/wire4614/X (sg13g2_buf_8)
+             1    7.0021    0.0281    0.1279    1.1934 ^ u_survivor/u_bank3/load_slew4613/X (sg13g2_buf_1)
+                            0.0375    0.0004    1.1938 ^ u_survivor/u_bank3/u_macro/A_DIN[21] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                                                0.0607   slack (MET)
+
+``make handoff-views LAYOUT=2to1`` wrote its views, and
+``check-handoff-sdc`` passed its four files. The layout and its clock
+network:
+
+.. image:: layout_release_1_5_2to1.png
+   :width: 640
+
+.. image:: clock_tree_release_1_5_2to1.png
+   :width: 640
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's core fill, 62.6% against 62%, after two attempts.
+* The derivative's recorded run ran the bench before ``test=abrupt_end``
+  gained the abort after 511 trellis steps, and no release run of it was
+  made.

@@ -28,17 +28,17 @@ eqrx_150,synth_cells,61960
 eqrx_150,timed_endpoints,57088
 eqrx_150,wire_length_um,3.65444e+06
 eqrx_2to1_150,bench_cycles_per_kchip,4000
-eqrx_2to1_150,cell_area_um2,1.13354e+06
-eqrx_2to1_150,core_area_um2,2.57409e+06
-eqrx_2to1_150,die_area_um2,2.59957e+06
-eqrx_2to1_150,die_aspect,1.99058
-eqrx_2to1_150,excepted_endpoints,49006
+eqrx_2to1_150,cell_area_um2,1.17624e+06
+eqrx_2to1_150,core_area_um2,2.63172e+06
+eqrx_2to1_150,die_area_um2,2.65749e+06
+eqrx_2to1_150,die_aspect,1.99514
+eqrx_2to1_150,excepted_endpoints,51354
 eqrx_2to1_150,exceptions,15
-eqrx_2to1_150,hold_slack_ns,0.062995
+eqrx_2to1_150,hold_slack_ns,0.060705
 eqrx_2to1_150,max_delays_ns,46.666
 eqrx_2to1_150,period_ns,6.666
-eqrx_2to1_150,power_mw,59.5993
-eqrx_2to1_150,setup_slack_ns,0.052696
-eqrx_2to1_150,synth_cells,61960
-eqrx_2to1_150,timed_endpoints,57200
-eqrx_2to1_150,wire_length_um,3.73915e+06
+eqrx_2to1_150,power_mw,60.8386
+eqrx_2to1_150,setup_slack_ns,0.01411
+eqrx_2to1_150,synth_cells,63580
+eqrx_2to1_150,timed_endpoints,59905
+eqrx_2to1_150,wire_length_um,3.90308e+06
