@@ -523,3 +523,14 @@ Run table
      - 0 (sign-off drc, 10,369 s)
      - 1,176,243 (sign-off figure)
      - Release 1.5, "Derivative sign-off"
+   * - 1.5 derivative release run
+     - 23cd9d8 on the derivative's build
+     - ``signoff run --release``: SIGNOFF PASS eqrx_2to1_150 (30 passed),
+       records 17 of 17
+     - +0.014
+     - 0.00
+     - +0.061
+     - 0
+     - 0 (sign-off drc, 1,839 s, no extra rules)
+     - 1,176,243 (sign-off figure)
+     - Release 1.5, "Derivative release run"

@@ -236,10 +236,27 @@ network:
 .. image:: clock_tree_release_1_5_2to1.png
    :width: 640
 
+Derivative release run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/eqrx_2to1_150.toml -j 6 --release`` ran in a fresh
+clone of 23cd9d8 on the derivative's build, whose bench has the abort after
+511 trellis steps in ``test=abrupt_end``. It took 43 min::
+
+    PASS  drc          3 of 3 items passed, 1839 s
+    PASS  gatesim      24 of 24 items passed, 2063 s
+    PASS  mutants      2 of 2 items passed, 2545 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS eqrx_2to1_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of the recorded run (setup +0.01411 ns, hold
++0.060705 ns, 60.839 mW). The kit's extra DRC rules are left out of a
+release run of over 10,000 cells. The mutant draw left 3 survivors of 30 and
+4 of 20 control mutants (92, 99, 105 and 111).
+
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The derivative's core fill, 62.6% against 62%, after two attempts.
 * The derivative's recorded run ran the bench before ``test=abrupt_end``
-  gained the abort after 511 trellis steps, and no release run of it was
-  made.
+  gained the abort after 511 trellis steps. The release run ran it.
