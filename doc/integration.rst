@@ -52,7 +52,7 @@ file 0.88 times the typical capacitance, as sign-off does.
 OpenROAD writes the netlist (``write_verilog``), the abstract
 (``write_abstract_lef``) and the models (``write_timing_model``) from the
 final database, in ``scripts/flow/views.tcl``. The netlist leaves out the
-fillers but keeps the 219 antenna diodes, whose pins the parasitic files
+fillers but keeps the 242 antenna diodes, whose pins the parasitic files
 name. On the ECO stage's own netlist, which lacks them, sta reads those
 nets' parasitics in part, and on the release 1.3 layout it found 0.050 ns
 of hold slack at fast instead of sign-off's 0.062 ns. Each model is written
@@ -117,20 +117,20 @@ the constraints' 5% derate. The delays count from the clock edge at the
 clock port, with the block's clocks propagated, and they hold for that
 layout and corner only.
 
-The clock latency at each corner's reference register on the release 1.3
-layout is given early and late, in ns:
+The clock latency at each corner's reference register on the strip's
+release 1.5 layout is given early and late, in ns:
 
 ========  ================  ================
 Clock     Slow              Fast
 ========  ================  ================
-clk_core  1.844, 2.039      0.807, 0.892
-clk_afe   1.043, 1.152      0.436, 0.482
-clk_reg   0.772, 0.853      0.327, 0.361
+clk_core  1.816, 2.008      0.790, 0.873
+clk_afe   0.971, 1.073      0.411, 0.454
+clk_reg   0.807, 0.892      0.339, 0.375
 ========  ================  ================
 
 An input budget of 0.0 to 6.0 ns on afe_valid is thus written at slow as
-1.042701 ns (-min) and 7.152459 ns (-max) against clk_afe, and the output
-budget of 0.0 to 3.4 ns on mac_valid as -1.844375 and 1.361481 ns against
+0.970544 ns (-min) and 7.072706 ns (-max) against clk_afe, and the output
+budget of 0.0 to 3.4 ns on mac_valid as -1.816331 and 1.392476 ns against
 clk_core.
 
 ``make check-handoff-sdc``, the last step of ``make handoff-views``, reads
@@ -151,22 +151,21 @@ that the layout's grades do not ask for. The self test of the own checks
 sees it fail on a delay moved by 10 ps, a delay left out, an unknown
 command and a missing file.
 
-On the release 1.3 layout (the release build's ECO result, ``make
-handoff-views`` with the scripts of 58870ec) every file passed. The target
-took 5.8 minutes, of which about 2 went to writing the six files and 3 to
-the check.
+On the strip's release 1.5 layout (the ECO stage's result of its second
+build, ``make handoff-views`` at 561eea5) every file passed. The target
+took 22 minutes on a machine that also ran both grades' sign-off.
 
 =========  =======  =====  =======  ==============  ==========  =========
 Mode       Corner   Ports  Figures  Largest         Setup       Hold
                                     difference      slack (ns)  slack (ns)
                                     (ns)
 =========  =======  =====  =======  ==============  ==========  =========
-func_133   slow     93     372      0.000001        0.9568      0.2312
-func_133   fast     93     372      0.000001        3.1319      0.0623
-func_150   slow     93     372      0.000001        0.1228      0.2312
-func_150   fast     93     372      0.000001        2.2979      0.0623
-shift      slow     94     384      0.000001        24.6520     0.2312
-shift      fast     94     384      0.000001        27.7733     0.0623
+func_133   slow     93     372      0.000000        0.9384      0.2590
+func_133   fast     93     372      0.000001        3.0505      0.0619
+func_150   slow     93     372      0.000000        0.1044      0.2590
+func_150   fast     93     372      0.000001        2.2165      0.0619
+shift      slow     94     384      0.000001        24.5520     0.2590
+shift      fast     94     384      0.000000        27.8889     0.0619
 =========  =======  =====  =======  ==============  ==========  =========
 
 The largest differences are the rounding of the written figures to 1 fs.
@@ -222,9 +221,9 @@ Static IR drop
 
 The static drop inside the block, from the straps to every cell, must stay
 within 3% of the supply on each rail at the power of the sustained workload.
-This is the block's own share of the chip's budget. Sign-off of the change's
-layout of release 1.3 reads a worst drop of 0.10% at 133 MHz and 0.12% at
-150 MHz, with ideal supplies at the straps (release 1.2: 0.11%). Drops add across levels, so the chip's grid must deliver the
+This is the block's own share of the chip's budget. Sign-off of the strip's
+release 1.5 layout reads a worst drop of 0.10% at 133 MHz and 0.12% at
+150 MHz, with ideal supplies at the straps. Drops add across levels, so the chip's grid must deliver the
 straps within the chip budget less 3%.
 
 Clocks
@@ -290,22 +289,22 @@ Timing model figures
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures in this section were read by ``scripts/flow/model_figures.py``
-from the models of release 1.3, which ``make handoff-views`` wrote from
-the release layout (runs, "Release 1.3", Release build). Clock latency is given for the rising edge, from
+from the models of the strip's release 1.5 layout, which ``make
+handoff-views`` wrote (runs, "Release 1.5"). Clock latency is given for the rising edge, from
 the model's minimum to its maximum clock tree path between the clock pin and
 the block's registers.
 
 ========  ================  ================
 Clock     Slow (ns)         Fast (ns)
 ========  ================  ================
-clk_core  1.369 to 1.979    0.613 to 0.894
-clk_afe   0.986 to 1.110    0.418 to 0.470
-clk_reg   0.711 to 0.810    0.302 to 0.342
+clk_core  1.360 to 1.970    0.602 to 0.874
+clk_afe   0.904 to 1.016    0.388 to 0.429
+clk_reg   0.749 to 0.853    0.314 to 0.357
 ========  ================  ================
 
 Each port figure is the larger of the rising and falling values. Setup and
 hold count from the clock edge at the block's pin. The models give each
-output the capacitance of its net inside the block as the pin's own (22.2 fF
+output the capacitance of its net inside the block as the pin's own (36.4 fF
 for mac_valid at slow), and a chip's timing adds that to the load it puts on
 the pin, so the clock-to-output delay is read at the pin's capacitance plus
 the 20 fF load of the constraints. The
@@ -317,14 +316,14 @@ functional output.
 ==========  ========  ===============  =========  =========
 Port        Clock     Arc              Slow (ns)  Fast (ns)
 ==========  ========  ===============  =========  =========
-afe_valid   clk_afe   setup            -0.336     -0.160
-afe_valid   clk_afe   hold             0.491      0.216
-mac_ready   clk_core  setup            0.684      0.164
-mac_ready   clk_core  hold             1.410      0.600
-mac_valid   clk_core  clock to output  2.728      1.131
-reg_req     clk_reg   setup            0.781      0.243
-reg_req     clk_reg   hold             0.019      0.020
-reg_ack     clk_reg   clock to output  1.472      0.605
+afe_valid   clk_afe   setup            -0.310     -0.149
+afe_valid   clk_afe   hold             0.453      0.202
+mac_ready   clk_core  setup            0.872      0.259
+mac_ready   clk_core  hold             0.866      0.407
+mac_valid   clk_core  clock to output  2.808      1.160
+reg_req     clk_reg   setup            0.910      0.293
+reg_req     clk_reg   hold             0.048      0.031
+reg_ack     clk_reg   clock to output  1.578      0.641
 ==========  ========  ===============  =========  =========
 
 The capacitance of a pin is that of its net inside the block, with the
@@ -333,13 +332,13 @@ corner's parasitics.
 ==========  =========  =========
 Pin         Slow (fF)  Fast (fF)
 ==========  =========  =========
-afe_valid   49.4       39.6
-mac_ready   34.4       27.8
-reg_req     4.5        4.3
-clk_core    17.3       19.5
-clk_afe     18.2       20.2
-clk_reg     16.8       19.1
-test_mode   16.8       19.1
+afe_valid   44.2       35.5
+mac_ready   33.4       27.0
+reg_req     5.2        4.9
+clk_core    17.2       19.4
+clk_afe     17.6       19.7
+clk_reg     17.4       19.6
+test_mode   18.2       20.1
 ==========  =========  =========
 
 Each clock pin drives a single ``sg13g2_buf_16`` at the pin, the first stage
@@ -383,9 +382,9 @@ clocks stopped, and holds every reset pin high while it shifts and captures.
 ==================================  ========  ======  ======  ==========
 Chain ports                         Clock     Edge    Chains  Length
 ==================================  ========  ======  ======  ==========
-scan_core_in[n], scan_core_out[n]   clk_core  east    8       915 to 921
+scan_core_in[n], scan_core_out[n]   clk_core  east    8       962 to 969
 scan_afe_in, scan_afe_out           clk_afe   west    1       577
-scan_reg_in, scan_reg_out           clk_reg   east    1       55
+scan_reg_in, scan_reg_out           clk_reg   east    1       56
 ==================================  ========  ======  ======  ==========
 
 Every flip-flop is on a chain, and each chain keeps to one clock domain. The
@@ -393,12 +392,13 @@ chains are stitched by the implementation flow, and the RTL drives the scan
 outputs low until then. After the clock tree the flow reorders each chain so
 that neighbours share a clock leaf where they can. The order on a chain is
 therefore given by the final netlist alone, and test patterns must be made
-from the netlist of the same release. The lengths were counted in the final
-netlist of release 1.3 by the scan-shift check, 7,968 flip-flops in all, 88
-of them the spare groups' (section Metal-only changes), which are on the
-core chains whether a change takes them or not. The core chains 0 to 7 hold
-915, 916, 916, 921, 920, 916, 916 and 916 flip-flops. A full load or unload
-therefore takes 921 shifts, 36.8 us at 40 ns. The chains do not invert.
+from the netlist of the same release. The lengths were counted in the
+strip's final netlist of release 1.5 by the floorplan check, 8,346
+flip-flops in all, 88 of them the spare groups' (section Metal-only
+changes), which are on the core chains whether a change takes them or not.
+The core chains 0 to 7 hold 962, 963, 963, 966, 969, 963, 964 and 963
+flip-flops. A full load or unload therefore takes 969 shifts, 38.8 us at
+40 ns. The chains do not invert.
 
 =========  =========  =======  ===============================
 Phase      test_mode  scan_en  Clock period
@@ -627,21 +627,18 @@ The following was not checked for the hand-off views.
 * The Liberty models were not compared with flat timing of the block's
   netlist and parasitics at a chip top. Against timing of the layout alone,
   with the same constraints and parasitics and a 20 fF load
-  (``scripts/flow/views.tcl`` with ``PORT_PATHS``, on the change's layout
-  of release 1.2), the models' clock-to-output as a chip's timing reads them
-  is 0.054 ns short at slow for mac_valid (2.903 against 2.957 ns) and
-  0.022 ns at fast (1.200 against 1.222 ns), where the model lumps the
-  output net's 37.0 fF and leaves out its resistance; for reg_ack it is
-  0.020 and 0.009 ns long (1.504 against 1.484 ns, 0.617 against
-  0.608 ns). On the release 1.3 layout the model is 0.045 ns short at slow
-  (2.728 against 2.773 ns) and 0.018 ns at fast (1.131 against 1.149 ns),
-  and for reg_ack 0.023 and 0.010 ns long (1.472 against 1.449 ns, 0.605
-  against 0.595 ns). A chip top should keep 0.06 ns of margin on mac_valid.
+  (``scripts/flow/views.tcl`` with ``PORT_PATHS``, on the strip's release
+  1.5 layout), the models' clock-to-output as a chip's timing reads them
+  is 0.049 ns short at slow for mac_valid (2.808 against 2.857 ns) and
+  0.021 ns at fast (1.160 against 1.181 ns), where the model lumps the
+  output net's 36.4 fF and leaves out its resistance. For reg_ack it is
+  0.018 and 0.008 ns long (1.578 against 1.560 ns, 0.641 against
+  0.633 ns). A chip top should keep 0.06 ns of margin on mac_valid.
   The derivative's comparison is in its section.
 * The models' clock latencies are lower than the register arrivals that
-  sign-off times with the constraints' 5% derate (clk_core 1.931 to
-  2.132 ns at slow on the ECO stage's extraction of release 1.3), and they
-  are not the block's insertion delay.
+  sign-off times with the constraints' 5% derate (clk_core 1.874 to
+  2.123 ns at slow on sign-off's extraction of the strip's release 1.5
+  layout), and they are not the block's insertion delay.
 * The models hold scalar setup and hold values for an ideal edge at each pin.
   The effect of a slow transition from the chip's driver on the block's first
   gates is not in them.

@@ -132,6 +132,24 @@ on its estimate (the first build's round reached +0.005)::
     eco round 1 chained buffers bypassed before repair 46
     eco round 1 repaired slow setup wns 0.109 tns 0.000 hold wns 0.266 tns 0.000
 
+Round 2's extraction found 13 nets without a complete wire after the first
+round's held route (``cfg_tap_sel[0]`` and 12 in the carrier
+loop and the equalizer's normalizer), so its +0.094 ns left those nets'
+delay out. Its route completed them, and round 3's extraction read
+-0.431 ns from the tap select register (``u_reg_file/u_tap_sel/q[0]`` to
+``u_equalizer/tap_q[8]``), whose net ``cfg_tap_sel[0]`` drives 31 loads at
+a slew of 1.36 ns. Round 3 repaired it, and round 4's extraction
+met every part of the test::
+
+    eco round 2 open nets 13 {cfg_tap_sel\[0\]} u_carrier_loop/_01592_ u_carrier_loop/_01737_ ...
+    eco round 3 extracted slow setup wns -0.431 tns -1.714 hold wns 0.259 tns 0.000
+    eco round 3 repaired slow setup wns 0.104 tns 0.000 hold wns 0.259 tns 0.000
+    eco round 4 extracted slow setup wns 0.104 tns 0.000 hold wns 0.259 tns 0.000
+    eco round 4 extracted fast setup wns 2.221 tns 0.000 hold wns 0.062 tns 0.000
+    eco round 4 met 1: setup slow 1, hold slow 1, setup fast 1, hold fast 1, slew violations 0, capacitance violations 0, fanout violations 0, drivers over 1.00 ns 0
+
+No clock trunk moved in any round. The rounds added 630, 52 and 9 cells.
+
 Derivative route and ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

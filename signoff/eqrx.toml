@@ -1,6 +1,10 @@
 include = ["signoff/eqrx.limits.toml", "signoff/eqrx.common.toml", "signoff/eqrx.faults.toml"]
 design = "design.json"
 
+# The kit's extra DRC rules run on one thread and took about three hours
+# on this die, against the command's time-out of 180 minutes.
+patience = 2
+
 # 133 MHz grade of the layout closed at 150 MHz
 # The signed-off layout is the flow's eco variant (flow/eco.tcl); the
 # parasitics of the base layout feed that stage (-D variant=base).

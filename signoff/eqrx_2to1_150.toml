@@ -1,6 +1,10 @@
 include = ["signoff/eqrx_2to1_150.limits.toml", "signoff/eqrx.common.toml"]
 design = "designs/eqrx_150.json"
 
+# The kit's extra DRC rules run on one thread and took about three hours
+# on this die, against the command's time-out of 180 minutes.
+patience = 2
+
 # The derivative's layout is its build's eco variant, laid out from the
 # base's synthesized netlist, which is the reference of its equivalence.
 [vars]
