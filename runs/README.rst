@@ -512,6 +512,18 @@ Run table
      - n/a
      - n/a
      - Release 1.5, "Strip, first build"
+   * - 1.5 strip, second build and recorded run
+     - b7b7d5c (561eea5 at sign-off)
+     - ECO layout; every sign-off check passed at both grades but DRC,
+       whose extra rules timed out at 180 min; own checks passed but core
+       fill (62.5%)
+     - +0.104 (eqrx_150), +0.938 (eqrx)
+     - 0.00
+     - +0.062
+     - 0
+     - no verdict (extra rules timed out)
+     - 1,174,412 (sign-off figure)
+     - Release 1.5, "Strip sign-off"
    * - 1.5 derivative build and recorded run
      - ae69ad1 (05544cf at sign-off)
      - ECO layout; SIGNOFF PASS eqrx_2to1_150 (29 passed); own checks passed

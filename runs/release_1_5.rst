@@ -150,6 +150,97 @@ met every part of the test::
 
 No clock trunk moved in any round. The rounds added 630, 52 and 9 cells.
 
+Strip sign-off
+~~~~~~~~~~~~~~
+
+The ECO stage's result was signed off at both grades side by side in a
+fresh clone of 561eea5, whose RTL, flow and configurations are those of
+the build, with the commands of ``make signoff``'s recipe run directly,
+since make would have rebuilt the flow's stages of the new clone by their
+dates::
+
+    signoff run signoff/eqrx.toml -j 7 --record
+    signoff run signoff/eqrx_150.toml -j 7 --record
+    make -k checks
+
+A first start at b7b7d5c, straight after the ECO stage, had been stopped
+by the end of a session before DRC ended. Every check passed at both grades
+but DRC, whose run of the kit's extra rules had not finished after the
+command's 180 minutes::
+
+    ERROR drc          2 of 3 items passed, 11437 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../eqrx_150/drc/extra4.log
+    SIGNOFF FAIL eqrx_150 (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL eqrx (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, record
+
+Two of the six parts of the extra rules (extra0 and extra4) run on one
+thread each, and on the derivative they took about 170 minutes. The
+configurations now set ``patience = 2``, and the next recorded run
+decides the strip's DRC. It has no row in ``signoff/pending``: a first
+start of the release run failed on such rows, since a release run leaves
+the extra rules out and nothing then fails under them::
+
+    fail pending/*: nothing fails under the pending row eqrx:drc: remove the row
+ Of the own checks the
+assertions, the four-state reset checks on the RTL and the final netlist,
+scan shift (10 chains, 8,346 flops), clock slew (125.9 ps at slow at
+clock_branch_1361/A) and TopMetal2 spacing passed, and the floorplan check
+passed everything but the core fill::
+
+    FAIL  utilization 62.5% of the core (cells and SRAMs; 50 to 62%)
+
+The mended netlist is 29,300 um2 larger than release 1.3's, whose core was
+60.9% full, and the die stands at its limit. By kind of cell the fill is
+38.7 points of synthesized cells and clock gates, 17.9 of SRAM, 2.1 of
+fanout buffers, 1.7 of clock tree, 0.5 each of spares, wire repeaters and
+rebuffers and 0.36 of tie cells, 1,044 of which each drive a single SRAM
+pin. The miss is in ``signoff/pending`` after its first attempt.
+
+=====================================  ==============  ==============
+Figure (sign-off's extraction)         Release 1.5     Release 1.3
+=====================================  ==============  ==============
+setup at slow, 150 MHz (ns)            +0.104          +0.123
+setup at slow, 133 MHz (ns)            +0.938          +0.957
+hold at fast (ns)                      +0.062          +0.062
+power, 150 / 133 MHz (mW)              60.57 / 53.92   60.58 / 53.93
+clock_power_mw, 150 / 133 MHz (mW)     14.43 / 12.84   14.60 / 12.99
+static IR drop, 150 / 133 MHz          0.12% / 0.10%   0.12% / 0.10%
+clk_core spread, slow (ns)             0.249           0.201
+clk_core latest register, slow (ns)    2.123           2.132
+slowest clock pin, slow (ps)           125.9           127.6
+clock tree cells (um2)                 44,868          43,119
+hold delay cells (on scan inputs)      137 (63)        149 (73)
+largest region fill, final             59.6%           59.6%
+core fill, final                       62.5%           60.9%
+spares, final standard-cell area       1.35%           1.40%
+logic cells after synthesis            60,418          58,927
+=====================================  ==============  ==============
+
+The clock and hold figures are ``scripts/flow/clock_table.py`` on the
+150 MHz grade's extraction and per-instance power. The region fills, from
+the floorplan check: west 59.3%, equalizer 59.6%, carrier 57.7%, decoder
+59.1%, port 57.2%. The spares are the 44 groups of 15,887 um2 of cells and
+tie cells.
+
+The worst setup path at slow at 150 MHz is an equalizer group sum::
+
+        Startpoint: u_equalizer/g_group[1].subtract$_DFF_PN1_
+        Endpoint: u_equalizer/g_group[1].group_sum[19]$_DFF_PN0_
+                            0.0739    0.0016    2.0136 ^ u_equalizer/g_group[1].subtract$_DFF_PN1_/CLK (sg13g2_sdfrbpq_2)
+             1   48.1895    0.7503    0.6441    4.6701 ^ u_equalizer/_3448_/Y (sg13g2_o21ai_1)
+            ...
+                            0.1404    0.0005    7.9866 v u_equalizer/g_group[1].group_sum[19]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                                0.1044   slack (MET)
+
+``make handoff-views`` wrote the strip's views, and ``check-handoff-sdc``
+passed its six files. The layout and its clock network:
+
+.. image:: layout_release_1_5.png
+   :width: 640
+
+.. image:: clock_tree_release_1_5.png
+   :width: 640
+
 Derivative route and ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -278,3 +369,9 @@ What failed or went unchecked
 * The derivative's core fill, 62.6% against 62%, after two attempts.
 * The derivative's recorded run ran the bench before ``test=abrupt_end``
   gained the abort after 511 trellis steps. The release run ran it.
+* The strip's core fill, 62.5% against 62%, after its first attempt.
+* The strip's recorded run gave no DRC verdict with the kit's extra rules,
+  which had not finished after 180 minutes at either grade.
+* The strip's recorded run started once and was stopped before DRC ended,
+  so the second start is the record; its ECO stage ran at b7b7d5c and its
+  sign-off at 561eea5, which differ in documents and run records alone.
