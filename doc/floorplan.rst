@@ -327,8 +327,7 @@ budgets, layers and flow scripts. Only the layout's settings differ
 (``flow/layouts/2to1.mk`` against ``flow/layouts/strip.mk``): the outline,
 the SRAM rows, the region plan, the placement repair passes and the clock
 wire table. It is built in ``build/flow_2to1`` with ``LAYOUT=2to1`` and
-signed off at 150 MHz as eqrx_2to1_150. The base's strip stays release
-1.3's layout.
+signed off at 150 MHz as eqrx_2to1_150.
 
 Outline
 ~~~~~~~
@@ -423,41 +422,26 @@ die edge (8 of each on the strip).
 Status
 ------
 
-The derivative's release layout (runs, "Release 1.4") meets setup, hold,
-slew, capacitance and fanout in sign-off at 150 MHz, with +0.053 ns of
-setup at slow and +0.063 ns of hold at fast. clk_core spreads 0.222 ns at
-slow on sign-off's extraction with its latest register at 2.050 ns, the
-clock tree cells take
-42,807 um2, and 174 hold delay cells were added, 51 of them on scan inputs.
-With the spares counted the regions are 55.4% (port) to 59.0% (carrier)
-full: west 56.9%, equalizer 57.5%, decoder 58.9%. The 55 spare groups take
-19,859 um2 (1.86% of the standard-cell area at placement, 1.75% of the
-final layout's). Two targets are missed. The slowest clock pin reads
-179.3 ps at slow on the ECO stage's extraction, over the 150 ps bound, at
-the cluster buffers at the west end of the survivor rows: their branches
-are driven from the trunk, 438 um away in the middle of the band, across
-about 1,000 um of wire. The core is 62.4% full against 62%.
+Both layouts of release 1.5 are built from the synthesized netlist of the
+mended RTL (runs, "Release 1.5").
 
-The layout of release 1.3, closed at 150 MHz and signed off at 133 and
-150 MHz, meets setup, hold, slew, capacitance and fanout in sign-off at both
-grades, with +0.123 ns of setup at slow at 150 MHz (+0.957 ns at 133 MHz)
-and +0.062 ns of hold at fast (runs, "Release 1.3", Release build and
-recorded run). Every clock pin is within the 150 ps clock-path bound
-(127.6 ps at slow on the ECO stage's extraction), clk_core spreads
-0.201 ns at slow with its latest register at 2.132 ns, the clock tree
-cells take 43,119 um2, and 149 hold delay cells were added, 73 of them on
-scan inputs. With the spares counted the regions are 56.6% (port) to 59.6%
-(decoder) full: west 58.4%, equalizer 59.1%, carrier 57.6%. The 44 spare
-groups take 15,887 um2 (1.50% of the standard-cell area at placement,
-1.40% of the final layout's). The ECO stage routes its rounds with
-every other net held, so the six clock trunk nets keep the wiring of the
-routed base shape for shape.
+The strip meets setup, hold, slew, capacitance and fanout in sign-off at
+both grades, with +0.104 ns of setup at slow at 150 MHz (+0.938 ns at
+133 MHz) and +0.062 ns of hold at fast. Every clock pin is within the
+150 ps clock-path bound (125.9 ps at slow on the ECO stage's extraction),
+clk_core spreads 0.249 ns at slow on sign-off's extraction with its latest
+register at 2.123 ns, the clock tree cells take 44,868 um2, and 137 hold
+delay cells were added, 63 of them on scan inputs. With the spares counted
+the regions are 57.2% (port) to 59.6% (equalizer) full: west 59.3%,
+carrier 57.7%, decoder 59.1%. The 44 spare groups take 15,887 um2 (1.45%
+of the standard-cell area at placement, 1.35% of the final layout's). The
+core is 62.5% full against 62%, which is missed.
 
-The layout of release 1.2, the base with the change AFE_CFG.IQ_SWAP, met
-the same checks at 133 MHz with +0.186 ns of setup at slow and +0.051 ns of
-hold at fast, every clock pin within 127.5 ps, every region at most 59.1%
-full with the spares counted, and a clk_core spread at slow of 0.204 ns
-(runs, "Release 1.2"). Release 1.1 met the same checks with +0.128 ns of
-setup, +0.037 ns of hold and a spread of 0.183 ns (runs, "Release 1.1"),
-and release 1.0 met them, with four regions above 60% once its tree and
-hold cells were in (runs, "Release 1.0").
+The derivative meets the same checks at 150 MHz, with +0.014 ns of setup
+at slow and +0.061 ns of hold at fast. Its slowest clock pin reads
+146.7 ps at slow, clk_core spreads 0.228 ns with its latest register at
+2.099 ns, the clock tree cells take 44,061 um2, and 136 hold delay cells
+were added, 50 of them on scan inputs. The regions are 55.0% (port) to
+59.0% (carrier and decoder) full: west 57.6%, equalizer 57.5%. The 55
+spare groups take 19,859 um2 (1.69% of the final layout's standard-cell
+area). The core is 62.6% full against 62%, which is missed.

@@ -4,9 +4,9 @@ Integration
 Oban-EQRX (top module ``eqrx``) is delivered as a hard block for IHP SG13G2.
 It is implemented flat with six SRAM macros inside, one supply pair, three
 mutually asynchronous clocks and full scan, in two layouts of the same
-netlist: the base, a 4:1 strip signed off at 133 and 150 MHz, and the
-derivative, a 2:1 outline signed off at 150 MHz (section Derivative in a
-2:1 outline). Signal pins are on the west and east edges only, and the
+netlist: the base, a 4:1 strip timed at 133 and 150 MHz, and the
+derivative, a 2:1 outline timed at 150 MHz (section Derivative in a 2:1
+outline). Section Sign-off status gives what is open on each. Signal pins are on the west and east edges only, and the
 supply pins are TopMetal2 straps that run from the west to the east edge.
 The sections below describe the base unless they name the derivative. The function, the clocking and the resets are
 specified in the Oban-EQRX specification, and the ports and registers in the
@@ -86,7 +86,7 @@ that they source. The hand-off's constraints hold the same budgets as plain
 numbers against the clock alone and source no file, so a tool reads each
 of them on its own with the netlist and the parasitic file of its corner.
 ``scripts/flow/handoff_sdc.tcl`` writes them for one layout and the grades
-that it is signed off at.
+that it is timed at.
 
 ===================================  ====================================
 File                                 Mode
@@ -97,7 +97,7 @@ File                                 Mode
 ===================================  ====================================
 
 LAYOUT is ``eqrx`` for the base layout, which has the files of both grades.
-The derivative in the 2:1 outline is signed off at 150 MHz only and has
+The derivative in the 2:1 outline has the 150 MHz grade only and has
 the 150 MHz and shift files. CORNER is slow (maximum RC) or fast (minimum
 RC). The first lines of each file name its generator, the layout, the
 mode, the grade and the corner.
@@ -531,7 +531,7 @@ Derivative in a 2:1 outline
 The derivative (configuration eqrx_2to1_150) is the same block, the same
 netlist and the same ports in a 2:1 outline of 2,302.625 x 1,154.115 um,
 for a slot with the AFE to the west and the MAC's buffer memory to the
-east. It is signed off at 150 MHz only. ``make handoff`` writes its views
+east. It has the 150 MHz grade only. ``make handoff`` writes its views
 into ``build/handoff_2to1``, with the same file names as the base's, and its
 standalone constraints are ``sdc/eqrx_2to1_func_150_CORNER.sdc`` and
 ``sdc/eqrx_2to1_shift_CORNER.sdc``.
@@ -600,24 +600,22 @@ Sign-off status
 
 The derivative's views above are those of its release 1.5 build, the
 layout of the mended RTL, whose recorded run gave SIGNOFF PASS
-eqrx_2to1_150 (29 checks passed; runs, "Release 1.5"). On its extracted
+eqrx_2to1_150 (29 checks passed) and its release run SIGNOFF PASS (30
+passed, records 17 of 17; runs, "Release 1.5"). On its extracted
 parasitics sign-off finds +0.014 ns of setup slack at slow at 150 MHz and
 +0.061 ns of hold slack at fast. Of the own checks only the core fill
 missed (62.6% against 62%), and it stands in ``signoff/pending``.
 
-The strip's figures below are those of release 1.3, whose RTL predates the
-receive mends. The strip of the mended RTL is not yet signed off (runs,
-"Release 1.5").
-
-Release 1.3 is built from a clean checkout, and the views above were
-written from the layout of that build (runs, "Release 1.3"). Its recorded
-run of the sign-off command gave SIGNOFF PASS for eqrx (30 checks passed)
-and for eqrx_150 (29 passed), with every own check passing, and its
-release runs passed at both grades (commit 3f38d07). On the
-layout's extracted parasitics, sign-off finds +0.957 ns of setup slack at
-the slow corner at 133 MHz and +0.123 ns at 150 MHz, and +0.062 ns of hold
-slack at the fast corner. The views of release 1.2 (da35816) are
-superseded.
+The strip's views are those of its release 1.5 build, the layout of the
+mended RTL. Its recorded run passed every check of the sign-off command at
+both grades but DRC, whose run of the kit's extra rules did not end within
+the command's 180 minutes (runs, "Release 1.5", Strip sign-off), and its
+release runs, which leave those rules out, gave SIGNOFF PASS eqrx (31
+passed) and eqrx_150 (30 passed). On its extracted
+parasitics sign-off finds +0.938 ns of setup slack at slow at 133 MHz and
++0.104 ns at 150 MHz, and +0.062 ns of hold slack at fast. Of the own checks
+only the core fill missed (62.5% against 62%), and it stands in
+``signoff/pending``. Neither layout is signed off.
 
 What was not checked
 --------------------

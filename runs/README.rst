@@ -524,6 +524,17 @@ Run table
      - no verdict (extra rules timed out)
      - 1,174,412 (sign-off figure)
      - Release 1.5, "Strip sign-off"
+   * - 1.5 strip release runs
+     - cb95bbc on the strip's build
+     - ``signoff run --release``: SIGNOFF PASS eqrx (31 passed) and eqrx_150
+       (30 passed), records 16 of 16 each
+     - +0.104 (eqrx_150), +0.938 (eqrx)
+     - 0.00
+     - +0.062
+     - 0
+     - 0 (sign-off drc, 1,566 and 1,653 s, no extra rules)
+     - 1,174,412 (sign-off figure)
+     - Release 1.5, "Strip release runs"
    * - 1.5 derivative build and recorded run
      - ae69ad1 (05544cf at sign-off)
      - ECO layout; SIGNOFF PASS eqrx_2to1_150 (29 passed); own checks passed

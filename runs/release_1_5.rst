@@ -181,8 +181,8 @@ start of the release run failed on such rows, since a release run leaves
 the extra rules out and nothing then fails under them::
 
     fail pending/*: nothing fails under the pending row eqrx:drc: remove the row
- Of the own checks the
-assertions, the four-state reset checks on the RTL and the final netlist,
+
+Of the own checks the assertions, the four-state reset checks on the RTL and the final netlist,
 scan shift (10 chains, 8,346 flops), clock slew (125.9 ps at slow at
 clock_branch_1361/A) and TopMetal2 spacing passed, and the floorplan check
 passed everything but the core fill::
@@ -240,6 +240,23 @@ passed its six files. The layout and its clock network:
 
 .. image:: clock_tree_release_1_5.png
    :width: 640
+
+Strip release runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml -j 7 --release`` ran for both grades side
+by side in a fresh clone of cb95bbc on the strip's build, in 44 min. The
+release runs leave the kit's extra DRC rules out::
+
+    PASS  drc          3 of 3 items passed, 1566 s
+    PASS  faults       20 of 20 items passed, 634 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eqrx: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  drc          3 of 3 items passed, 1653 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eqrx_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Their figures are those of the recorded run.
 
 Derivative route and ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
