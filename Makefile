@@ -77,7 +77,7 @@ eco: final
 
 # ORFS merges the base GDS again on every call of its finish target, so the
 # stage depends on the routed database, which is rewritten only when it changes.
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/buffer_chains.tcl flow/extract.tcl flow/setrc.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/area.tcl flow/eco_route.tcl flow/wires.tcl flow/buffer_chains.tcl flow/extract.tcl flow/setrc.tcl
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_orfs) do-6_report do-gds
 

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] buffer_chains.tcl]
 source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] area.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
@@ -713,6 +714,11 @@ for {set round 1} {1} {incr round} {
   set cells_before [llength [$block getInsts]]
   set trunks_before [trunk_wires $block]
   global_route -start_incremental
+  if {$round == 1} {
+    puts "eco round $round macro tie cells removed [share_macro_ties $block 8]"
+    puts "eco round $round area recovery (downsized, taken back, um2) [recover_area $block $::env(SETUP_SLACK_MARGIN) $slow_target]"
+    report_state "round $round area recovered"
+  }
   puts "eco round $round input nets buffered [buffer_input_nets $block]"
   puts "eco round $round slow drivers buffered [buffer_slow_drivers eco_slew_$round $slow_target]"
   repair_design_helper

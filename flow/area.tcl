@@ -1,0 +1,140 @@
+# Area recovery of the ECO stage's first round (flow/eco.tcl).
+#
+# The floorplan check holds the core to 62%, and the final layouts of the
+# mended netlist filled it to 62.5% (strip) and 62.6% (2:1 derivative) with
+# the die at its area limit. Two kinds of cell area serve no function there:
+#
+# - The floorplan's tie repair gives every constant pin a tie cell of its
+#   own, so each SRAM's constant pins (byte masks, BIST inputs, the delay
+#   selects) took one tie cell a pin: 906 cells on the strip. Ties of one
+#   kind at one SRAM are shared here by runs of at most eight pins along
+#   its pin edge, the kit's fanout limit. Tie nets are constants and are not
+#   timed.
+# - Cells that repair upsized on paths that no longer need it. The resizer's
+#   power recovery downsizes them. Delay cells are kept out of it, since it
+#   otherwise swaps repeaters on long wires for them. A downsized cell whose
+#   output then reads less setup slack than the margin, or a transition over
+#   the stage's bound, takes its former size again, worst slack first.
+#
+# On the strip's signed-off ECO database (timed on its own extraction), the
+# two gave 62.538% -> 62.289% -> 61.980% with worst setup slack at slow
+# from +0.104 to +0.052 ns before the reversal; on the derivative 62.619% ->
+# 62.371% -> 62.049%. The round's own repair, route and extraction follow.
+
+# Shares the single-pin tie cells of each macro, by kind, in runs of at most
+# FANOUT pins taken in order along the macro's pins. The middle cell of a run
+# stays and drives the run. Returns the count of cells removed.
+proc share_macro_ties {block fanout} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+      continue
+    }
+    set net [[lindex $outputs 0] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {![[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [$load getBBox]
+    dict lappend groups [list [[$load getInst] getName] $master] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $load]
+  }
+  set removed 0
+  dict for {key members} $groups {
+    set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set run [lrange $members $first [expr {$first + $fanout - 1}]]
+      set keep [lindex $run [expr {[llength $run] / 2}]]
+      set kept [[lindex [lmap iterm [[lindex $keep 2] getITerms] \
+        {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+      foreach member $run {
+        if {$member eq $keep} {
+          continue
+        }
+        lassign $member x y inst load
+        # The timing network is edited by its own commands: odb edits of
+        # annotated nets crashed OpenROAD here.
+        set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set old [[$load getNet] getName]
+        disconnect_pin [sta::find_net $old] $pin
+        delete_instance [sta::find_instance [$inst getName]]
+        delete_net [sta::find_net $old]
+        connect_pin [sta::find_net [$kept getName]] $pin
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return {}
+}
+
+# Power recovery with the setup margin, then the reversal described above.
+# Returns the cells downsized, the cells taken back, and the area recovered
+# in um2.
+proc recover_area {block margin transition} {
+  set microns [$block getDbUnitsPerMicron]
+  set masters [dict create]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set masters [$inst getName] $master
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $microns / $microns}]
+  }
+  set delay_cells [get_lib_cells */sg13g2_dlygate*]
+  set_dont_use $delay_cells
+  repair_timing -recover_power 100 -setup_margin $margin
+  unset_dont_use $delay_cells
+  if {[llength $::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [$inst getMaster]} {
+      lappend resized $inst
+    }
+  }
+  set back 0
+  set order {}
+  foreach inst $resized {
+    set pin [output_pin $inst]
+    set slack [expr {$pin eq {} ? 1e9 : [get_property $pin slack_max]}]
+    lappend order [list [expr {$slack eq "INF" ? 1e9 : $slack}] $inst]
+  }
+  foreach entry [lsort -real -index 0 $order] {
+    set inst [lindex $entry 1]
+    set pin [output_pin $inst]
+    if {$pin eq {}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {($slack ne "INF" && $slack < $margin) || [get_property $pin slew_max] > $transition} {
+      replace_cell [sta::find_instance [$inst getName]] [[dict get $masters [$inst getName]] getName]
+      incr back
+    }
+  }
+  set after 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set after [expr {$after + [$master getWidth] * double([$master getHeight]) / $microns / $microns}]
+  }
+  return [list [llength $resized] $back [format %.0f [expr {$area - $after}]]]
+}
