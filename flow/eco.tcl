@@ -717,6 +717,10 @@ for {set round 1} {1} {incr round} {
   if {$round == 1} {
     puts "eco round $round macro tie cells removed [share_macro_ties $block 8]"
     puts "eco round $round area recovery (downsized, taken back, um2) [recover_area $block $::env(SETUP_SLACK_MARGIN) $slow_target]"
+    # Power recovery leaves the parasitics taken from the global routes,
+    # which its resizing has made stale: repair_design then stopped on the
+    # strip with RSZ-0074 at a fanout net whose loads it had resized.
+    est::set_parasitics_src placement
     report_state "round $round area recovered"
   }
   puts "eco round $round input nets buffered [buffer_input_nets $block]"
