@@ -70,7 +70,13 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
 # It is set here, not in flow/layouts/, whose files are inputs of the
 # floorplan stage.
 ECO_CHAIN_SHORTEST = $(if $(filter strip,$(LAYOUT)),1,3)
-eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+# ECO_AREA_RECOVERY=1 adds the area recovery of flow/area.tcl to the first
+# round. It is off by default: on both layouts it cost the rounds their
+# setup closure (runs, "Release 1.5", Area recovery in the ECO stage), so
+# main's layouts are built without it. make does not see a change of the
+# setting: remove the stage's results to rebuild it.
+ECO_AREA_RECOVERY ?= 0
+eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

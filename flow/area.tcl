@@ -16,10 +16,14 @@
 #   output then reads less setup slack than the margin, or a transition over
 #   the stage's bound, takes its former size again, worst slack first.
 #
-# On the strip's signed-off ECO database (timed on its own extraction), the
-# two gave 62.538% -> 62.289% -> 61.980% with worst setup slack at slow
-# from +0.104 to +0.052 ns before the reversal; on the derivative 62.619% ->
-# 62.371% -> 62.049%. The round's own repair, route and extraction follow.
+# The ECO stage runs it only with ECO_AREA_RECOVERY=1. On the signed-off
+# ECO databases of release 1.5 (timed on their own extractions, not routed)
+# the two took the strip from 62.538% to 62.289% and 61.980%, with worst
+# setup slack at slow from +0.104 to +0.052 ns before the reversal, and the
+# derivative from 62.619% to 62.371% and 62.049%. In the ECO stage the
+# derivative's rounds ended at 62.2% with setup at -0.011 ns, so main's
+# layouts are built without it (runs, "Release 1.5", Area recovery in the
+# ECO stage).
 
 # Shares the single-pin tie cells of each macro, by kind, in runs of at most
 # FANOUT pins taken in order along the macro's pins. The middle cell of a run

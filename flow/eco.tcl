@@ -714,7 +714,7 @@ for {set round 1} {1} {incr round} {
   set cells_before [llength [$block getInsts]]
   set trunks_before [trunk_wires $block]
   global_route -start_incremental
-  if {$round == 1} {
+  if {$round == 1 && [info exists ::env(ECO_AREA_RECOVERY)] && $::env(ECO_AREA_RECOVERY)} {
     puts "eco round $round macro tie cells removed [share_macro_ties $block 8]"
     puts "eco round $round area recovery (downsized, taken back, um2) [recover_area $block $::env(SETUP_SLACK_MARGIN) $slow_target]"
     # Power recovery leaves the parasitics taken from the global routes,
