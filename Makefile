@@ -71,10 +71,11 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
 # floorplan stage.
 ECO_CHAIN_SHORTEST = $(if $(filter strip,$(LAYOUT)),1,3)
 # ECO_AREA_RECOVERY=1 adds the area recovery of flow/area.tcl to the first
-# round. It is off by default: on both layouts it cost the rounds their
-# setup closure (runs, "Release 1.5", Area recovery in the ECO stage), so
-# main's layouts are built without it. make does not see a change of the
-# setting: remove the stage's results to rebuild it.
+# round. It is off by default: it left both layouts over the 62% core fill
+# (62.2% each) and the derivative 0.011 ns short of setup (runs, "Release
+# 1.5", Area recovery in the ECO stage), so main's layouts are built without
+# it. make does not see a change of the setting: remove the stage's results
+# to rebuild it.
 ECO_AREA_RECOVERY ?= 0
 eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 

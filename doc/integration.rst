@@ -607,11 +607,10 @@ parasitics sign-off finds +0.014 ns of setup slack at slow at 150 MHz and
 missed (62.6% against 62%), and it stands in ``signoff/pending``.
 
 The strip's views are those of its release 1.5 build, the layout of the
-mended RTL. Its recorded run passed every check of the sign-off command at
-both grades but DRC, whose run of the kit's extra rules did not end within
-the command's 180 minutes (runs, "Release 1.5", Strip sign-off), and its
-release runs, which leave those rules out, gave SIGNOFF PASS eqrx (31
-passed) and eqrx_150 (30 passed). On its extracted
+mended RTL. Its second recorded run, with the kit's extra DRC rules, gave
+SIGNOFF PASS eqrx (30 passed) and no verdict for eqrx_150, whose run was stopped by a lack of memory (runs, "Release 1.5", Strip
+recorded run with the extra rules), and its release runs, which leave those
+rules out, gave SIGNOFF PASS eqrx (31 passed) and eqrx_150 (30 passed). On its extracted
 parasitics sign-off finds +0.938 ns of setup slack at slow at 133 MHz and
 +0.104 ns at 150 MHz, and +0.062 ns of hold slack at fast. Of the own checks
 only the core fill missed (62.5% against 62%), and it stands in

@@ -21,9 +21,9 @@
 # the two took the strip from 62.538% to 62.289% and 61.980%, with worst
 # setup slack at slow from +0.104 to +0.052 ns before the reversal, and the
 # derivative from 62.619% to 62.371% and 62.049%. In the ECO stage the
-# derivative's rounds ended at 62.2% with setup at -0.011 ns, so main's
-# layouts are built without it (runs, "Release 1.5", Area recovery in the
-# ECO stage).
+# strip's rounds met at 62.16% and the derivative's ended at 62.2% with
+# setup at -0.011 ns, so main's layouts are built without it (runs,
+# "Release 1.5", Area recovery in the ECO stage).
 
 # Shares the single-pin tie cells of each macro, by kind, in runs of at most
 # FANOUT pins taken in order along the macro's pins. The middle cell of a run

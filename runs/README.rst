@@ -557,3 +557,36 @@ Run table
      - 0 (sign-off drc, 1,839 s, no extra rules)
      - 1,176,243 (sign-off figure)
      - Release 1.5, "Derivative release run"
+   * - 1.5 strip recorded run, patience 2
+     - 8cbbe62 on the strip's build
+     - SIGNOFF PASS eqrx (30 passed); eqrx_150 no verdict (rtl failed once,
+       passed alone; run killed for lack of memory during DRC); own checks
+       passed but core fill (62.5%)
+     - +0.104 (eqrx_150), +0.938 (eqrx)
+     - 0.00
+     - +0.062
+     - 0
+     - 0 at 133 MHz (sign-off drc with extra rules, 17,054 s); none at 150 MHz
+     - 1,174,412 (sign-off figure)
+     - Release 1.5, "Strip recorded run with the extra rules"
+   * - 1.5 derivative, area recovery in the ECO stage
+     - a0771ce, ``ECO_AREA_RECOVERY=1``, copy of the derivative's build
+     - ECO layout (not signed off); core fill 62.2% (FAIL), setup missed
+     - -0.011 (ECO stage's last extraction)
+     - -0.011
+     - +0.062
+     - 0
+     - not run
+     - 1,165,694 (cells of the database, without fill)
+     - Release 1.5, "Area recovery in the ECO stage"
+   * - 1.5 strip, area recovery in the ECO stage
+     - a0771ce, ``ECO_AREA_RECOVERY=1``, copy of the strip's build
+     - ECO layout (not signed off); stage met on its fourth extraction; core
+       fill 62.2% (FAIL)
+     - +0.108 (ECO stage's last extraction)
+     - 0.00
+     - +0.063
+     - 0
+     - not run
+     - 1,164,353 (cells of the database, without fill)
+     - Release 1.5, "Area recovery in the ECO stage"

@@ -380,15 +380,148 @@ Its figures are those of the recorded run (setup +0.01411 ns, hold
 release run of over 10,000 cells. The mutant draw left 3 survivors of 30 and
 4 of 20 control mutants (92, 99, 105 and 111).
 
+Strip recorded run with the extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``patience = 2`` the strip's layout (the ECO stage at b7b7d5c) was
+signed off again at both grades side by side, in a fresh clone of 8cbbe62
+on the same build, by the commands of ``make signoff``'s recipe run
+directly::
+
+    signoff run signoff/eqrx.toml -j 6 --record
+    signoff run signoff/eqrx_150.toml -j 6 --record
+    make -k checks
+
+The kit's extra DRC rules ended within the longer time-out at 133 MHz::
+
+    PASS  drc          3 of 3 items passed, 17054 s
+    PASS  faults       20 of 20 items passed, 718 s
+    SIGNOFF PASS eqrx: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every figure of its report equals the first recorded run's but the DRC
+violation count, now 0, and the rtl check's simulation time, so
+``runs/signoff.csv`` kept its eqrx row unchanged.
+
+The 150 MHz grade gave no verdict. Its rtl check failed after 5,897 s,
+where the 133 MHz grade's passed in 2,191 s on the same netlist and RTL::
+
+    FAIL  rtl          5 of 6 items passed, 5897 s
+            fail registers: 950 of 8265 registers' next states differ from the RTL: u_despreader.dropped, u_afe_fifo.g_entry[0].pair[0], ...
+            note: 54 registers of the RTL have no partner: desc_abort, queue_count[2], back_state[1], u_despreader.shift[3], u_despreader.dropped[1] and 49 more
+
+That check's folder holds a second read of the RTL
+(``read_slang-optimised``) that the passing runs lack. Run again alone on
+the same files, ``signoff run signoff/eqrx_150.toml -j 2 --only rtl``
+passed 7 of 7 in 593 s, as did both grades' rtl checks in the first
+recorded run. About 01:28 the kernel then killed the eqrx_150 run for lack
+of memory (``Out of memory: Killed process 3667 (python3)``), while its
+extra-rule DRC parts ran beside the two area-recovery ECO runs below, so
+the run wrote no verdict and no record. That memory was overcommitted by
+those runs. The 150 MHz grade's DRC with the extra rules therefore stays
+unjudged by a recorded run; its layout is the same GDS that passed at
+133 MHz.
+
+``make -k checks`` then gave the same results as after the first recorded
+run: every own check passed but the floorplan check's core fill (62.5%).
+
+Area recovery in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts miss the core fill, and both dies stand at their area limit,
+so an attempt took area out of the routed layouts. Two kinds of cell area
+do no work there. The floorplan's tie repair gives each constant pin its
+own tie cell, so each SRAM's constant pins (byte masks, BIST inputs, delay
+selects) held about 150 single-pin tie cells. And setup repair upsizes
+cells on paths that end up with slack to spare. ``flow/area.tcl`` shares
+each SRAM's tie cells of one kind in runs of at most eight pins, the kit's
+fanout limit. It then runs the resizer's power recovery at the setup
+margin, with the delay cells kept out, and takes back any downsized cell
+whose output then reads less than the margin or a transition over the
+stage's 0.8 ns target. The ECO stage runs both in its first round when
+``ECO_AREA_RECOVERY=1``.
+
+A trial on the signed-off ECO databases, timed on their own extractions and
+not routed, judged the idea first:
+
+===========  ================  ===============  ===============  =================
+Layout       ECO stage result  Ties shared      Power recovery   Setup at slow
+===========  ================  ===============  ===============  =================
+strip        62.538%           62.289% (906)    61.980%          +0.104 to +0.052
+derivative   62.619%           62.371% (898)    62.049%          +0.014 to +0.007
+===========  ================  ===============  ===============  =================
+
+The ECO stage then ran with the recovery from each layout's routed
+database, in copies of the two builds, at 7640df2. Both runs stopped in the
+first round's repair_design::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_carrier_loop/fanout1188/X' and net 'u_carrier_loop/net1177' at grid (1933200, 608400): found route to 1 pins, expected 8
+
+The power recovery leaves the parasitics taken from the global routes, and
+its resizing had made those routes stale. a0771ce sets the placement
+estimate again after it, and both layouts ran again, 8 ECO threads each,
+beside the strip's sign-off run::
+
+    eco round 1 macro tie cells removed 900
+    eco round 1 area recovery (downsized, taken back, um2) 1636 372 6561
+
+Their first rounds routed 6,205 (derivative) and 6,769 (strip) nets,
+against 1,207 on the strip's release build, because every downsized cell's
+nets lose their wires. The rounds read:
+
+=======================  =====================  =====================
+Extraction, slow setup   Derivative             Strip
+=======================  =====================  =====================
+round 1 (routed start)   -0.166 ns              -0.233 ns
+round 2                  -0.103 ns              -1.016 ns
+round 3                  -0.063 ns              -0.068 ns
+round 4 (last)           -0.011 ns              +0.108 ns (met)
+=======================  =====================  =====================
+
+On the strip, round 2's worst path starts at the tap select register
+``u_reg_file/u_tap_sel/q[0]``, whose output reached 2.13 ns of transition
+on 0.34 pF, where release 1.5's second build had read -0.431 ns in its
+round 3. On the derivative the last miss is one carrier-loop path, to
+``u_carrier_loop/freq[16]``. The floorplan check on the results:
+
+===========================  ==============  ==============
+Floorplan check, final       Derivative      Strip
+===========================  ==============  ==============
+core fill                    62.2% (FAIL)    62.2% (FAIL)
+largest region               58.7%           59.3%
+===========================  ==============  ==============
+
+The recovery takes about 0.5 points of fill (13,100 um2 on each layout,
+ties and downsizing about equally) before the rounds repair, and the
+rounds then repair setup on paths that the downsizing slowed. The strip's
+stage met on its fourth extraction (+0.108 ns at slow, hold +0.063 ns at
+fast) and ended at 62.16%; the derivative's ended 0.011 ns short of setup
+at 62.2%. Neither reaches 62%, so main's layouts are built without the
+recovery (``ECO_AREA_RECOVERY`` is 0 by default), and the core fill stays
+open on both layouts. The strip's recovered layout was not signed off.
+
+The strip's recovered layout by unit (``scripts/flow/layout_image.py
+--units`` on the stage's DEF); its placement is the release 1.5 build's,
+since the recovery only resizes and removes cells:
+
+.. image:: layout_area_recovery_strip.png
+   :width: 640
+
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The derivative's core fill, 62.6% against 62%, after two attempts.
+* The derivative's core fill, 62.6% against 62%, after three attempts;
+  the third (area recovery in the ECO stage) reached 62.2% and missed setup
+  by 0.011 ns.
 * The derivative's recorded run ran the bench before ``test=abrupt_end``
   gained the abort after 511 trellis steps. The release run ran it.
-* The strip's core fill, 62.5% against 62%, after its first attempt.
-* The strip's recorded run gave no DRC verdict with the kit's extra rules,
-  which had not finished after 180 minutes at either grade.
+* The strip's core fill, 62.5% against 62%, after two attempts; the
+  second (area recovery in the ECO stage) reached 62.2% (62.16%) with the ECO stage met.
+* The strip's first recorded run gave no DRC verdict with the kit's extra
+  rules, which had not finished after 180 minutes at either grade. The
+  second, with ``patience = 2``, gave a DRC pass at 133 MHz (17,054 s,
+  SIGNOFF PASS eqrx). At 150 MHz its rtl check failed once (passed when run
+  again alone), and the run was killed for lack of memory before DRC ended,
+  so eqrx_150 has no verdict with the extra rules.
 * The strip's recorded run started once and was stopped before DRC ended,
   so the second start is the record; its ECO stage ran at b7b7d5c and its
   sign-off at 561eea5, which differ in documents and run records alone.
