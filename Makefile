@@ -77,7 +77,10 @@ ECO_CHAIN_SHORTEST = $(if $(filter strip,$(LAYOUT)),1,3)
 # it. make does not see a change of the setting: remove the stage's results
 # to rebuild it.
 ECO_AREA_RECOVERY ?= 0
-eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+# With the recovery, ECO_LEAF_TRANSITION (ns at slow, 0 for none) also steps
+# the clock leaves down to that transition at their loads (flow/area.tcl).
+ECO_LEAF_TRANSITION ?= 0
+eco_orfs = ECO_ODB=$(RESULTS)/6_final.odb ECO_CHAIN_SHORTEST=$(ECO_CHAIN_SHORTEST) ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) ECO_LEAF_TRANSITION=$(ECO_LEAF_TRANSITION) $(orfs) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

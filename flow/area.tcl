@@ -142,3 +142,46 @@ proc recover_area {block margin transition} {
   }
   return [list [llength $resized] $back [format %.0f [expr {$area - $after}]]]
 }
+
+# The tree builder sizes each leaf for about 90 ps of transition at the slow
+# corner (flow/clock_tree.tcl), 60 ps inside the 150 ps clock-pin limit.
+# Each leaf that drives registers and clock gates only is stepped down to
+# the next smaller buffer of the tree while the slowest transition at its
+# loads stays within TARGET, read on the extraction. Leaves of the SRAM
+# clock pins keep their size, since the banks' hold at the fast corner rests
+# on their arrival. Returns the steps taken and the area recovered in um2.
+proc resize_clock_leaves {block target} {
+  set microns [$block getDbUnitsPerMicron]
+  set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+  set steps 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} {
+      continue
+    }
+    set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set sta_inst [sta::find_instance [$inst getName]]
+    while {[dict exists $smaller [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      set next [dict get $smaller [$master getName]]
+      replace_cell $sta_inst $next
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      if {$worst > $target} {
+        replace_cell $sta_inst [$master getName]
+        break
+      }
+      set after [$inst getMaster]
+      set area [expr {$area + ([$master getWidth] - [$after getWidth]) * double([$master getHeight]) / $microns / $microns}]
+      incr steps
+    }
+  }
+  return [list $steps [format %.0f $area]]
+}

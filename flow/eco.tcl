@@ -716,6 +716,9 @@ for {set round 1} {1} {incr round} {
   global_route -start_incremental
   if {$round == 1 && [info exists ::env(ECO_AREA_RECOVERY)] && $::env(ECO_AREA_RECOVERY)} {
     puts "eco round $round macro tie cells removed [share_macro_ties $block 8]"
+    if {[info exists ::env(ECO_LEAF_TRANSITION)] && $::env(ECO_LEAF_TRANSITION) > 0} {
+      puts "eco round $round clock leaves resized (steps, um2) [resize_clock_leaves $block $::env(ECO_LEAF_TRANSITION)]"
+    }
     puts "eco round $round area recovery (downsized, taken back, um2) [recover_area $block $::env(SETUP_SLACK_MARGIN) $slow_target]"
     # Power recovery leaves the parasitics taken from the global routes,
     # which its resizing has made stale: repair_design then stopped on the
