@@ -1,29 +1,21 @@
-# Area recovery of the ECO stage's first round (flow/eco.tcl).
-#
-# The floorplan check holds the core to 62%, and the final layouts of the
-# mended netlist filled it to 62.5% (strip) and 62.6% (2:1 derivative) with
-# the die at its area limit. Two kinds of cell area serve no function there:
+# Area recovery. The floorplan check holds the core to 62%, and each die
+# stands at its area limit, so two kinds of cell area that serve no function
+# are taken out:
 #
 # - The floorplan's tie repair gives every constant pin a tie cell of its
 #   own, so each SRAM's constant pins (byte masks, BIST inputs, the delay
-#   selects) took one tie cell a pin: 906 cells on the strip. Ties of one
-#   kind at one SRAM are shared here by runs of at most eight pins along
-#   its pin edge, the kit's fanout limit. Tie nets are constants and are not
-#   timed.
+#   selects) take one tie cell a pin. The floorplan stage shares the ties of
+#   one kind at one SRAM by runs of at most eight pins along its pin edge,
+#   the kit's fanout limit. Tie nets are constants and are not timed.
 # - Cells that repair upsized on paths that no longer need it. The resizer's
-#   power recovery downsizes them. Delay cells are kept out of it, since it
-#   otherwise swaps repeaters on long wires for them. A downsized cell whose
-#   output then reads less setup slack than the margin, or a transition over
-#   the stage's bound, takes its former size again, worst slack first.
+#   power recovery downsizes them ahead of global routing (flow/recover.tcl).
+#   Delay cells are kept out of it, since it otherwise swaps repeaters on
+#   long wires for them. A downsized cell whose output then reads less setup
+#   slack than the margin, or a transition over the given bound, takes its
+#   former size again, worst slack first.
 #
-# The ECO stage runs it only with ECO_AREA_RECOVERY=1. On the signed-off
-# ECO databases of release 1.5 (timed on their own extractions, not routed)
-# the two took the strip from 62.538% to 62.289% and 61.980%, with worst
-# setup slack at slow from +0.104 to +0.052 ns before the reversal, and the
-# derivative from 62.619% to 62.371% and 62.049%. In the ECO stage the
-# strip's rounds met at 62.16% and the derivative's ended at 62.2% with
-# setup at -0.011 ns, so main's layouts are built without it (runs,
-# "Release 1.5", Area recovery in the ECO stage).
+# The ECO stage can run both again in its first round (ECO_AREA_RECOVERY=1),
+# with the clock leaf resizing below (ECO_LEAF_TRANSITION).
 
 # Shares the single-pin tie cells of each macro, by kind, in runs of at most
 # FANOUT pins taken in order along the macro's pins. The middle cell of a run

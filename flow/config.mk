@@ -117,6 +117,10 @@ export ECO_HOLD_MARGIN = 0.06
 export ECO_WIRE_SCALE = 1.3
 export ECO_EXTRACT_TCL = $(flow)/extract.tcl
 
+# Area recovery with the setup margin on the built tree, before global
+# routing (flow/recover.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(flow)/recover.tcl
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -131,7 +135,7 @@ source_list := $(WORK_HOME)/verilog_files.txt
 $(shell mkdir -p $(WORK_HOME) && echo "$(VERILOG_FILES)" | cmp -s - $(source_list) || echo "$(VERILOG_FILES)" > $(source_list))
 $(results)/1_1_yosys_canonicalize.rtlil: $(source_list)
 $(results)/1_synth.odb: $(wildcard $(root)/constraints/*/*.sdc) $(root)/constraints/grades.tcl
-$(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl $(flow)/setrc.tcl $(flow)/layouts/$(LAYOUT).mk
+$(results)/2_1_floorplan.odb: $(flow)/floorplan.tcl $(flow)/area.tcl $(flow)/tracks.tcl $(flow)/fastroute.tcl $(flow)/setrc.tcl $(flow)/layouts/$(LAYOUT).mk
 $(results)/2_2_floorplan_macro.odb: $(flow)/macros.tcl $(flow)/regions.tcl
 $(results)/3_1_place_gp_skip_io.odb: $(flow)/scan.tcl
 $(results)/3_2_place_iop.odb: $(flow)/pins.tcl
@@ -139,3 +143,4 @@ $(results)/3_3_place_gp.odb: $(flow)/place.tcl
 $(results)/3_4_place_resized.odb: $(flow)/spares.tcl
 $(results)/3_5_place_dp.odb: $(flow)/repair.tcl $(flow)/buffer_chains.tcl
 $(results)/4_1_cts.odb: $(flow)/cts.tcl $(flow)/buffer_chains.tcl $(flow)/clock_tree.tcl $(flow)/clock_balance.tcl $(flow)/scan_order.tcl $(flow)/clock_wire.tcl $(CLOCK_WIRE_TABLE)
+$(results)/5_1_grt.odb: $(flow)/recover.tcl $(flow)/area.tcl

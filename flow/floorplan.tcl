@@ -4,6 +4,14 @@
 # die keeps the rails and Metal5 straps off the outline, so that only
 # TopMetal2 makes supply pins.
 set block [ord::get_db_block]
+
+# The tie repair above gives every constant pin a tie cell of its own, and
+# the SRAMs' byte masks, BIST inputs and delay selects took about 900 of
+# them. Ties of one kind at one SRAM are shared in runs of eight pins, the
+# kit's fanout limit (flow/area.tcl).
+source [file join [file dirname [info script]] area.tcl]
+utl::info FLW 903 "[share_macro_ties $block 8] SRAM tie cells removed by sharing"
+
 set core [$block getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
