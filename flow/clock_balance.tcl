@@ -231,6 +231,52 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 report_arrivals sized
 
+# The builder sizes each leaf for about 90 ps, and the sizing above only
+# steps up. A leaf that drives registers alone is stepped down while the
+# transition at its loads stays within the bound and none of its registers
+# comes later than the latest register of its clock, which is the goal of
+# the pads below, so the delay that the step adds takes the place of pads.
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set leaf_steps 0
+set leaf_area 0.0
+foreach clock {clk_core clk_afe clk_reg} {
+  set ::children {}
+  set ::sinks {}
+  walk [[$block findBTerm $clock] getNet] root
+  set latest 0.0
+  set registers [dict create]
+  foreach sink $::sinks {
+    if {![[[$sink getInst] getMaster] isBlock]} {
+      set latest [expr {max($latest, [arrival $sink])}]
+      dict set registers $sink 1
+    }
+  }
+  foreach inst [tree_cells] {
+    if {![string match clock_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    if {![llength $loads] || [llength [lmap load $loads {expr {[dict exists $registers $load] ? [continue] : $load}}]]} {
+      continue
+    }
+    while {[dict exists $smaller [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      $inst swapMaster [$db findMaster [dict get $smaller [$master getName]]]
+      set later [tcl::mathfunc::max {*}[lmap load $loads {arrival $load}]]
+      if {[worst_slew $inst] > $::clock_slew_bound || $later > $latest} {
+        $inst swapMaster $master
+        break
+      }
+      set leaf_area [expr {$leaf_area + ([$master getWidth] - [[$inst getMaster] getWidth]) * double([$master getHeight]) / $::microns / $::microns}]
+      incr leaf_steps
+    }
+  }
+}
+clock_estimate
+utl::info FLW 955 [format "clock leaves stepped down %d times, %.0f um2" $leaf_steps $leaf_area]
+report_arrivals "leaves stepped down"
+
 # Two rounds of pads, each on fresh arrivals. The goal of a clock is its
 # latest register as built, and stays so in the second round.
 set ::clock_pads 0
