@@ -8,9 +8,9 @@
 #   one kind at one SRAM by runs of at most eight pins along its pin edge,
 #   the kit's fanout limit. Tie nets are constants and are not timed.
 # - Cells that repair upsized on paths that no longer need it. The resizer's
-#   power recovery downsizes them ahead of global routing (flow/recover.tcl).
-#   Delay cells are kept out of it, since it otherwise swaps repeaters on
-#   long wires for them. A downsized cell whose output then reads less setup
+#   power recovery downsizes them after the global routing stage's repair
+#   (flow/recover.tcl). Delay cells are kept out of it, since it otherwise
+#   swaps repeaters on long wires for them. A downsized cell whose output then reads less setup
 #   slack than the margin, or a transition over the given bound, takes its
 #   former size again, worst slack first.
 #

@@ -117,9 +117,9 @@ export ECO_HOLD_MARGIN = 0.06
 export ECO_WIRE_SCALE = 1.3
 export ECO_EXTRACT_TCL = $(flow)/extract.tcl
 
-# Area recovery with the setup margin on the built tree, before global
-# routing (flow/recover.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(flow)/recover.tcl
+# Area recovery with the setup margin on the global routes, after their
+# repair (flow/recover.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(flow)/recover.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
