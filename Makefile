@@ -70,12 +70,13 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/eqrx/eco
 # It is set here, not in flow/layouts/, whose files are inputs of the
 # floorplan stage.
 ECO_CHAIN_SHORTEST = $(if $(filter strip,$(LAYOUT)),1,3)
-# ECO_AREA_RECOVERY=1 adds the area recovery of flow/area.tcl to the first
-# round. It is off by default: it left both layouts over the 62% core fill
-# (62.2% each) and the derivative 0.011 ns short of setup (runs, "Release
-# 1.5", Area recovery in the ECO stage), so main's layouts are built without
-# it. make does not see a change of the setting: remove the stage's results
-# to rebuild it.
+# ECO_AREA_RECOVERY=1 runs the area recovery of flow/area.tcl again in the
+# first round, on the extracted layout. It is off by default, since the
+# global routing stage already recovers (flow/recover.tcl). Each downsized
+# cell's nets lose their wires, and on the strip of main's flow, with the
+# leaf step at 0.125 ns, the second extraction read 0.85 ns short of setup
+# (runs, "Core fill"). make does not see a change of the setting: remove
+# the stage's results to rebuild it.
 ECO_AREA_RECOVERY ?= 0
 # With the recovery, ECO_LEAF_TRANSITION (ns at slow, 0 for none) also steps
 # the clock leaves down to that transition at their loads (flow/area.tcl).

@@ -262,7 +262,11 @@ take the smallest buffer that drives their registers within that transition,
 and buffers above the leaves are loaded to 60% of it. The levels are built
 from the bottom up, raising the shallowest loads one stage at a time, so that
 registers, gates with their subtrees and SRAMs under one branch point see
-the same number of stages.
+the same number of stages. Once the tree is sized, each leaf that drives
+registers alone is stepped down one size at a time while the tree's worst
+transition stays within 110 ps and none of its registers comes later than
+the latest register of its clock. The balance pads are placed after this
+step.
 
 Every clock gate drives one buffer at the centre of its own registers and is
 moved beside it. The CTS stage's legalization moved some gates up to 73 um
@@ -422,8 +426,9 @@ die edge (8 of each on the strip).
 Status
 ------
 
-Both layouts of release 1.5 are built from the synthesized netlist of the
-mended RTL (runs, "Release 1.5").
+The delivered layouts are those of release 1.5, built from the synthesized
+netlist of the mended RTL (runs, "Release 1.5"). The figures below are
+theirs.
 
 The strip meets setup, hold, slew, capacitance and fanout in sign-off at
 both grades, with +0.104 ns of setup at slow at 150 MHz (+0.938 ns at
@@ -445,3 +450,12 @@ were added, 50 of them on scan inputs. The regions are 55.0% (port) to
 59.0% (carrier and decoder) full: west 57.6%, equalizer 57.5%. The 55
 spare groups take 19,859 um2 (1.69% of the final layout's standard-cell
 area). The core is 62.6% full against 62%, which is missed.
+
+Main's flow, which also shares the SRAMs' tie cells, steps the clock leaves
+down and recovers cell area after global routing, has given no finished
+layout that passes the floorplan check (runs, "Core fill"). On the
+derivative its final layout fills 62.2% of the core, the decoder region
+60.004%, and one balance pad of the u_dout2 gated clock, placed about
+960 um from its branch driver, reads 242.8 ps at slow. The strip fills
+61.8% of its core after detailed routing, and its ECO stage has not
+finished.

@@ -438,9 +438,10 @@ north edge and banks 2 and 3 mirrored on the south edge. The capture banks
 continue the north row westward over the equalizer. Every macro has its pins
 towards the logic in the middle of the strip.
 
-The pins below are tied off in the same way on all six macros, every bit by
-a tie cell of its own (``sg13g2_tiehi`` or ``sg13g2_tielo``). A_REN is
-driven as the inverse of A_WEN.
+The pins below are tied off in the same way on all six macros. In the
+delivered layouts every bit has a tie cell of its own (``sg13g2_tiehi`` or
+``sg13g2_tielo``). Main's flow shares each kind of tie cell at one macro
+among runs of up to eight pins. A_REN is driven as the inverse of A_WEN.
 
 ==========================================  =====  ================================
 Macro pins                                  Tied   Reason
@@ -608,13 +609,18 @@ missed (62.6% against 62%), and it stands in ``signoff/pending``.
 
 The strip's views are those of its release 1.5 build, the layout of the
 mended RTL. Its second recorded run, with the kit's extra DRC rules, gave
-SIGNOFF PASS eqrx (30 passed) and no verdict for eqrx_150, whose run was stopped by a lack of memory (runs, "Release 1.5", Strip
-recorded run with the extra rules), and its release runs, which leave those
-rules out, gave SIGNOFF PASS eqrx (31 passed) and eqrx_150 (30 passed). On its extracted
+SIGNOFF PASS eqrx (30 passed) and no verdict for eqrx_150, whose run was
+stopped by a lack of memory (runs, "Release 1.5", Strip recorded run with
+the extra rules), and its release runs, which leave those rules out, gave
+SIGNOFF PASS eqrx (31 passed) and eqrx_150 (30 passed). On its extracted
 parasitics sign-off finds +0.938 ns of setup slack at slow at 133 MHz and
 +0.104 ns at 150 MHz, and +0.062 ns of hold slack at fast. Of the own checks
 only the core fill missed (62.5% against 62%), and it stands in
 ``signoff/pending``. Neither layout is signed off.
+
+Both sets of views are of release 1.5 (commit cb95bbc). Main's flow has
+given no finished layout that passes the own checks (runs, "Core fill"),
+and no views were written from it.
 
 What was not checked
 --------------------

@@ -2,9 +2,9 @@
 # routes' parasitics. The placement, clock tree and global route repairs
 # size cells up to the setup margin, and several of those paths no longer
 # need it once the tree is balanced and the nets are routed. Run ahead of
-# that stage's repair, the recovery left paths at the margin on placement
-# parasitics, and the repair then rebuffered them with more area than it had
-# recovered. The ECO stage repairs what the extraction finds.
+# that stage's repair, on placement parasitics, the recovery was followed by
+# more rebuffer area than it had recovered. The ECO stage repairs what the
+# extraction finds.
 source [file join [file dirname [info script]] area.tcl]
 set block [ord::get_db_block]
 

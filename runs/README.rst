@@ -590,3 +590,27 @@ Run table
      - not run
      - 1,164,353 (cells of the database, without fill)
      - Release 1.5, "Area recovery in the ECO stage"
+   * - main's flow, derivative
+     - 03b1216
+     - ECO layout (stage met on its fourth extraction); own checks fail
+       core fill (62.220%), decoder region (60.004%) and clock slew
+       (242.8 ps); no sign-off run
+     - +0.081 (ECO stage's last extraction)
+     - 0.00
+     - +0.062
+     - 0
+     - not run
+     - 1,165,745 (cells of the database, without fill)
+     - Core fill, "Derivative ECO stage"
+   * - main's flow, strip
+     - 03b1216
+     - detailed route (61.783%); ECO stage stopped in round 1 (-0.597 ns
+       extracted); with ``ECO_AREA_RECOVERY=1 ECO_LEAF_TRANSITION=0.125``
+       -0.846 ns at round 2
+     - -0.597 (ECO stage's first extraction)
+     - -50.98
+     - +0.059
+     - 0
+     - not run
+     - 1,154,526 (cells of the base database, without fill)
+     - Core fill, "Strip ECO stage"
