@@ -606,7 +606,7 @@ Run table
      - 03b1216
      - detailed route (61.783%); ECO stage stopped in round 1 (-0.597 ns
        extracted); with ``ECO_AREA_RECOVERY=1 ECO_LEAF_TRANSITION=0.125``
-       -0.846 ns at round 2
+       -0.846 ns at round 2 and -1.786 ns at round 3, stopped
      - -0.597 (ECO stage's first extraction)
      - -50.98
      - +0.059

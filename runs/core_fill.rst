@@ -144,7 +144,8 @@ output reads 1.35 ns of transition on 0.07 pF, with the capture clock
 0.12 ns ahead of the launch. The round's repair read -0.373 ns on its
 estimate and added 715 cells. This stage was stopped in its first round's
 routing, when four ECO runs shared the machine's 15 cores, so that the
-run below had them.
+runs below had them, and was started again from the routed database once
+the derivative's stage had ended.
 
 A copy of the strip's build first ran the stage with the area recovery
 alone (``ECO_AREA_RECOVERY=1``), which recovered 2,143 um2 in round 1 and
@@ -161,7 +162,16 @@ ECO_LEAF_TRANSITION=0.125``), for a figure under 62%::
 The recovery removed the wires of 2,503 nets, and the round routed 6,372.
 Round 2's worst path ends at ``u_viterbi/u_acs/q[22]``, through an
 sg13g2_nor2_1 at 1.01 ns on 0.08 pF, with the capture clock 0.14 ns ahead
-of the launch.
+of the launch. The rounds then diverged::
+
+    eco round 2 repaired slow setup wns -0.012 tns -0.012 hold wns 0.267 tns 0.000
+    eco round 3 extracted slow setup wns -1.786 tns -14.928 hold wns 0.267 tns 0.000
+    eco round 3 repaired slow setup wns -2.297 tns -18.921 hold wns 0.267 tns 0.000
+
+Round 3's worst path is a tap multiplier of the equalizer, from
+``u_equalizer/g_tap[1].u_tap/sample[1]`` to ``product[23]``, with 7.9 ns
+of data path and the capture clock 0.18 ns ahead of the launch. The run
+was stopped there, since its last round could not meet setup.
 
 Strip clock tree
 ~~~~~~~~~~~~~~~~
