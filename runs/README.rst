@@ -594,7 +594,7 @@ Run table
      - 03b1216
      - ECO layout (stage met on its fourth extraction); own checks fail
        core fill (62.220%), decoder region (60.004%) and clock slew
-       (242.8 ps); no sign-off run
+       (242.8 ps); sign-off's timing group alone passed (8 of 8)
      - +0.081 (ECO stage's last extraction)
      - 0.00
      - +0.062

@@ -111,6 +111,17 @@ check-xprop-final       PASS
 check-tm2               PASS
 ======================  ==========================================================
 
+Sign-off's timing group on the same layout (``signoff run
+signoff/eqrx_2to1_150.toml --only timing -j 6``, a partial run) passed all
+eight checks::
+
+    figures: period_ns=6.666 setup_slack_ns=0.080768 hold_slack_ns=0.062486 timed_endpoints=59898 exceptions=15 excepted_endpoints=51340 max_delays_ns=46.666
+    SIGNOFF PARTIAL eqrx_2to1_150 (not signed off): 8 passed
+
+Its electrical check passed on the layout whose clock pin the own check
+reads at 242.8 ps, so only the own check holds the 150 ps clock-path
+bound.
+
 The clock pin over the limit is a balance pad of the gated clock of the
 survivor read register u_dout2. Its branch driver, ``clock_branch_1531``
 (sg13g2_buf_16 at x = 2,046 um), drives the pad at x = 1,088 um, about
@@ -187,9 +198,13 @@ What failed or went unchecked
   derivative's misses the core fill (62.220%), the decoder region
   (60.004%) and the clock slew (242.8 ps). The strip's ECO stage did not
   finish. The delivered layouts stay release 1.5's (cb95bbc).
-* No sign-off run was made on either layout of main's flow, so neither has
-  a recorded run with the kit's extra DRC rules. The strip's 150 MHz grade
-  still has no recorded verdict.
+* No whole sign-off run was made on either layout of main's flow, so
+  neither has a recorded run with the kit's extra DRC rules. The
+  derivative's timing group alone was run. The strip's 150 MHz grade still
+  has no recorded verdict.
+* The strip's default ECO stage, started again from the routed database
+  after the derivative's stage had ended, was still in its first round's
+  routing when the work stopped, and has no result.
 * The derivative's ECO stage was also run with ``ECO_AREA_RECOVERY=1`` in
   a copy of its build (round 1: 1,239 cells downsized, 348 taken back,
   4,320 um2, repaired to +0.019 ns on its estimate, 1,620 nets left
